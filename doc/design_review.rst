@@ -1,0 +1,140 @@
+=============================
+Grooming Switch Design Review
+=============================
+
+The plan was reviewed before any design work, by reviewers who had no part in
+it and worked from the requirements and the plan alone. Each finding is backed
+by a case that fails on the plan as it then stood. Every finding was fixed in
+the plan, and the Grooming Switch Specification describes the fixed design.
+The last column names the testbench run or the check that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 34 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - With VT sources spread over all banks, ports left free early in a
+       window took requests of the next window. Their bytes landed in the
+       half that drains 12 cycles too soon, so VT1.5 latency read 420 and
+       transport columns 32, 61 and 90 carried stale bytes without a miss
+       being counted.
+     - serious
+     - Every request and fine byte carries its window parity. The next
+       window's requests go into a second set and are never granted early.
+       Leftovers are counted as missed at the end of the window.
+     - ``latency`` (VT sources in every bank and position, missed counter
+       read back as 0)
+   * - R2
+     - At ``VT_CAPACITY`` 16 with every source in slots 0, 4 and 8, one grant
+       per bank and cycle serves 12 requests a window, so 4 of 16 miss in
+       every VT byte cycle.
+     - serious
+     - Port 1 takes the lowest-index current request of the bank and a free
+       port 0 the next one, in the same one-cycle loop.
+     - ``same_bank``
+   * - R3
+     - With a read pipeline of 3 or 4 cycles, the coarse word of ingress
+       slot 11 arrived after egress slot 0 had drained, so slot 11 to slot 0
+       sent a stale byte. The last same-bank fine request failed the same
+       way.
+     - serious
+     - The read window ends P cycles before its half drains, with the same P
+       (now 6) for coarse and fine reads.
+     - ``latency`` (slot-reversing STS map), ``same_bank`` (last request to
+       egress slot 0)
+   * - R4
+     - A checked standby page stayed writable until the frame boundary. Three
+       more same-bank VT entries reusing indices 0 to 2 gave 19 requests a
+       window against 18 slots and duplicate indices on the live page.
+     - serious
+     - From the swap request until the swap is taken or refused, writes to
+       both standby pages get PSLVERR and STATUS shows the swap as pending.
+     - ``swap``
+   * - R5
+     - The check passed a VT index of 15 at ``VT_CAPACITY`` 12, which is
+       never fetched or aliases another entry. A VT entry with slot 14 read
+       another STS-1, and group 7 member 3 reached column 91.
+     - serious
+     - The check requires every index below ``VT_CAPACITY`` and every source
+       slot up to 11. A VT entry with slot above 11 or g + 7m above 27 is
+       invalid and sends zero bytes.
+     - ``refused``
+   * - R6
+     - A core reset just after the core served a write gave PSLVERR for a
+       done write or repeated it, depending on phase. An APB reset during a
+       request cleared the held address and data, so the core wrote reset
+       values, possibly a swap.
+     - serious
+     - The held address, data and direction have no reset and load only at
+       launch. A request is launched only with the acknowledge low and the
+       core ready, else PSLVERR at once. A request in flight at a core reset
+       waits and is served after the release.
+     - ``core_reset``, ``apb_reset``
+   * - R7
+     - In shift mode the pin register of scan_en was itself on a chain, so
+       from the second shift clock the scan enable followed the chain data.
+       scan_mode toggled the reset bypass the same way.
+     - serious
+     - Clock, reset, scan_en and scan_mode pins have no pin register.
+       scan_en and scan_mode reach their loads through buffer trees only.
+     - scan shift simulation through every chain
+   * - R8
+     - One input register and three read stages gave a write to coarse read
+       distance of 416, a multiple of 4, so every coarse read hit the bank
+       being written.
+     - minor
+     - The stage counts and window phase give a distance of 414.
+     - RTL assertion, active in every run, that the coarse read never uses
+       the bank port that writes in the same clock
+   * - R9
+     - Time slots carry standard STS-1 numbers in interleaved order, so
+       software written from standard numbers would set the wrong slot.
+     - minor
+     - The plan, the register map and the testbench use time slots, and the
+       specification gives the table once.
+     - time-slot table of the specification, connections of every run given
+       in time slots
+   * - R10
+     - A write address taken from the multiframe counter jumps from 991 to
+       0, and reads computed on the egress side are 32 words off for about
+       767 cycles after each wrap.
+     - minor
+     - The write address is a free-running 10-bit counter, and every read
+       address is computed from it.
+     - ``latency`` (row, frame and multiframe boundaries), ``workload``
+   * - R11
+     - The Liberty limits macro address and mask pins to 0.04 ns. One net to
+       both macros of a bank is over 520 um, and even the strongest inverter
+       gives about 0.07 ns at the slow corner.
+     - minor
+     - Each macro has its own address and control registers with a strong
+       driver beside each pin. The limit is listed as a macro pin limit held
+       to the SDC maximum transition, and wmask0 is tied high.
+     - sign-off electrical check at every corner
+   * - R12
+     - The outline estimate left out about 0.05 mm\ :sup:`2` of taps, which
+       put utilization at about 47% instead of 46%.
+     - minor
+     - Taps count in the utilization, and the outline is set from the
+       synthesized netlist at RTL freeze.
+     - the project's floorplan check of utilization over the core less the
+       notch
+   * - R13
+     - The plan checked setup only at the slow corner and hold only at the
+       fast one, although sign-off times every mode at both corners.
+     - minor
+     - Setup and hold are checked and repaired at both corners in every
+       mode.
+     - sign-off slack in every mode at both corners
+   * - R14
+     - The lane-select tags (lane, port, slot, valid) must be delayed two
+       cycles to meet their read data, 176 flip-flops that the estimate
+       lacked.
+     - minor
+     - The size estimate includes them, 8,100 flip-flops in all.
+     - cell and flip-flop count at the first synthesis

@@ -1,0 +1,590 @@
+=======================================
+Grooming Switch Interface Specification
+=======================================
+
+Ports
+=====
+
+The top level is ``grooming_switch`` with one parameter, ``VT_CAPACITY``
+(default 12, legal 8 to 16). Frame positions, time slots and VT positions are
+those of the Grooming Switch Specification, section Frame reference.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Description
+   * - ``core_clk``
+     - in
+     - 1
+     -
+     - 77.76 MHz (12.86 ns)
+   * - ``core_rst_n``
+     - in
+     - 1
+     -
+     - asserted asynchronously, released through a two-flop synchronizer
+   * - ``ing_data``
+     - in
+     - 64
+     - core_clk
+     - ingress byte of port p in bits 8p+7:8p
+   * - ``ing_row``
+     - in
+     - 8
+     - core_clk
+     - row marker, bit p for port p
+   * - ``ing_spe``
+     - in
+     - 8
+     - core_clk
+     - SPE marker
+   * - ``ing_mfr``
+     - in
+     - 8
+     - core_clk
+     - multiframe marker
+   * - ``egr_data``
+     - out
+     - 64
+     - core_clk
+     - egress byte of port p in bits 8p+7:8p, registered
+   * - ``egr_row``
+     - out
+     - 8
+     - core_clk
+     - row marker, registered
+   * - ``egr_spe``
+     - out
+     - 8
+     - core_clk
+     - SPE marker, registered
+   * - ``egr_mfr``
+     - out
+     - 8
+     - core_clk
+     - multiframe marker, registered
+   * - ``apb_clk``
+     - in
+     - 1
+     -
+     - 50 MHz, asynchronous to core_clk
+   * - ``apb_rst_n``
+     - in
+     - 1
+     -
+     - asserted asynchronously, released through a two-flop synchronizer
+   * - ``apb_psel``, ``apb_penable``, ``apb_pwrite``
+     - in
+     - 1
+     - apb_clk
+     - APB3 control
+   * - ``apb_paddr``
+     - in
+     - 12
+     - apb_clk
+     - byte address, bits 1:0 ignored
+   * - ``apb_pwdata``
+     - in
+     - 32
+     - apb_clk
+     - write data
+   * - ``apb_prdata``
+     - out
+     - 32
+     - apb_clk
+     - read data, registered
+   * - ``apb_pready``
+     - out
+     - 1
+     - apb_clk
+     - registered
+   * - ``apb_pslverr``
+     - out
+     - 1
+     - apb_clk
+     - registered
+   * - ``scan_en``
+     - in
+     - 1
+     -
+     - 0 in functional mode, test enable of every clock gate
+   * - ``scan_mode``
+     - in
+     - 1
+     -
+     - 0 in functional mode, 1 bypasses the reset synchronizers
+   * - ``scan_in``
+     - in
+     - 8
+     -
+     - scan chain inputs, unread in the RTL
+   * - ``scan_out``
+     - out
+     - 8
+     -
+     - scan chain outputs, 0 in the RTL
+
+In functional simulation you hold scan_en, scan_mode and scan_in at 0. The
+scan chains exist only in the netlist after layout.
+
+Latency
+=======
+
+Cycle n is the core_clk cycle that ends with rising edge n. A byte that is on
+``ing_data`` in cycle n, sampled at edge n, from column c_in and slot s_in is
+on ``egr_data`` in cycle
+
+  n + 432 + 12 (c_out - c_in) + (s_out - s_in)
+
+where c_out and s_out are its egress column and slot. The egress output
+register loads it at the edge that ends the cycle before. A testbench that
+drives a byte in cycle n and finds it on egress in cycle m therefore measures
+m - n - 12 (c_out - c_in) - (s_out - s_in) = 432 for every connection.
+
+While egress is valid, the egress position in cycle m is the ingress position
+of cycle m - 432.
+
+Frame markers
+=============
+
+Ingress
+-------
+
+Each port carries the same marker pattern. The value expected at ingress
+position (f, r, c, s) is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Marker
+     - High at
+   * - ``ing_row[p]``
+     - c = 0 and s = 0 (the first byte of every row)
+   * - ``ing_spe[p]``
+     - c of 3 or more, every slot (transport columns 4 to 90)
+   * - ``ing_mfr[p]``
+     - q = 0, together with ``ing_row[p]``
+
+Egress
+------
+
+``egr_row``, ``egr_spe`` and ``egr_mfr`` follow the same pattern, generated
+from the egress position and identical on all eight ports. ``egr_data`` of an
+unequipped STS-1 is 0 while its markers run as usual.
+
+Lock, realignment and flywheel
+------------------------------
+
+The frame reference is port 0. After reset the time base is in SEARCH, in
+which nothing is output. The ring is written in every state.
+
+.. list-table::
+   :header-rows: 1
+
+   * - State
+     - Event in cycle n
+     - Outcome
+   * - SEARCH
+     - ``ing_row[0]`` and ``ing_mfr[0]`` high
+     - Cycle n is position q = 0 and the time base enters LOCKED.
+   * - LOCKED
+     - every cycle
+     - The position advances by one, modulo 38,880.
+   * - LOCKED
+     - ``ing_row[0]`` high at a position other than c = 0, s = 0, or
+       ``ing_mfr[0]`` high at a position other than q = 0
+     - Misplacement. The time base returns to SEARCH and REALIGNED is set.
+       If that marker has both ``ing_row[0]`` and ``ing_mfr[0]`` high, cycle
+       n is q = 0 and the time base is LOCKED again in the same cycle.
+   * - LOCKED
+     - a marker of port 0 missing where it is expected
+     - Flywheel. The position runs on and only MISALIGNED[0] is set.
+
+EGRESS_VALID is set 432 cycles after the lock. If the locking marker is on the
+pins in cycle n, cycle n + 432 is the first egress cycle with data, and it
+carries egress position q = 0 (``egr_row`` and ``egr_mfr`` high). Before
+that, and whenever the time base is not locked, all ``egr_*`` outputs are 0.
+After a misplacement on the pins in cycle n they are 0 from cycle n + 3, and
+after a new lock egress returns 432 cycles after that lock.
+
+Misaligned ports
+----------------
+
+In LOCKED, if any of ``ing_row[p]``, ``ing_spe[p]`` and ``ing_mfr[p]``
+differs from the value expected at the current ingress position, the sticky
+bit MISALIGNED[p] is set. Port 0 is included. The data of a misaligned port
+is switched as it arrives, at the positions of the port 0 frame. No marker is
+checked in SEARCH.
+
+Registers
+=========
+
+The registers are reached over APB3 with 32-bit word accesses at byte
+addresses. ``apb_paddr[1:0]`` is ignored.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+   * - 0x000
+     - ID
+     - RO
+     - {16'h4753, 8'h01, 8'(VT_CAPACITY)}, 0x4753010C at 12
+   * - 0x004
+     - CONTROL
+     - WO, reads 0
+     - 0
+   * - 0x008
+     - STATUS
+     - RO, W1C on the sticky bits
+     - 0
+   * - 0x00C
+     - MISSED_COUNT
+     - RO, any write clears it
+     - 0
+   * - 0x010 to 0x3FC
+     - unmapped
+     -
+     -
+   * - 0x400 + 4 (16p + s)
+     - STS page 0 entry (p, s), s 0 to 11
+     - RW
+     - 0 (unequipped)
+   * - 0x600 + 4 (16p + s)
+     - STS page 1 entry (p, s), s 0 to 11
+     - RW
+     - 0 (unequipped)
+   * - 0x800 + 4w
+     - VT page 0 word w, w 0 to 255
+     - RW
+     - not reset
+   * - 0xC00 + 4w
+     - VT page 1 word w, w 0 to 255
+     - RW
+     - not reset
+
+STS entries with s from 12 to 15 are unmapped. The VT map words are macro
+contents and are not changed by either reset. After power-up they hold
+unknown values until written.
+
+CONTROL
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bit
+     - Name
+     - Description
+   * - 0
+     - SWAP
+     - Write 1 to request a page swap. Writing 0 has no effect.
+
+STATUS
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Name
+     - Access
+     - Description
+   * - 0
+     - ACTIVE_PAGE
+     - RO
+     - page that is active in both maps
+   * - 1
+     - SWAP_PENDING
+     - RO
+     - a swap has been requested and is not yet taken or refused
+   * - 2
+     - LOCKED
+     - RO
+     - the time base is locked
+   * - 3
+     - EGRESS_VALID
+     - RO
+     - egress carries data
+   * - 6:4
+     - CHECK_RESULT
+     - RO
+     - result of the last page check, see Page check results
+   * - 15:8
+     - MISALIGNED[7:0]
+     - W1C
+     - sticky, bit p for port p
+   * - 16
+     - MISSED
+     - W1C
+     - sticky, a fine request has missed its window
+   * - 17
+     - REALIGNED
+     - W1C
+     - sticky, a misplaced port 0 marker has reset the time base
+   * - 30:24
+     - CHECK_ENTRY
+     - RO
+     - 16p + s of the first failing entry, valid when CHECK_RESULT is not 0
+
+Bits 7, 23:18 and 31 read 0. A write to STATUS clears each sticky bit written
+with 1 and leaves every other bit as it is.
+
+MISSED_COUNT
+------------
+
+MISSED_COUNT counts fine requests that were dropped at the end of their read
+window, one for each request, and saturates at 2\ :sup:`32` - 1. Each dropped
+request also sets MISSED and sends its byte as 0. With any map that passes the
+page check the count stays at 0.
+
+Map entries
+===========
+
+STS entry
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Values
+   * - 2:0
+     - type
+     - 0 unequipped, 1 STS-1, 2 STS-3c head, 3 STS-12c, 4 VT-groomed, 5 to 7
+       illegal
+   * - 6:4
+     - source port
+     - 0 to 7
+   * - 11:8
+     - source slot
+     - 0 to 11
+   * - 19:16
+     - VT index v
+     - below ``VT_CAPACITY``, VT-groomed only
+
+Other bits read 0 and are ignored on write. How an entry is resolved into a
+source, including STS-3c and STS-12c members, is given in the Grooming Switch
+Specification, section Resolution.
+
+VT word and entry
+-----------------
+
+Entry v of egress VT position pos (pos = g + 7m of the egress VT1.5) lies in
+word pos * NW + v / 2, with NW = ceil(VT_CAPACITY / 2). An even v uses bits
+15:0 and an odd v bits 31:16. Words from 28 NW to 255 are stored but never
+looked up.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Entry bits
+     - Field
+   * - 15
+     - valid
+   * - 14:12
+     - source port
+   * - 11:8
+     - source slot
+   * - 4:3
+     - source member m
+   * - 2:0
+     - source group g
+
+Bits 7:5 are stored and ignored. An entry is invalid when valid is 0, the
+source slot is above 11, g is above 6 or g + 7m is above 27. An invalid entry
+sends zero bytes and makes no read request.
+
+Page check results
+------------------
+
+The check reads the standby STS page in the order given in the Grooming
+Switch Specification, section Page check and swap, and reports the first
+failing entry. When one entry fails more than one test, the lowest code is
+reported.
+
+.. list-table::
+   :header-rows: 1
+
+   * - CHECK_RESULT
+     - Meaning
+   * - 0
+     - passed, or no check since reset
+   * - 1
+     - illegal type (5 to 7, an STS-3c head in slot 4 or above, or STS-12c in
+       a slot other than 0)
+   * - 2
+     - STS-3c head whose source slot is above 3
+   * - 3
+     - STS-1 or VT-groomed entry whose source slot is above 11
+   * - 4
+     - VT index not below ``VT_CAPACITY``
+   * - 5
+     - VT index used a second time
+
+Access rules
+============
+
+Reads of any map page are allowed at any time. The accesses below end with
+PSLVERR and have no effect, and a refused read returns 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Access
+     - When
+   * - any access to 0x010 to 0x3FC or to an STS entry with s of 12 or more
+     - always
+   * - write to ID
+     - always
+   * - write to a word of the active page of either map
+     - always
+   * - write to a word of either page of either map
+     - while SWAP_PENDING is 1
+   * - write to CONTROL with SWAP = 1
+     - while SWAP_PENDING is 1
+   * - any access
+     - inside a reset window given under Resets
+
+The APB outputs are registered. A refused access ends after one wait state.
+An accepted access crosses to core_clk and back and takes about 8 to 10
+apb_clk cycles. ``apb_pready`` rises only after the handshake has fully ended,
+so the next access never finds the previous one still in flight.
+
+Page swap
+=========
+
+To change a connection:
+
+1. Read STATUS and wait until SWAP_PENDING is 0. ACTIVE_PAGE names the active
+   page a, and the standby page is 1 - a in both maps.
+2. Write the standby STS page and the standby VT page.
+3. Write CONTROL with SWAP = 1. SWAP_PENDING reads 1 from then on.
+4. Poll STATUS until SWAP_PENDING is 0. If CHECK_RESULT is 0, ACTIVE_PAGE has
+   flipped and the new pages are live. Otherwise the pages were not taken,
+   CHECK_RESULT gives the reason and CHECK_ENTRY the entry, and ACTIVE_PAGE is
+   unchanged.
+
+The check takes about 100 cycles. If it fails, SWAP_PENDING clears when it
+ends. If it passes while egress is valid, both maps switch at the next egress
+frame boundary, and the first byte of that egress frame (q = 0 on the egress
+side) is the first byte switched with the new pages. ACTIVE_PAGE flips and
+SWAP_PENDING clears in one cycle, after the old pages have left the pipeline
+and before that byte is on ``egr_data``. If it passes while the time base is
+not locked, the swap is taken as soon as the check ends.
+
+Resets
+======
+
+The core_clk side and the APB side exchange each access through a request and
+acknowledge. The APB side launches a request only when it sees the
+acknowledge low and the core ready.
+
+Core reset
+----------
+
+While ``core_rst_n`` is low the ingress takes nothing and every ``egr_*``
+output is 0. The core registers take the reset values of the register map,
+the time base is in SEARCH and page 0 is active. The APB side is not reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - APB access
+     - Outcome
+   * - setup phase in the first two apb_clk cycles after ``core_rst_n``
+       asserts
+     - The order is free. The access either gets PSLVERR with no effect, or is
+       launched and treated as in flight.
+   * - setup phase from the second apb_clk rising edge after the assertion
+       until the third apb_clk rising edge that follows the second core_clk
+       rising edge after the release
+     - PSLVERR, no effect.
+   * - setup phase after that edge (the first allowed cycle)
+     - carried out on the reset state
+   * - launched before the assertion (in flight)
+     - ``apb_pready`` stays low during the reset. The core carries out the
+       access once it leaves reset, on the reset state, and answers it.
+
+An in-flight access is judged by the access rules on the reset state, so a
+write to page 0, which is active after the reset, gets PSLVERR and any other
+legal access is answered OKAY. If the core had already carried out an
+in-flight write just before the reset, the reset clears its effect on the core
+registers and the STS map, and a VT map word keeps the written value. The
+access is still answered OKAY.
+
+APB reset
+---------
+
+While ``apb_rst_n`` is low, and until its synchronizer releases 2 apb_clk
+cycles after it rises, the APB side is idle with ``apb_pready``,
+``apb_pslverr`` and ``apb_prdata`` at 0, and no access is answered. Switching
+goes on with the active pages and every core register keeps its value.
+
+.. list-table::
+   :header-rows: 1
+
+   * - APB access
+     - Outcome
+   * - launched at least 2 apb_clk cycles before ``apb_rst_n`` asserts
+     - The core carries it out with the held address and data. The answer is
+       dropped.
+   * - launched less than 2 apb_clk cycles before the assertion
+     - The order is free. The core either carries it out or never sees it.
+   * - presented while the APB side is in reset
+     - answered after the synchronizer releases, as below
+   * - after the synchronizer releases, while the acknowledge of an access
+       carried out under the reset is still high
+     - PSLVERR, no effect
+   * - after that acknowledge has fallen
+     - carried out
+
+The acknowledge is internal. It falls once the core has served the access and
+has seen the request withdrawn by the reset.
+
+Requests that meet
+==================
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - APB write to a standby page while a swap is pending
+     - PSLVERR, no effect. The checked page is the one that goes live.
+   * - APB write to an active page
+     - PSLVERR, no effect, at any time.
+   * - SWAP written while a swap is pending
+     - PSLVERR, no effect. The pending swap goes on.
+   * - SWAP written after SWAP_PENDING has cleared
+     - A new check starts on the page that is now standby.
+   * - APB read of the active VT page during lookups
+     - Both served. Lookups use port 1 and APB port 0 of that macro.
+   * - two egress STS-1s with one source word
+     - One coarse read serves both, and both get their bytes.
+   * - two fine requests for one word
+     - Each takes its own port slot. Both are served within the budget.
+   * - a fine and a coarse read of one word in one cycle
+     - Both served, on the two ports of the bank.
+   * - a read and the write in one bank
+     - The write always has port 0 of its bank. The coarse read never falls
+       in that bank, and fine reads there use port 1.
+   * - a VT entry that is invalid
+     - Zero bytes in that VT1.5, no read request.
+   * - a fine request left at the end of its window
+     - Dropped and its byte sent as 0. MISSED_COUNT counts it and MISSED is
+       set.
+   * - write to MISSED_COUNT in the cycle of an increment
+     - The order is free.
+   * - W1C of a sticky STATUS bit in the cycle that sets it again
+     - The bit stays set, so no event is lost.
+   * - APB accesses around a reset
+     - as given under Resets

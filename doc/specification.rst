@@ -1,0 +1,658 @@
+=============================
+Grooming Switch Specification
+=============================
+
+Design
+======
+
+``grooming_switch`` is the STS-96 cross-connect of the add-drop grooming
+chip. It takes eight STS-12 ingress ports and gives eight STS-12 egress ports.
+Each egress STS-1 can carry an ingress STS-1, be a member of an STS-3c or
+STS-12c that moves as a unit, be unequipped, or be VT-groomed. A VT-groomed
+STS-1 takes each of its 28 VT1.5s from any VT1.5 of any ingress STS-1. Every
+byte leaves exactly 432 core_clk cycles after the frame position in which it
+entered.
+
+Each clock, the eight ingress bytes of one time slot are written as one 64-bit
+word into a ring buffer of 1,024 words. The egress ports read the ring through
+two maps. The STS map moves whole time slots, and the VT map moves single
+VT1.5 bytes into the STS-1s that are set for VT grooming. Both maps have an
+active and a standby page. You write the standby pages over APB3 and request a
+swap, which the hardware checks and then applies at an egress frame boundary.
+
+The block is flat and is built on the sky130hd library of the sky130A PDK with
+ten ``sky130_sram_1kbyte_1rw1r_32x256_8`` macros (256 words of 32 bits, one
+read/write port and one read port). core_clk runs at 77.76 MHz (12.86 ns),
+the STS-12 byte rate, and apb_clk at 50 MHz. The parameter ``VT_CAPACITY``
+(default 12, legal 8 to 16) is the number of egress STS-1s that can be
+VT-groomed at once. It is fixed after the first synthesis at the value whose
+cell count is nearest the size estimate.
+
+Ports, registers and every behaviour seen at them are given in the Grooming
+Switch Interface Specification.
+
+Frame reference
+===============
+
+All eight ingress ports carry the same frame alignment. Inside the design and
+its testbench every index starts at 0. Transport columns and rows in SONET
+terms start at 1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Clocks
+     - Index
+   * - time slot
+     - 1
+     - s, 0 to 11
+   * - byte cycle (one column)
+     - 12
+     - c, 0 to 89 (transport column c + 1)
+   * - row
+     - 1,080
+     - r, 0 to 8 (row r + 1)
+   * - frame
+     - 9,720
+     - f, 0 to 3 within the multiframe
+   * - VT multiframe
+     - 38,880
+     - q = ((f * 9 + r) * 90 + c) * 12 + s, 0 to 38,879
+
+The line side delivers each SPE with J1 in row 1, column 4, so SPE column j
+is transport column j + 3. Column indices 0 to 2 carry transport overhead,
+index 3 the path overhead, and indices 32 and 61 the fixed stuff columns.
+VT1.5 (group g, member m), with g from 0 to 6 and m from 0 to 3, has the
+position pos = g + 7m (0 to 27) and carries byte k (0 to 2) of each row in
+column index 4 + pos + 29k. The VT columns are therefore indices 4 to 31, 33
+to 60 and 62 to 89, and indices 0 to 3, 32 and 61 are the non-VT columns.
+Every column, overhead included, is switched as data.
+
+Time slots
+----------
+
+The design, the register map and the testbench name an STS-1 by its port and
+time slot, never by its standard number. Time slot s of an STS-12 carries the
+standard STS-1 number below.
+
+.. list-table::
+   :header-rows: 1
+   :stub-columns: 1
+
+   * - Time slot
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+     - 8
+     - 9
+     - 10
+     - 11
+   * - STS-1 number
+     - 1
+     - 4
+     - 7
+     - 10
+     - 2
+     - 5
+     - 8
+     - 11
+     - 3
+     - 6
+     - 9
+     - 12
+
+STS-3c number k (0 to 3) occupies time slots k, k + 4 and k + 8 of one port.
+An STS-12c occupies all twelve time slots of one port.
+
+Latency
+-------
+
+The egress frame is the ingress frame delayed by 432 cycles (36 byte cycles),
+and every byte keeps its row. A byte moves to its new time slot, and a VT1.5
+byte also moves to its new column. The latency of a connection is the egress
+pin cycle of a byte less its ingress pin cycle, less the difference of its
+offsets from the row marker on the two sides, 12 (c_out - c_in) + (s_out -
+s_in). It is 432 for every byte of every STS-1, STS-3c, STS-12c and VT1.5
+connection. The cycle-exact statement is in the Grooming Switch Interface
+Specification, section Latency.
+
+Units
+=====
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Instance
+     - Contents
+   * - ingress
+     - ``u_ingress``
+     - pin registers, marker check per port, 64-bit write word
+   * - time base
+     - ``u_time_base``
+     - ingress position, egress position 432 cycles later, lead counter,
+       lock and realignment
+   * - ring buffer
+     - ``u_ring_buffer``
+     - four ``ring_bank`` instances of two macros each, write path, read
+       registers, lane selects
+   * - STS map
+     - ``u_sts_map``
+     - flop array of 2 pages of 96 entries, page check, swap
+   * - VT map
+     - ``u_vt_map``
+     - one macro per page (``u_page0``, ``u_page1``), lookup port, APB port
+   * - address generator
+     - ``u_address_generator``
+     - coarse selects from the STS map, fine requests from the VT map
+   * - read scheduler
+     - ``u_read_scheduler``
+     - fine request store, grants to free bank ports, missed requests
+   * - byte crossbar
+     - ``u_byte_crossbar``
+     - coarse word bus and fine byte buses toward the egress side
+   * - reorder buffers
+     - ``g_port[0..7].u_reorder``
+     - two halves of 12 bytes per egress port
+   * - configuration
+     - ``u_apb_interface``, ``u_config_bridge``
+     - APB3 slave on apb_clk, registers on core_clk
+   * - resets
+     - ``u_core_reset``, ``u_apb_reset``
+     - two-flop reset synchronizers
+
+Kit cells and macros are instantiated only inside the wrappers
+``sram_256x32``, ``clock_gate``, ``synchronizer`` and
+``reset_synchronizer``.
+
+Ring buffer
+===========
+
+The write address wa is a free-running 10-bit counter. It is reset to 0 and
+advances every cycle, whether the time base is locked or not. Word wa holds
+the eight bytes of one time slot, with ingress port p in byte lane p. The bank
+is wa[1:0] and the row within the bank is wa[9:2]. Each bank is a pair of
+macros that share their addresses, ``u_lo`` with lanes 0 to 3 and ``u_hi``
+with lanes 4 to 7. Because a byte cycle is 12 words, a multiple of 4, the bank
+of a source byte depends only on its time slot modulo 4.
+
+Every read address is computed from wa and never from the frame counters,
+because a row, a frame and a multiframe are not multiples of 1,024 words.
+
+A byte on ``ing_data`` in cycle n is in the pin register in cycle n + 1 with
+address wa(n + 1). The macro input registers load at the end of cycle n + 1
+and the macro captures the write at the end of cycle n + 2.
+
+Coarse reads
+------------
+
+Coarse reads serve every byte that the STS map moves. For one egress byte
+cycle they read the twelve words of the ingress byte cycle 36 byte cycles
+earlier, one word a clock and whole. Each word serves every egress byte whose
+source slot it holds, so a word is read once however many egress bytes need
+it.
+
+In every macro capture cycle the coarse read lies 414 words behind the write.
+Since 414 modulo 4 is 2, the coarse read always uses bank b_w + 2 (modulo 4),
+where b_w is the bank being written. A distance that is a multiple of 4 would
+put every coarse read on the bank being written.
+
+Fine reads
+----------
+
+Fine reads serve the VT columns of VT-groomed STS-1s, one byte per request.
+In every capture cycle a fine read lies between 79 and 749 words behind the
+write. The word has therefore been written before it is read, and it is read
+long before it is overwritten 1,024 cycles after its write. The two ports of
+one macro never address the same row in one clock.
+
+Bank port schedule
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bank in a capture cycle
+     - Port 0
+     - Port 1
+   * - b_w
+     - write
+     - fine read
+   * - b_w + 2
+     - coarse read
+     - fine read
+   * - b_w + 1 and b_w + 3
+     - fine read
+     - fine read
+
+Over one byte cycle each bank has 24 port slots, of which 3 carry writes, 3
+carry coarse reads and 18 are left for fine reads.
+
+Read pipeline
+=============
+
+A read takes P = 6 cycles from its grant decision to its reorder entry, and P
+is the same for coarse and fine reads. For a grant decided in cycle g:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Stage
+   * - g
+     - grant decision in the read scheduler
+   * - g + 1
+     - grant register
+   * - g + 2
+     - macro input register, captured by the macro at the end of the cycle
+   * - g + 3
+     - macro read, data valid after the falling edge
+   * - g + 4
+     - read register beside the macro
+   * - g + 5
+     - lane select and bus register, reorder entry written at the end of the
+       cycle
+
+Let m0 be the egress pin cycle that carries time slot 0 of an egress byte
+cycle. Its read window W is the 12 grant cycles w0 to w0 + 11, with
+w0 = m0 - 18. The requests of W are formed during w0 - 12 to w0 - 1. The
+reorder half is filled at the ends of cycles m0 - 13 to m0 - 2 and drains into
+the egress output register in cycles m0 - 1 to m0 + 10, so a byte granted in
+the last cycle of W is written one cycle before time slot 0 drains.
+
+The time base drives this schedule from a lead counter that holds the egress
+position of pin cycle c + 30 in cycle c. The address generator window starts
+at lead slot 0, the grant window one byte cycle later. Fill cycles are lead
+slots 5 to 11 and 0 to 4, and drain cycles follow one byte cycle later.
+
+Ring addresses of a window
+--------------------------
+
+Let base_W = wa(w0) - 413 (modulo 1,024), the address of ingress time slot 0
+of the ingress byte cycle 36 byte cycles earlier. In grant cycle w0 + k the
+coarse read takes word base_W + k whole and tags it with slot k.
+
+A fine request for a byte from ingress slot s_in at VT position pos_in, sent
+to egress VT position pos_out, reads address
+base_W - 12 (pos_out - pos_in) + s_in in bank (base_W + s_in)[1:0].
+
+Fine request scheduling
+=======================
+
+The address generator reads the active VT map page at most
+NW = ceil(VT_CAPACITY / 2) words a byte cycle, two entries a word, and forms
+every request of window W during the window before it. A request holds bank,
+row, lane, egress port, egress time slot and the parity of its window.
+
+The request store has two sets, one for each window parity, of
+``VT_CAPACITY`` entries each. The entry index is the VT index v of the egress
+STS-1. In every cycle of W, port 1 of each bank takes the lowest-index
+current request of that bank, and port 0, when neither the write nor the
+coarse read uses it, takes the next one. The grant and the store update close
+in one cycle. Requests of the next window are never granted. Requests left at
+the end of W are counted as missed and dropped, and their bytes are sent as
+zero.
+
+Every fine byte carries its window parity on the bus, and a reorder entry
+takes it only when the parity matches its filling half. This keeps a byte
+read early out of the half that is draining.
+
+Worst case
+----------
+
+A window holds at most one fine request per VT-groomed STS-1, which is
+``VT_CAPACITY`` and never more than 16.
+If every VT source lies in one bank, that bank offers 12 slots on port 1 and 6
+on port 0 (the write and the coarse read take the other 6), 18 in all. All
+requests are stored before the window starts, so 16 requests meet 18 slots
+and none misses, provided that both ports are granted in every cycle in which
+both are free. A scheduler that granted one request a bank a cycle would reach
+only 12. The missed-request counter therefore stays at 0 for every map that
+passes the page check.
+
+Byte crossbar and reorder buffers
+=================================
+
+The eight 64-bit bank read words are too wide to cross the macro field on four
+signal layers, so the crossbar is split at the banks. Beside each bank port a
+lane select picks the byte that a fine read was for and sends it east with its
+egress port, time slot, window parity and valid bit, 17 bits a port. The
+coarse word goes east whole, 64 bits with its slot tag. About 200 wires cross
+the field instead of 512.
+
+Each reorder buffer has two halves of 12 bytes. Every entry of the filling half
+takes its byte from the coarse bus, in the lane and slot of its resolved STS
+map entry, or from the fine bus that carries its port, time slot and parity.
+The draining half feeds the egress output register in slot order.
+
+Maps
+====
+
+The STS map is a flop array of 2 pages of 96 entries because every egress port
+reads it every cycle. The VT map has one macro per page. The active VT page is
+read on port 1 for lookups and on port 0 for APB reads. The standby page is
+written and read on port 0.
+
+An STS entry holds a type (unequipped, STS-1, STS-3c head, STS-12c,
+VT-groomed), a source port and time slot, and a VT index v for a VT-groomed
+STS-1. A VT entry holds a valid bit, a source port and time slot, and the
+group and member of the source VT1.5. Entry v of egress VT position pos lies
+in word pos * NW + v / 2 of the page, in the low half for even v. The bit
+fields are given in the Grooming Switch Interface Specification, section Map
+entries.
+
+Resolution
+----------
+
+Egress STS-1 (p, s) is resolved in this order:
+
+1. If entry (p, 0) is STS-12c, the source is (port of entry (p, 0), s), read
+   coarse. Entries (p, 1) to (p, 11) are ignored.
+2. Otherwise, if entry (p, s mod 4) is an STS-3c head, the source is (port of
+   the head, slot of the head + s - s mod 4), read coarse. Entries (p, s) with
+   s of 4 or more behind such a head are ignored.
+3. Otherwise entry (p, s) applies. Unequipped sends zero bytes, STS-1 reads
+   (port, slot) coarse, and VT-groomed selects VT index v.
+
+A VT-groomed STS-1 takes its non-VT columns coarse from the port and slot of
+its STS entry. In VT column 4 + pos_out + 29k it takes the byte of the source
+port and slot of its VT entry, in column 4 + pos_in + 29k of the same row,
+where pos_in = g + 7m of that entry. An invalid VT entry sends zero bytes and
+makes no request.
+
+Page check and swap
+-------------------
+
+A swap request starts the check of the standby STS page. It reads one entry a
+cycle, p from 0 to 7 and s from 0 to 11, skips ignored entries and stops at the
+first failure. The check takes about 100 cycles. VT pages are not checked
+because an invalid VT entry can only send zero bytes.
+
+When the check passes and egress is running, both maps switch at the next
+egress frame boundary. The switch is timed through the pipeline so that the
+first byte of that egress frame (row 1, column 1) is the first byte switched
+with the new pages. When the time base is not locked, the switch is taken as
+soon as the check passes. A page that fails is not taken. The status fields
+and the access rules around a swap are given in the Grooming Switch Interface
+Specification, section Page swap.
+
+Clock domains and resets
+========================
+
+core_clk carries all switching logic and every register of the register map.
+apb_clk (50 MHz, asynchronous to core_clk) carries only the APB slave. Each
+access crosses as a four-phase request and acknowledge through two-flop
+synchronizers. The address, write data and direction that go with it are held
+in registers that have no reset and load only when a request is launched, so
+a reset of the APB side cannot change them under a request that the core is
+serving. The APB side launches a request only when its synchronized
+acknowledge is low and its synchronized core-ready flag is high. Otherwise it
+answers PSLVERR without sending anything.
+
+Both resets are asserted asynchronously and released through a two-flop
+reset synchronizer in their own domain.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Outcome
+   * - ``core_rst_n``
+     - The time base returns to SEARCH and egress outputs are held at zero.
+       STS map entries of both pages become unequipped, page 0 becomes active
+       and status and counters clear. The write address restarts at 0. The
+       macros keep their contents. The APB side is not touched, and new
+       accesses are refused until the core is ready again.
+   * - ``apb_rst_n``
+     - The APB side returns to idle. Switching goes on with the active pages,
+       and the core registers keep their values. A request that the core has
+       already taken is carried out and its answer is dropped.
+
+The Grooming Switch Interface Specification, section Resets, gives the access
+windows in cycles.
+
+Modes and constraints
+=====================
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - core_clk
+     - apb_clk
+     - Static inputs
+   * - ``func``
+     - 12.86 ns
+     - 20 ns
+     - scan_en = 0, scan_mode = 0
+   * - ``shift``
+     - 40 ns
+     - 40 ns
+     - scan_en = 1, scan_mode = 1
+
+Timing is signed off in both modes at the corners ss_100C_1v60 (slow, maximum
+RC), ff_n40C_1v95 (fast, minimum RC) and tt_025C_1v80 (typical). Setup and
+hold are checked and repaired at the slow and at the fast corner in every
+mode, with 5% OCV, a setup uncertainty of 0.39 ns and a hold uncertainty of
+0.05 ns. The macros have a typical view only and carry a 10% derate, so every
+figure that rests on their timing is an estimate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Mode
+     - Input delay
+     - Output delay
+   * - ``ing_*``
+     - func
+     - 5.8 ns
+     -
+   * - ``egr_*``
+     - func
+     -
+     - 6.4 ns
+   * - ``apb_*``
+     - func
+     - 8 ns
+     - 8 ns
+   * - all others, and every port in shift
+     - both
+     - half the clock period
+     - half the clock period
+
+Port delays count from the mean clock arrival at the registers. Inputs are
+driven by ``sky130_fd_sc_hd__buf_4`` and outputs drive 20 fF. Every data and
+APB port has a register beside its pin. Clock and reset pins have no pin
+register. scan_en and scan_mode go from the pin through buffer trees only,
+because a scan flop on them would shift chain data into the scan enable and
+the reset bypass.
+
+Each macro read gets half a cycle. The macro gives its data after the falling
+edge, and the read register beside it takes them at the next rising edge.
+
+The Liberty view limits the slew on the macro address and mask pins to
+0.04 ns, which no cell in the library meets. The limit is listed as a macro
+pin limit and is held to the maximum transition of the SDC instead. To keep
+the slew low, each macro has its own address and control registers beside its
+pins with a strong driver on each pin, and wmask0 is tied high because every
+write is a whole word.
+
+Test structures
+===============
+
+Every flip-flop is a scan flop on one of eight chains (``scan_in[7:0]``,
+``scan_out[7:0]``). Chains 0 to 6 hold the core_clk domain and are balanced by
+location. Chain 7 holds the apb_clk domain alone. No chain ends on the first
+stage of a synchronizer, to keep that stage off the port paths. The chains are
+stitched in the layout, so the RTL leaves scan_in unread and ties scan_out
+low.
+
+Clock gates are ``sky130_fd_sc_hd__sdlclkp`` cells behind the ``clock_gate``
+wrapper, with scan_en on the test enable (SCE) so that every gated clock runs
+during shift. They gate the STS map pages, the reorder halves and the fine
+request sets. In scan_mode the reset synchronizers are bypassed, so the reset
+pins control the flip-flops directly.
+
+Floorplan
+=========
+
+The outline is set from the synthesized netlist at RTL freeze and never grows.
+The figures below are the pre-synthesis estimate.
+
+Utilization counts standard cells, taps and macros over the core area less the
+notch, with a starting figure of 46%. The estimate is about 0.45 mm\ :sup:`2`
+of cells, about 0.05 mm\ :sup:`2` of taps and 1.91 mm\ :sup:`2` of macros (ten
+macros of 479.78 x 397.5 um), 2.41 mm\ :sup:`2` in all.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Value
+   * - core less notch, 2.41 / 0.46
+     - 5.23 mm\ :sup:`2`
+   * - core, since the notch is 1/15 of it
+     - 5.61 mm\ :sup:`2`
+   * - core at 3:2, long in x
+     - 2.90 x 1.93 mm
+   * - notch at the north-east corner
+     - 580 x 644 um
+
+The outline is long along the data flow, which runs west to east. The notch
+is a keep-out on all layers for the clock-synthesis PLL of the line interface,
+with no cells, wires or grid in it.
+
+::
+
+  north +--------------------------------------------+---------+
+        | port 1 read registers and lane selects     |   PLL   |
+        | [lo2] [hi2]   [lo3] [hi3]   port 0 south   |  notch  |
+        |                                            +---------+
+  west  | write  | VT map 0  VT map 1 | scheduler    | STS map |  east
+        | bus    | address generator, coarse bus     | reorder |
+        | [lo0] [hi0]   [lo1] [hi1]   port 0 north   | buffers |
+        | port 1 read registers and lane selects, APB|         |
+  south +--------------------------------------------+---------+
+          APB and test pins
+
+Macros
+------
+
+The eight data macros stand in two rows of four, with the two macros of each
+bank side by side. Both rows face port 0 toward the middle band, so that the
+write bus and the coarse reads stay in one channel. In its unflipped
+orientation a macro has the data pins of port 0 on its south edge and those of
+port 1 on its north edge, so the north row is placed unflipped and the south
+row is mirrored about the x axis. Port 1 of each row faces an outer channel, where
+its read registers and lane selects are placed. The two VT map macros stand in
+the middle band beside the address generator. Macros keep at least 40 um
+between one another for pin access and routing.
+
+A row of four macros with 40 um gaps is 2,039 um long. The north row must end
+at least 100 um west of the notch, that is at x = 2,220 um or less, which
+leaves about 180 um for the west column and for wider gaps between banks. The
+fine bytes of the north channel reach the middle band through those gaps.
+Three macro heights take 1,193 um of the 1,933 um core height, and the
+remaining 740 um is shared by the four channels, with the larger share going
+to the outer ones. The east region below the notch holds the egress logic,
+the reorder buffers and the STS map.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+   * - west
+     - ``ing_*``, ``core_clk``, ``core_rst_n``
+   * - east, below the notch
+     - ``egr_*``
+   * - south
+     - ``apb_*``, ``scan_en``, ``scan_mode``, ``scan_in``, ``scan_out``
+
+Layers
+------
+
+Signals route on met1 to met4. The power grid uses met1 rails and straps on
+met4 and met5, and the met5 straps cross the macros to reach their met4 rings.
+The supply nets are VPWR and VGND.
+
+Power grid and IR drop
+======================
+
+The static IR drop limit is 3% of the supply on each of VPWR and VGND. The
+block is flat, so the whole limit belongs to it. The power estimate is 5 mW
+for each data macro and 2 mW for each map macro, 44 mW of macros in all. The
+sign-off configuration charges 5 mW to every instance of the macro, which
+covers the map macros with margin. The estimate rests on the typical view of
+the macros and stays an estimate until a workload power run replaces it.
+
+Size estimate
+=============
+
+This is the estimate at ``VT_CAPACITY`` 12, made before the first synthesis.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Flip-flops
+     - Cells
+   * - ingress and time base
+     - 400
+     - 1,500
+   * - ring buffer (read registers, lane selects and their tags, write path)
+     - 900
+     - 3,200
+   * - STS map
+     - 2,700
+     - 6,500
+   * - VT map and address generator
+     - 600
+     - 4,000
+   * - read scheduler
+     - 1,400
+     - 5,000
+   * - reorder buffers and crossbar
+     - 1,700
+     - 10,000
+   * - APB, bridge, status
+     - 400
+     - 1,500
+   * - buffers, clock tree, repair
+     -
+     - 5,300
+   * - total
+     - 8,100
+     - 37,000
+
+Rebank onto 256x32 macros
+=========================
+
+The memory release withdraws the 512x32 macro. The earlier plan had two data
+banks of two 512x32 macros each and one 512x32 macro that held both VT map
+pages, five macros in all. The design now uses ten 256x32 macros:
+
+* The ring keeps its 1,024 words of 64 bits, now in four banks of two macros
+  selected by wa[1:0].
+* The coarse read distance is 414 so that it never falls on the bank being
+  written.
+* Each VT map page has its own macro, so APB writes to the standby page
+  never share a macro with the lookups.
+* The macro area grows to 1.91 mm\ :sup:`2` and the data macros stand in two
+  rows of four.
+
+The flow removes the withdrawn shape from its run-time copy of the technology
+setup, so it cannot be picked by mistake. The 432-cycle latency and the
+12-cycle byte cycle are product-fixed and are kept. They still fit because the
+ring depth is unchanged, the longest stay in the ring is 749 words, and the
+six-cycle read pipeline fits between the read window and the drain.
