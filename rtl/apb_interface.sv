@@ -1,0 +1,109 @@
+// APB slave, apb_clk side
+module apb_interface (
+  input  logic        clock,
+  input  logic        reset_n,
+  input  logic        psel,
+  input  logic        penable,
+  input  logic        pwrite,
+  input  logic [11:0] paddr,
+  input  logic [31:0] pwdata,
+  output logic [31:0] prdata,
+  output logic        pready,
+  output logic        pslverr,
+  output logic        request,
+  output logic [9:0]  held_address,
+  output logic [31:0] held_wdata,
+  output logic        held_write,
+  input  logic        acknowledge,
+  input  logic        core_ready,
+  input  logic [31:0] answer_rdata,
+  input  logic        answer_error
+);
+
+  typedef enum logic [2:0] {
+    APB_IDLE,
+    APB_WAIT_ACKNOWLEDGE,
+    APB_WAIT_RELEASE,
+    APB_DONE
+  } apb_state_t;
+
+  apb_state_t state;
+  logic       acknowledge_sync;
+  logic       ready_sync;
+  logic       launch;
+  logic       error_held;
+
+  synchronizer u_acknowledge_sync (
+    .clock    (clock),
+    .reset_n  (reset_n),
+    .data_in  (acknowledge),
+    .data_out (acknowledge_sync)
+  );
+
+  synchronizer u_ready_sync (
+    .clock    (clock),
+    .reset_n  (reset_n),
+    .data_in  (core_ready),
+    .data_out (ready_sync)
+  );
+
+  // launch only into an idle, ready core
+  assign launch = (state == APB_IDLE) && psel && !penable && !acknowledge_sync && ready_sync;
+
+  // Address, data and direction have no reset, so an APB reset cannot
+  // change them under a request that the core is still serving.
+  always_ff @(posedge clock) begin
+    if (launch) begin
+      held_address <= paddr[11:2];
+      held_wdata <= pwdata;
+      held_write <= pwrite;
+    end
+  end
+
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      state <= APB_IDLE;
+      request <= 1'b0;
+      prdata <= '0;
+      pready <= 1'b0;
+      pslverr <= 1'b0;
+      error_held <= 1'b0;
+    end else begin
+      case (state)
+        APB_IDLE: begin
+          if (launch) begin
+            request <= 1'b1;
+            state <= APB_WAIT_ACKNOWLEDGE;
+          end else if (psel && !penable) begin
+            pready <= 1'b1;
+            pslverr <= 1'b1;
+            prdata <= '0;
+            state <= APB_DONE;
+          end
+        end
+        APB_WAIT_ACKNOWLEDGE: begin
+          if (acknowledge_sync) begin
+            request <= 1'b0;
+            prdata <= answer_rdata;
+            error_held <= answer_error;
+            state <= APB_WAIT_RELEASE;
+          end
+        end
+        APB_WAIT_RELEASE: begin
+          if (!acknowledge_sync) begin
+            pready <= 1'b1;
+            pslverr <= error_held;
+            state <= APB_DONE;
+          end
+        end
+        default: begin
+          pready <= 1'b0;
+          pslverr <= 1'b0;
+          prdata <= '0;
+          state <= APB_IDLE;
+        end
+      endcase
+    end
+  end
+
+endmodule

@@ -1,0 +1,216 @@
+// Configuration bridge, core_clk side
+module config_bridge
+  import grooming_pkg::*;
+#(
+  parameter int VT_CAPACITY = 12
+) (
+  input  logic        clock,
+  input  logic        reset_n,
+  input  logic        request,
+  input  logic [9:0]  held_address,
+  input  logic [31:0] held_wdata,
+  input  logic        held_write,
+  output logic        acknowledge,
+  output logic        core_ready,
+  output logic [31:0] answer_rdata,
+  output logic        answer_error,
+  output logic        sts_write_enable,
+  output logic        sts_page,
+  output logic [2:0]  sts_port,
+  output logic [3:0]  sts_slot,
+  output logic [13:0] sts_write_data,
+  input  logic [13:0] sts_read_data,
+  output logic        vt_access_enable,
+  output logic        vt_access_write,
+  output logic        vt_access_page,
+  output logic [7:0]  vt_access_address,
+  output logic [31:0] vt_access_wdata,
+  input  logic [31:0] vt_access_rdata,
+  output logic        swap_request,
+  input  logic        live_page,
+  input  logic        swap_pending,
+  input  logic [2:0]  check_result,
+  input  logic [6:0]  check_entry,
+  input  logic        locked,
+  input  logic        egress_running,
+  input  logic        realigned,
+  input  logic [7:0]  misaligned,
+  input  logic        missed_valid,
+  input  logic [4:0]  missed_count
+);
+
+  localparam logic [31:0] IDENTITY = {16'h4753, 8'h01, 8'(VT_CAPACITY)};
+
+  typedef enum logic [2:0] {
+    BRIDGE_IDLE,
+    BRIDGE_VT_ACCESS,
+    BRIDGE_VT_WAIT,
+    BRIDGE_ANSWERED
+  } bridge_state_t;
+
+  bridge_state_t state;
+  logic        request_sync;
+  logic [1:0]  wait_count;
+  logic        start;
+  logic        region_register;
+  logic        region_sts;
+  logic        region_vt;
+  logic [7:0]  register_index;
+  logic        sts_slot_valid;
+  logic        map_page;
+  logic        map_write_refused;
+  logic [7:0]  misaligned_sticky;
+  logic        missed_sticky;
+  logic        realigned_sticky;
+  logic [31:0] missed_total;
+  logic [31:0] status;
+  logic        status_clear;
+  logic        missed_clear;
+
+  synchronizer u_request_sync (
+    .clock    (clock),
+    .reset_n  (reset_n),
+    .data_in  (request),
+    .data_out (request_sync)
+  );
+
+  // decode the held address
+  assign start = (state == BRIDGE_IDLE) && request_sync;
+  assign region_register = (held_address[9:8] == 2'b00);
+  assign region_sts = (held_address[9:8] == 2'b01);
+  assign region_vt = held_address[9];
+  assign register_index = held_address[7:0];
+  assign sts_page = held_address[7];
+  assign sts_port = held_address[6:4];
+  assign sts_slot = held_address[3:0];
+  assign sts_slot_valid = (held_address[3:0] <= 4'd11);
+  assign map_page = region_vt ? held_address[8] : held_address[7];
+  assign map_write_refused = (map_page == live_page) || swap_pending;
+
+  // STS entry as the register map shows it
+  assign sts_write_data = {held_wdata[19:16], held_wdata[11:8], held_wdata[6:4], held_wdata[2:0]};
+
+  assign sts_write_enable = start && held_write && region_sts && sts_slot_valid && !map_write_refused;
+  assign swap_request = start && held_write && region_register && (register_index == 8'd1) && held_wdata[0] && !swap_pending;
+  assign status_clear = start && held_write && region_register && (register_index == 8'd2);
+  assign missed_clear = start && held_write && region_register && (register_index == 8'd3);
+
+  assign vt_access_enable = (state == BRIDGE_VT_ACCESS);
+  assign vt_access_write = held_write;
+  assign vt_access_page = held_address[8];
+  assign vt_access_address = held_address[7:0];
+  assign vt_access_wdata = held_wdata;
+
+  assign status = {1'b0, check_entry, 6'd0, realigned_sticky, missed_sticky, misaligned_sticky, 1'b0, check_result, egress_running, locked, swap_pending, live_page};
+
+  // serve one access a handshake
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      state <= BRIDGE_IDLE;
+      acknowledge <= 1'b0;
+      answer_rdata <= '0;
+      answer_error <= 1'b0;
+      wait_count <= '0;
+    end else begin
+      case (state)
+        BRIDGE_IDLE: begin
+          if (start) begin
+            answer_rdata <= '0;
+            answer_error <= 1'b0;
+            if (region_vt) begin
+              if (held_write && map_write_refused) begin
+                answer_error <= 1'b1;
+                acknowledge <= 1'b1;
+                state <= BRIDGE_ANSWERED;
+              end else begin
+                state <= BRIDGE_VT_ACCESS;
+              end
+            end else if (region_sts) begin
+              acknowledge <= 1'b1;
+              state <= BRIDGE_ANSWERED;
+              if (!sts_slot_valid || (held_write && map_write_refused)) begin
+                answer_error <= 1'b1;
+              end else if (!held_write) begin
+                answer_rdata <= {12'd0, sts_read_data[13:10], 4'd0, sts_read_data[9:6], 1'b0, sts_read_data[5:3], 1'b0, sts_read_data[2:0]};
+              end
+            end else begin
+              acknowledge <= 1'b1;
+              state <= BRIDGE_ANSWERED;
+              case (register_index)
+                8'd0: begin
+                  answer_error <= held_write;
+                  answer_rdata <= held_write ? 32'd0 : IDENTITY;
+                end
+                8'd1: begin
+                  answer_error <= held_write && held_wdata[0] && swap_pending;
+                end
+                8'd2: begin
+                  answer_rdata <= held_write ? 32'd0 : status;
+                end
+                8'd3: begin
+                  answer_rdata <= held_write ? 32'd0 : missed_total;
+                end
+                default: begin
+                  answer_error <= 1'b1;
+                end
+              endcase
+            end
+          end
+        end
+        BRIDGE_VT_ACCESS: begin
+          wait_count <= 2'd0;
+          state <= BRIDGE_VT_WAIT;
+        end
+        BRIDGE_VT_WAIT: begin
+          wait_count <= wait_count + 2'd1;
+          if (wait_count == 2'd2) begin
+            answer_rdata <= held_write ? 32'd0 : vt_access_rdata;
+            acknowledge <= 1'b1;
+            state <= BRIDGE_ANSWERED;
+          end
+        end
+        default: begin
+          if (!request_sync) begin
+            acknowledge <= 1'b0;
+            state <= BRIDGE_IDLE;
+          end
+        end
+      endcase
+    end
+  end
+
+  // flag the core ready once out of reset
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      core_ready <= 1'b0;
+    end else begin
+      core_ready <= 1'b1;
+    end
+  end
+
+  // sticky status and the missed count
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      misaligned_sticky <= '0;
+      missed_sticky <= 1'b0;
+      realigned_sticky <= 1'b0;
+      missed_total <= '0;
+    end else begin
+      if (status_clear) begin
+        misaligned_sticky <= misaligned | (misaligned_sticky & ~held_wdata[15:8]);
+        missed_sticky <= (missed_valid && (missed_count != '0)) || (missed_sticky && !held_wdata[16]);
+        realigned_sticky <= realigned || (realigned_sticky && !held_wdata[17]);
+      end else begin
+        misaligned_sticky <= misaligned_sticky | misaligned;
+        missed_sticky <= missed_sticky || (missed_valid && (missed_count != '0));
+        realigned_sticky <= realigned_sticky || realigned;
+      end
+      if (missed_clear) begin
+        missed_total <= '0;
+      end else if (missed_valid) begin
+        missed_total <= (missed_total > ~32'(missed_count)) ? '1 : missed_total + 32'(missed_count);
+      end
+    end
+  end
+
+endmodule
