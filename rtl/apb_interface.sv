@@ -28,6 +28,11 @@ module apb_interface (
   } apb_state_t;
 
   apb_state_t state;
+  logic       select;
+  logic       enable;
+  logic       write;
+  logic [9:0] address;
+  logic [31:0] wdata;
   logic       acknowledge_sync;
   logic       ready_sync;
   logic       launch;
@@ -47,16 +52,33 @@ module apb_interface (
     .data_out (ready_sync)
   );
 
-  // launch only into an idle, ready core
-  assign launch = (state == APB_IDLE) && psel && !penable && !acknowledge_sync && ready_sync;
+  // register the pins
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      select <= 1'b0;
+      enable <= 1'b0;
+    end else begin
+      select <= psel;
+      enable <= penable;
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    write <= pwrite;
+    address <= paddr[11:2];
+    wdata <= pwdata;
+  end
+
+  // launch only into an idle, ready core, one cycle behind the setup phase
+  assign launch = (state == APB_IDLE) && select && !enable && !acknowledge_sync && ready_sync;
 
   // Address, data and direction have no reset, so an APB reset cannot
   // change them under a request that the core is still serving.
   always_ff @(posedge clock) begin
     if (launch) begin
-      held_address <= paddr[11:2];
-      held_wdata <= pwdata;
-      held_write <= pwrite;
+      held_address <= address;
+      held_wdata <= wdata;
+      held_write <= write;
     end
   end
 
@@ -74,7 +96,7 @@ module apb_interface (
           if (launch) begin
             request <= 1'b1;
             state <= APB_WAIT_ACKNOWLEDGE;
-          end else if (psel && !penable) begin
+          end else if (select && !enable) begin
             pready <= 1'b1;
             pslverr <= 1'b1;
             prdata <= '0;

@@ -63,6 +63,8 @@ module config_bridge
   logic        missed_sticky;
   logic        realigned_sticky;
   logic [31:0] missed_total;
+  logic [16:0] missed_low_sum;
+  logic        missed_carry;
   logic [31:0] status;
   logic        status_clear;
   logic        missed_clear;
@@ -75,7 +77,8 @@ module config_bridge
   );
 
   // decode the held address
-  assign start = (state == BRIDGE_IDLE) && request_sync;
+  // hold an access for the cycle in which the count's upper half catches up
+  assign start = (state == BRIDGE_IDLE) && request_sync && !missed_carry;
   assign region_register = (held_address[9:8] == 2'b00);
   assign region_sts = (held_address[9:8] == 2'b01);
   assign region_vt = held_address[9];
@@ -188,6 +191,9 @@ module config_bridge
     end
   end
 
+  // add the missed count in two halves, the carry one cycle later
+  assign missed_low_sum = {1'b0, missed_total[15:0]} + 17'(missed_count);
+
   // sticky status and the missed count
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
@@ -195,6 +201,7 @@ module config_bridge
       missed_sticky <= 1'b0;
       realigned_sticky <= 1'b0;
       missed_total <= '0;
+      missed_carry <= 1'b0;
     end else begin
       if (status_clear) begin
         misaligned_sticky <= misaligned | (misaligned_sticky & ~held_wdata[15:8]);
@@ -205,10 +212,18 @@ module config_bridge
         missed_sticky <= missed_sticky || (missed_valid && (missed_count != '0));
         realigned_sticky <= realigned_sticky || realigned;
       end
+      missed_carry <= 1'b0;
       if (missed_clear) begin
         missed_total <= '0;
-      end else if (missed_valid) begin
-        missed_total <= (missed_total > ~32'(missed_count)) ? '1 : missed_total + 32'(missed_count);
+      end else if (missed_carry) begin
+        if (&missed_total[31:16]) begin
+          missed_total <= '1;
+        end else begin
+          missed_total[31:16] <= missed_total[31:16] + 16'd1;
+        end
+      end else if (missed_valid && !(&missed_total)) begin
+        missed_total[15:0] <= missed_low_sum[15:0];
+        missed_carry <= missed_low_sum[16];
       end
     end
   end

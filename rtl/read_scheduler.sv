@@ -51,10 +51,12 @@ module read_scheduler
   logic [9:0] coarse_address;
   logic       window_end;
 
-  logic [3:0] first_found;
-  logic [3:0] second_found;
-  logic [3:0] first_index [4];
-  logic [3:0] second_index [4];
+  logic [VT_CAPACITY-1:0] bank_mask [BANKS];
+  logic [VT_CAPACITY-1:0] first_pick [BANKS];
+  logic [VT_CAPACITY-1:0] second_pick [BANKS];
+  logic [BANKS-1:0]       first_found;
+  logic [BANKS-1:0]       port0_free;
+  logic [BANKS-1:0]       port0_fine;
 
   // bank of the write in the macro cycle of this grant
   assign write_bank = write_address[1:0] + 2'd1;
@@ -62,43 +64,45 @@ module read_scheduler
   assign coarse_bank = coarse_address[1:0];
   assign window_end = (lead_slot == 4'd11);
 
-  // pick the two oldest current requests of each bank
+  // Pick the two oldest current requests of each bank. A prefix scan over the
+  // entries tells whether none, one, or two or more older ones wait in the bank,
+  // so both picks come out one-hot in a few gate levels.
   always_comb begin
     for (int bank = 0; bank < BANKS; bank++) begin
-      first_found[bank] = 1'b0;
-      second_found[bank] = 1'b0;
-      first_index[bank] = '0;
-      second_index[bank] = '0;
+      logic [VT_CAPACITY-1:0] older_one;
+      logic [VT_CAPACITY-1:0] older_two;
+      logic [VT_CAPACITY-1:0] scan_one;
+      logic [VT_CAPACITY-1:0] scan_two;
       for (int index = 0; index < VT_CAPACITY; index++) begin
-        if (pending_valid[grant_parity][index] && (pending_bank[grant_parity][index] == bank)) begin
-          if (!first_found[bank]) begin
-            first_found[bank] = 1'b1;
-            first_index[bank] = 4'(index);
-          end else if (!second_found[bank]) begin
-            second_found[bank] = 1'b1;
-            second_index[bank] = 4'(index);
-          end
-        end
+        bank_mask[bank][index] = pending_valid[grant_parity][index] && (pending_bank[grant_parity][index] == 2'(bank));
       end
+      scan_one = bank_mask[bank];
+      scan_two = '0;
+      for (int step = 1; step < VT_CAPACITY; step = step * 2) begin
+        logic [VT_CAPACITY-1:0] shifted_one;
+        logic [VT_CAPACITY-1:0] shifted_two;
+        shifted_one = scan_one << step;
+        shifted_two = scan_two << step;
+        scan_two = scan_two | shifted_two | (scan_one & shifted_one);
+        scan_one = scan_one | shifted_one;
+      end
+      older_one = scan_one << 1;
+      older_two = scan_two << 1;
+      first_pick[bank] = bank_mask[bank] & ~older_one;
+      second_pick[bank] = bank_mask[bank] & older_one & ~older_two;
+      first_found[bank] = |bank_mask[bank];
     end
   end
 
   // grant port 1 the oldest, a free port 0 the next
-  logic [3:0] port0_free;
-  logic [3:0] port0_fine;
-
   always_comb begin
     granted = '0;
     for (int bank = 0; bank < BANKS; bank++) begin
-      port0_free[bank] = (write_bank != bank) && !(grant_active && (coarse_bank == bank));
-      port0_fine[bank] = port0_free[bank] && second_found[bank];
-      for (int index = 0; index < VT_CAPACITY; index++) begin
-        if (first_found[bank] && (first_index[bank] == index)) begin
-          granted[index] = 1'b1;
-        end
-        if (port0_fine[bank] && (second_index[bank] == index)) begin
-          granted[index] = 1'b1;
-        end
+      port0_free[bank] = (write_bank != 2'(bank)) && !(grant_active && (coarse_bank == 2'(bank)));
+      port0_fine[bank] = port0_free[bank] && (|second_pick[bank]);
+      granted = granted | first_pick[bank];
+      if (port0_free[bank]) begin
+        granted = granted | second_pick[bank];
       end
     end
   end
@@ -182,35 +186,64 @@ module read_scheduler
 
   always_ff @(posedge clock) begin
     for (int bank = 0; bank < BANKS; bank++) begin
-      logic [3:0] first;
-      logic [3:0] second;
-      first = first_index[bank];
-      second = second_index[bank];
-      port1_row[bank*8 +: 8] <= pending_row[grant_parity][first];
-      port1_tag[bank*TAG_BITS +: TAG_BITS] <= {pending_lane[grant_parity][first], pending_port[grant_parity][first], pending_slot[grant_parity][first], grant_parity};
-      if (grant_active && (coarse_bank == bank)) begin
+      logic [7:0]          first_row;
+      logic [7:0]          second_row;
+      logic [TAG_BITS-1:0] first_tag;
+      logic [TAG_BITS-1:0] second_tag;
+      first_row = '0;
+      second_row = '0;
+      first_tag = '0;
+      second_tag = '0;
+      for (int index = 0; index < VT_CAPACITY; index++) begin
+        if (first_pick[bank][index]) begin
+          first_row = first_row | pending_row[grant_parity][index];
+          first_tag = first_tag | {pending_lane[grant_parity][index], pending_port[grant_parity][index], pending_slot[grant_parity][index], grant_parity};
+        end
+        if (second_pick[bank][index]) begin
+          second_row = second_row | pending_row[grant_parity][index];
+          second_tag = second_tag | {pending_lane[grant_parity][index], pending_port[grant_parity][index], pending_slot[grant_parity][index], grant_parity};
+        end
+      end
+      port1_row[bank*8 +: 8] <= first_row;
+      port1_tag[bank*TAG_BITS +: TAG_BITS] <= first_tag;
+      if (grant_active && (coarse_bank == 2'(bank))) begin
         port0_row[bank*8 +: 8] <= coarse_address[9:2];
         port0_tag[bank*TAG_BITS +: TAG_BITS] <= {3'd0, 3'd0, lead_slot, grant_parity};
       end else begin
-        port0_row[bank*8 +: 8] <= pending_row[grant_parity][second];
-        port0_tag[bank*TAG_BITS +: TAG_BITS] <= {pending_lane[grant_parity][second], pending_port[grant_parity][second], pending_slot[grant_parity][second], grant_parity};
+        port0_row[bank*8 +: 8] <= second_row;
+        port0_tag[bank*TAG_BITS +: TAG_BITS] <= second_tag;
       end
     end
   end
 
-  // count what is left at the end of the window
+  // count what is left at the end of the window, one cycle later
+  logic [VT_CAPACITY-1:0] leftover;
+  logic                   leftover_valid;
+
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      leftover <= '0;
+      leftover_valid <= 1'b0;
+    end else begin
+      leftover_valid <= window_end;
+      for (int index = 0; index < VT_CAPACITY; index++) begin
+        leftover[index] <= window_end && pending_valid[grant_parity][index] && !granted[index];
+      end
+    end
+  end
+
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
       missed_valid <= 1'b0;
       missed_count <= '0;
     end else begin
-      missed_valid <= window_end;
+      missed_valid <= leftover_valid;
       missed_count <= '0;
-      if (window_end) begin
+      if (leftover_valid) begin
         logic [4:0] left;
         left = '0;
         for (int index = 0; index < VT_CAPACITY; index++) begin
-          left = left + 5'(pending_valid[grant_parity][index] && !granted[index]);
+          left = left + 5'(leftover[index]);
         end
         missed_count <= left;
       end

@@ -133,6 +133,7 @@ module sts_map
   logic [13:0] checked;
   logic [13:0] checked_first;
   logic [13:0] checked_head;
+
   logic        checked_ignored;
   logic [2:0]  checked_fault;
   logic [INDEX_BITS-1:0] checked_index;
@@ -141,16 +142,40 @@ module sts_map
   logic [3:0]  inverse_set_slot [2][VT_CAPACITY];
   logic        last_entry;
   logic        index_taken;
+  logic        reading;
+  logic        held_valid;
+  logic        held_last;
+  logic [2:0]  held_port;
+  logic [3:0]  held_slot;
 
   assign standby_page = !live_page;
-  assign checked = entry[standby_page][check_port][check_slot];
-  assign checked_first = entry[standby_page][check_port][0];
-  assign checked_head = entry[standby_page][check_port][check_slot[1:0]];
-  assign checked_index = checked[13:10];
   assign last_entry = (check_port == 3'd7) && (check_slot == 4'd11);
 
+  // read one entry a cycle, judge it in the next
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      held_valid <= 1'b0;
+      held_last <= 1'b0;
+      held_port <= '0;
+      held_slot <= '0;
+      checked <= '0;
+      checked_first <= '0;
+      checked_head <= '0;
+    end else begin
+      held_valid <= reading && (checked_fault == CHECK_PASSED);
+      held_last <= last_entry;
+      held_port <= check_port;
+      held_slot <= check_slot;
+      checked <= entry[standby_page][check_port][check_slot];
+      checked_first <= entry[standby_page][check_port][0];
+      checked_head <= entry[standby_page][check_port][check_slot[1:0]];
+    end
+  end
+
+  assign checked_index = checked[13:10];
+
   // skip members of an STS-12c or STS-3c
-  assign checked_ignored = ((check_slot != 4'd0) && (checked_first[2:0] == TYPE_STS12C)) || ((check_slot >= 4'd4) && (checked_head[2:0] == TYPE_STS3C));
+  assign checked_ignored = !held_valid || ((held_slot != 4'd0) && (checked_first[2:0] == TYPE_STS12C)) || ((held_slot >= 4'd4) && (checked_head[2:0] == TYPE_STS3C));
 
   always_comb begin
     index_taken = 1'b0;
@@ -164,7 +189,7 @@ module sts_map
   always_comb begin
     checked_fault = CHECK_PASSED;
     if (!checked_ignored) begin
-      if ((checked[2:0] > TYPE_VT) || ((checked[2:0] == TYPE_STS3C) && (check_slot >= 4'd4)) || ((checked[2:0] == TYPE_STS12C) && (check_slot != 4'd0))) begin
+      if ((checked[2:0] > TYPE_VT) || ((checked[2:0] == TYPE_STS3C) && (held_slot >= 4'd4)) || ((checked[2:0] == TYPE_STS12C) && (held_slot != 4'd0))) begin
         checked_fault = CHECK_TYPE;
       end else if ((checked[2:0] == TYPE_STS3C) && (checked[9:6] > 4'd3)) begin
         checked_fault = CHECK_HEAD_SLOT;
@@ -186,6 +211,7 @@ module sts_map
       check_slot <= '0;
       check_result <= CHECK_PASSED;
       check_entry <= '0;
+      reading <= 1'b0;
     end else begin
       case (swap_state)
         SWAP_IDLE: begin
@@ -195,15 +221,19 @@ module sts_map
             check_slot <= '0;
             check_result <= CHECK_PASSED;
             check_entry <= '0;
+            reading <= 1'b1;
           end
         end
         SWAP_CHECK: begin
           if (checked_fault != CHECK_PASSED) begin
             swap_state <= SWAP_IDLE;
             check_result <= checked_fault;
-            check_entry <= {check_port, check_slot};
-          end else if (last_entry) begin
+            check_entry <= {held_port, held_slot};
+            reading <= 1'b0;
+          end else if (held_valid && held_last) begin
             swap_state <= SWAP_ARMED;
+          end else if (last_entry) begin
+            reading <= 1'b0;
           end else if (check_slot == 4'd11) begin
             check_slot <= '0;
             check_port <= check_port + 3'd1;
@@ -247,8 +277,8 @@ module sts_map
         for (int index = 0; index < VT_CAPACITY; index++) begin
           if (checked_index == index) begin
             inverse_set_valid[standby_page][index] <= 1'b1;
-            inverse_set_port[standby_page][index] <= check_port;
-            inverse_set_slot[standby_page][index] <= check_slot;
+            inverse_set_port[standby_page][index] <= held_port;
+            inverse_set_slot[standby_page][index] <= held_slot;
           end
         end
       end
