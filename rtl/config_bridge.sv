@@ -43,6 +43,8 @@ module config_bridge
 
   typedef enum logic [2:0] {
     BRIDGE_IDLE,
+    BRIDGE_CAPTURE,
+    BRIDGE_DECODE,
     BRIDGE_VT_ACCESS,
     BRIDGE_VT_WAIT,
     BRIDGE_ANSWERED
@@ -51,7 +53,10 @@ module config_bridge
   bridge_state_t state;
   logic        request_sync;
   logic [1:0]  wait_count;
-  logic        start;
+  logic        decode;
+  logic [9:0]  access_address;
+  logic [31:0] access_wdata;
+  logic        access_write;
   logic        region_register;
   logic        region_sts;
   logic        region_vt;
@@ -76,33 +81,43 @@ module config_bridge
     .data_out (request_sync)
   );
 
-  // decode the held address
-  // hold an access for the cycle in which the count's upper half catches up
-  assign start = (state == BRIDGE_IDLE) && request_sync && !missed_carry;
-  assign region_register = (held_address[9:8] == 2'b00);
-  assign region_sts = (held_address[9:8] == 2'b01);
-  assign region_vt = held_address[9];
-  assign register_index = held_address[7:0];
-  assign sts_page = held_address[7];
-  assign sts_port = held_address[6:4];
-  assign sts_slot = held_address[3:0];
-  assign sts_slot_valid = (held_address[3:0] <= 4'd11);
-  assign map_page = region_vt ? held_address[8] : held_address[7];
+  // copy the held access into core registers as it starts
+  always_ff @(posedge clock) begin
+    if ((state == BRIDGE_IDLE) && request_sync) begin
+      access_address <= held_address;
+      access_wdata <= held_wdata;
+      access_write <= held_write;
+    end
+  end
+
+  // Decode one cycle after the copy, once the map read is registered, and once
+  // the missed count is whole, so a read never sees the cycle in which its
+  // upper half catches up.
+  assign decode = (state == BRIDGE_DECODE) && !missed_carry;
+  assign region_register = (access_address[9:8] == 2'b00);
+  assign region_sts = (access_address[9:8] == 2'b01);
+  assign region_vt = access_address[9];
+  assign register_index = access_address[7:0];
+  assign sts_page = access_address[7];
+  assign sts_port = access_address[6:4];
+  assign sts_slot = access_address[3:0];
+  assign sts_slot_valid = (access_address[3:0] <= 4'd11);
+  assign map_page = region_vt ? access_address[8] : access_address[7];
   assign map_write_refused = (map_page == live_page) || swap_pending;
 
   // STS entry as the register map shows it
-  assign sts_write_data = {held_wdata[19:16], held_wdata[11:8], held_wdata[6:4], held_wdata[2:0]};
+  assign sts_write_data = {access_wdata[19:16], access_wdata[11:8], access_wdata[6:4], access_wdata[2:0]};
 
-  assign sts_write_enable = start && held_write && region_sts && sts_slot_valid && !map_write_refused;
-  assign swap_request = start && held_write && region_register && (register_index == 8'd1) && held_wdata[0] && !swap_pending;
-  assign status_clear = start && held_write && region_register && (register_index == 8'd2);
-  assign missed_clear = start && held_write && region_register && (register_index == 8'd3);
+  assign sts_write_enable = decode && access_write && region_sts && sts_slot_valid && !map_write_refused;
+  assign swap_request = decode && access_write && region_register && (register_index == 8'd1) && access_wdata[0] && !swap_pending;
+  assign status_clear = decode && access_write && region_register && (register_index == 8'd2);
+  assign missed_clear = decode && access_write && region_register && (register_index == 8'd3);
 
   assign vt_access_enable = (state == BRIDGE_VT_ACCESS);
-  assign vt_access_write = held_write;
-  assign vt_access_page = held_address[8];
-  assign vt_access_address = held_address[7:0];
-  assign vt_access_wdata = held_wdata;
+  assign vt_access_write = access_write;
+  assign vt_access_page = access_address[8];
+  assign vt_access_address = access_address[7:0];
+  assign vt_access_wdata = access_wdata;
 
   assign status = {1'b0, check_entry, 6'd0, realigned_sticky, missed_sticky, misaligned_sticky, 1'b0, check_result, egress_running, locked, swap_pending, live_page};
 
@@ -117,11 +132,19 @@ module config_bridge
     end else begin
       case (state)
         BRIDGE_IDLE: begin
-          if (start) begin
+          if (request_sync) begin
+            state <= BRIDGE_CAPTURE;
+          end
+        end
+        BRIDGE_CAPTURE: begin
+          state <= BRIDGE_DECODE;
+        end
+        BRIDGE_DECODE: begin
+          if (decode) begin
             answer_rdata <= '0;
             answer_error <= 1'b0;
             if (region_vt) begin
-              if (held_write && map_write_refused) begin
+              if (access_write && map_write_refused) begin
                 answer_error <= 1'b1;
                 acknowledge <= 1'b1;
                 state <= BRIDGE_ANSWERED;
@@ -131,9 +154,9 @@ module config_bridge
             end else if (region_sts) begin
               acknowledge <= 1'b1;
               state <= BRIDGE_ANSWERED;
-              if (!sts_slot_valid || (held_write && map_write_refused)) begin
+              if (!sts_slot_valid || (access_write && map_write_refused)) begin
                 answer_error <= 1'b1;
-              end else if (!held_write) begin
+              end else if (!access_write) begin
                 answer_rdata <= {12'd0, sts_read_data[13:10], 4'd0, sts_read_data[9:6], 1'b0, sts_read_data[5:3], 1'b0, sts_read_data[2:0]};
               end
             end else begin
@@ -141,17 +164,17 @@ module config_bridge
               state <= BRIDGE_ANSWERED;
               case (register_index)
                 8'd0: begin
-                  answer_error <= held_write;
-                  answer_rdata <= held_write ? 32'd0 : IDENTITY;
+                  answer_error <= access_write;
+                  answer_rdata <= access_write ? 32'd0 : IDENTITY;
                 end
                 8'd1: begin
-                  answer_error <= held_write && held_wdata[0] && swap_pending;
+                  answer_error <= access_write && access_wdata[0] && swap_pending;
                 end
                 8'd2: begin
-                  answer_rdata <= held_write ? 32'd0 : status;
+                  answer_rdata <= access_write ? 32'd0 : status;
                 end
                 8'd3: begin
-                  answer_rdata <= held_write ? 32'd0 : missed_total;
+                  answer_rdata <= access_write ? 32'd0 : missed_total;
                 end
                 default: begin
                   answer_error <= 1'b1;
@@ -167,7 +190,7 @@ module config_bridge
         BRIDGE_VT_WAIT: begin
           wait_count <= wait_count + 2'd1;
           if (wait_count == 2'd2) begin
-            answer_rdata <= held_write ? 32'd0 : vt_access_rdata;
+            answer_rdata <= access_write ? 32'd0 : vt_access_rdata;
             acknowledge <= 1'b1;
             state <= BRIDGE_ANSWERED;
           end
@@ -204,9 +227,9 @@ module config_bridge
       missed_carry <= 1'b0;
     end else begin
       if (status_clear) begin
-        misaligned_sticky <= misaligned | (misaligned_sticky & ~held_wdata[15:8]);
-        missed_sticky <= (missed_valid && (missed_count != '0)) || (missed_sticky && !held_wdata[16]);
-        realigned_sticky <= realigned || (realigned_sticky && !held_wdata[17]);
+        misaligned_sticky <= misaligned | (misaligned_sticky & ~access_wdata[15:8]);
+        missed_sticky <= (missed_valid && (missed_count != '0)) || (missed_sticky && !access_wdata[16]);
+        realigned_sticky <= realigned || (realigned_sticky && !access_wdata[17]);
       end else begin
         misaligned_sticky <= misaligned_sticky | misaligned;
         missed_sticky <= missed_sticky || (missed_valid && (missed_count != '0));

@@ -134,9 +134,11 @@ module grooming_switch
   logic        fill_parity;
   logic        fill_vt_column;
   logic        fill_page;
+  logic        fill_page_next;
   logic        fill_start;
 
-  assign frame_end = (lead_row == 4'd8) && (lead_column == 7'd89) && (lead_slot == 4'd11);
+  // swap one cycle before the first window of a frame is latched
+  assign frame_end = (lead_row == 4'd8) && (lead_column == 7'd89) && (lead_slot == 4'd10);
 
   sts_map #(
     .VT_CAPACITY (VT_CAPACITY)
@@ -156,7 +158,8 @@ module grooming_switch
     .swap_request  (swap_request),
     .lead_running  (lead_running),
     .frame_end     (frame_end),
-    .fill_page     (fill_page),
+    .fill_page      (fill_page),
+    .fill_page_next (fill_page_next),
     .live_page     (live_page),
     .swap_pending  (swap_pending),
     .check_result  (check_result),
@@ -198,7 +201,6 @@ module grooming_switch
 
   // fine requests and grants
   logic [1:0]  request_write;
-  logic        request_set;
   logic [7:0]  request_index;
   logic [3:0]  request_bank;
   logic [15:0] request_row;
@@ -227,7 +229,6 @@ module grooming_switch
     .lookup_address (lookup_address),
     .lookup_data    (lookup_data),
     .request_write  (request_write),
-    .request_set    (request_set),
     .request_index  (request_index),
     .request_bank   (request_bank),
     .request_row    (request_row),
@@ -239,6 +240,7 @@ module grooming_switch
     .fill_parity    (fill_parity),
     .fill_vt_column (fill_vt_column),
     .fill_page      (fill_page),
+    .fill_page_next (fill_page_next),
     .fill_start     (fill_start)
   );
 
@@ -263,7 +265,6 @@ module grooming_switch
     .grant_parity  (grant_parity),
     .write_address (write_address),
     .request_write (request_write),
-    .request_set   (request_set),
     .request_index (request_index),
     .request_bank  (request_bank),
     .request_row   (request_row),

@@ -12,7 +12,6 @@ module read_scheduler
   input  logic        grant_parity,
   input  logic [9:0]  write_address,
   input  logic [1:0]  request_write,
-  input  logic        request_set,
   input  logic [7:0]  request_index,
   input  logic [3:0]  request_bank,
   input  logic [15:0] request_row,
@@ -30,6 +29,9 @@ module read_scheduler
   output logic [4:0]  missed_count
 );
 
+  // Request {bank[1:0], row[7:0], lane[2:0], port[2:0], slot[3:0]}
+  localparam int REQUEST_BITS = 20;
+
   // Tag {lane[2:0], port[2:0], slot[3:0], parity}
   localparam int TAG_BITS = 11;
 
@@ -38,45 +40,85 @@ module read_scheduler
   // that the write uses in the same macro cycle.
   localparam logic [9:0] COARSE_DISTANCE = 10'd413;
 
-  logic       pending_valid [2][VT_CAPACITY];
-  logic [1:0] pending_bank [2][VT_CAPACITY];
-  logic [7:0] pending_row [2][VT_CAPACITY];
-  logic [2:0] pending_lane [2][VT_CAPACITY];
-  logic [2:0] pending_port [2][VT_CAPACITY];
-  logic [3:0] pending_slot [2][VT_CAPACITY];
+  logic                    window_end;
+  logic [VT_CAPACITY-1:0]  next_valid;
+  logic [REQUEST_BITS-1:0] next_request [VT_CAPACITY];
+  logic [VT_CAPACITY-1:0]  current_valid;
+  logic [REQUEST_BITS-1:0] current_request [VT_CAPACITY];
+  logic [VT_CAPACITY-1:0]  incoming_valid;
+  logic [REQUEST_BITS-1:0] incoming_request [VT_CAPACITY];
 
-  logic [VT_CAPACITY-1:0] granted;
+  assign window_end = (lead_slot == 4'd11);
+
+  // route the two new requests of a cycle to their entries
+  always_comb begin
+    for (int index = 0; index < VT_CAPACITY; index++) begin
+      incoming_valid[index] = 1'b0;
+      incoming_request[index] = next_request[index];
+      for (int half = 0; half < 2; half++) begin
+        if (request_write[half] && (request_index[half*4 +: 4] == 4'(index))) begin
+          incoming_valid[index] = 1'b1;
+          incoming_request[index] = {request_bank[half*2 +: 2], request_row[half*8 +: 8], request_lane[half*3 +: 3], request_port[half*3 +: 3], request_slot[half*4 +: 4]};
+        end
+      end
+    end
+  end
+
+  // Collect the next window's requests. At the window's end they move, with
+  // any written in that cycle, to the current set.
+  logic next_clock;
+
+  clock_gate u_next_gate (
+    .clock       (clock),
+    .enable      ((request_write != 2'b00) || window_end),
+    .test_enable (test_enable),
+    .gated_clock (next_clock)
+  );
+
+  always_ff @(posedge next_clock or negedge reset_n) begin
+    if (!reset_n) begin
+      next_valid <= '0;
+      for (int index = 0; index < VT_CAPACITY; index++) begin
+        next_request[index] <= '0;
+      end
+    end else begin
+      for (int index = 0; index < VT_CAPACITY; index++) begin
+        next_valid[index] <= !window_end && (next_valid[index] || incoming_valid[index]);
+        next_request[index] <= incoming_request[index];
+      end
+    end
+  end
+
+  // bank of the write in the macro cycle of this grant
   logic [1:0] write_bank;
   logic [1:0] coarse_bank;
   logic [9:0] coarse_address;
-  logic       window_end;
 
-  logic [VT_CAPACITY-1:0] bank_mask [BANKS];
+  assign write_bank = write_address[1:0] + 2'd1;
+  assign coarse_address = write_address - COARSE_DISTANCE;
+  assign coarse_bank = coarse_address[1:0];
+
+  // Pick the two oldest current requests of each bank. A prefix scan over the
+  // entries tells whether none, one, or two or more older ones wait in the bank,
+  // so both picks come out one-hot in a few gate levels.
   logic [VT_CAPACITY-1:0] first_pick [BANKS];
   logic [VT_CAPACITY-1:0] second_pick [BANKS];
   logic [BANKS-1:0]       first_found;
   logic [BANKS-1:0]       port0_free;
   logic [BANKS-1:0]       port0_fine;
+  logic [VT_CAPACITY-1:0] granted;
 
-  // bank of the write in the macro cycle of this grant
-  assign write_bank = write_address[1:0] + 2'd1;
-  assign coarse_address = write_address - COARSE_DISTANCE;
-  assign coarse_bank = coarse_address[1:0];
-  assign window_end = (lead_slot == 4'd11);
-
-  // Pick the two oldest current requests of each bank. A prefix scan over the
-  // entries tells whether none, one, or two or more older ones wait in the bank,
-  // so both picks come out one-hot in a few gate levels.
   always_comb begin
     for (int bank = 0; bank < BANKS; bank++) begin
-      logic [VT_CAPACITY-1:0] older_one;
-      logic [VT_CAPACITY-1:0] older_two;
+      logic [VT_CAPACITY-1:0] bank_mask;
       logic [VT_CAPACITY-1:0] scan_one;
       logic [VT_CAPACITY-1:0] scan_two;
+      logic [VT_CAPACITY-1:0] older_one;
+      logic [VT_CAPACITY-1:0] older_two;
       for (int index = 0; index < VT_CAPACITY; index++) begin
-        bank_mask[bank][index] = pending_valid[grant_parity][index] && (pending_bank[grant_parity][index] == 2'(bank));
+        bank_mask[index] = current_valid[index] && (current_request[index][19:18] == 2'(bank));
       end
-      scan_one = bank_mask[bank];
+      scan_one = bank_mask;
       scan_two = '0;
       for (int step = 1; step < VT_CAPACITY; step = step * 2) begin
         logic [VT_CAPACITY-1:0] shifted_one;
@@ -88,9 +130,9 @@ module read_scheduler
       end
       older_one = scan_one << 1;
       older_two = scan_two << 1;
-      first_pick[bank] = bank_mask[bank] & ~older_one;
-      second_pick[bank] = bank_mask[bank] & older_one & ~older_two;
-      first_found[bank] = |bank_mask[bank];
+      first_pick[bank] = bank_mask & ~older_one;
+      second_pick[bank] = bank_mask & older_one & ~older_two;
+      first_found[bank] = |bank_mask;
     end
   end
 
@@ -107,65 +149,32 @@ module read_scheduler
     end
   end
 
-  // request sets, one clock gate each
-  for (genvar set = 0; set < 2; set++) begin : g_set
-    logic gated_clock;
-    logic set_enable;
+  // Hold the current window's requests. Granted ones leave, and at the
+  // window's end the leftovers are dropped and the next set moves in.
+  logic current_clock;
 
-    assign set_enable = ((request_write != 2'b00) && (request_set == set)) || (grant_parity == set);
+  clock_gate u_current_gate (
+    .clock       (clock),
+    .enable      ((current_valid != '0) || window_end),
+    .test_enable (test_enable),
+    .gated_clock (current_clock)
+  );
 
-    clock_gate u_gate (
-      .clock       (clock),
-      .enable      (set_enable),
-      .test_enable (test_enable),
-      .gated_clock (gated_clock)
-    );
-
-    logic       set_valid [VT_CAPACITY];
-    logic [1:0] set_bank [VT_CAPACITY];
-    logic [7:0] set_row [VT_CAPACITY];
-    logic [2:0] set_lane [VT_CAPACITY];
-    logic [2:0] set_port [VT_CAPACITY];
-    logic [3:0] set_slot [VT_CAPACITY];
-
-    always_ff @(posedge gated_clock or negedge reset_n) begin
-      if (!reset_n) begin
-        for (int index = 0; index < VT_CAPACITY; index++) begin
-          set_valid[index] <= 1'b0;
-          set_bank[index] <= '0;
-          set_row[index] <= '0;
-          set_lane[index] <= '0;
-          set_port[index] <= '0;
-          set_slot[index] <= '0;
-        end
-      end else begin
-        for (int index = 0; index < VT_CAPACITY; index++) begin
-          if (grant_parity == set) begin
-            if (granted[index] || window_end) begin
-              set_valid[index] <= 1'b0;
-            end
-          end
-          for (int half = 0; half < 2; half++) begin
-            if (request_write[half] && (request_set == set) && (request_index[half*4 +: 4] == index)) begin
-              set_valid[index] <= 1'b1;
-              set_bank[index] <= request_bank[half*2 +: 2];
-              set_row[index] <= request_row[half*8 +: 8];
-              set_lane[index] <= request_lane[half*3 +: 3];
-              set_port[index] <= request_port[half*3 +: 3];
-              set_slot[index] <= request_slot[half*4 +: 4];
-            end
-          end
+  always_ff @(posedge current_clock or negedge reset_n) begin
+    if (!reset_n) begin
+      current_valid <= '0;
+      for (int index = 0; index < VT_CAPACITY; index++) begin
+        current_request[index] <= '0;
+      end
+    end else begin
+      for (int index = 0; index < VT_CAPACITY; index++) begin
+        if (window_end) begin
+          current_valid[index] <= next_valid[index] || incoming_valid[index];
+          current_request[index] <= incoming_request[index];
+        end else if (granted[index]) begin
+          current_valid[index] <= 1'b0;
         end
       end
-    end
-
-    for (genvar index = 0; index < VT_CAPACITY; index++) begin : g_index
-      assign pending_valid[set][index] = set_valid[index];
-      assign pending_bank[set][index] = set_bank[index];
-      assign pending_row[set][index] = set_row[index];
-      assign pending_lane[set][index] = set_lane[index];
-      assign pending_port[set][index] = set_port[index];
-      assign pending_slot[set][index] = set_slot[index];
     end
   end
 
@@ -178,7 +187,7 @@ module read_scheduler
     end else begin
       for (int bank = 0; bank < BANKS; bank++) begin
         port0_read[bank] <= port0_fine[bank];
-        port0_coarse[bank] <= grant_active && (coarse_bank == bank);
+        port0_coarse[bank] <= grant_active && (coarse_bank == 2'(bank));
         port1_read[bank] <= first_found[bank];
       end
     end
@@ -186,32 +195,26 @@ module read_scheduler
 
   always_ff @(posedge clock) begin
     for (int bank = 0; bank < BANKS; bank++) begin
-      logic [7:0]          first_row;
-      logic [7:0]          second_row;
-      logic [TAG_BITS-1:0] first_tag;
-      logic [TAG_BITS-1:0] second_tag;
-      first_row = '0;
-      second_row = '0;
-      first_tag = '0;
-      second_tag = '0;
+      logic [REQUEST_BITS-1:0] first_request;
+      logic [REQUEST_BITS-1:0] second_request;
+      first_request = '0;
+      second_request = '0;
       for (int index = 0; index < VT_CAPACITY; index++) begin
         if (first_pick[bank][index]) begin
-          first_row = first_row | pending_row[grant_parity][index];
-          first_tag = first_tag | {pending_lane[grant_parity][index], pending_port[grant_parity][index], pending_slot[grant_parity][index], grant_parity};
+          first_request = first_request | current_request[index];
         end
         if (second_pick[bank][index]) begin
-          second_row = second_row | pending_row[grant_parity][index];
-          second_tag = second_tag | {pending_lane[grant_parity][index], pending_port[grant_parity][index], pending_slot[grant_parity][index], grant_parity};
+          second_request = second_request | current_request[index];
         end
       end
-      port1_row[bank*8 +: 8] <= first_row;
-      port1_tag[bank*TAG_BITS +: TAG_BITS] <= first_tag;
+      port1_row[bank*8 +: 8] <= first_request[17:10];
+      port1_tag[bank*TAG_BITS +: TAG_BITS] <= {first_request[9:0], grant_parity};
       if (grant_active && (coarse_bank == 2'(bank))) begin
         port0_row[bank*8 +: 8] <= coarse_address[9:2];
         port0_tag[bank*TAG_BITS +: TAG_BITS] <= {3'd0, 3'd0, lead_slot, grant_parity};
       end else begin
-        port0_row[bank*8 +: 8] <= second_row;
-        port0_tag[bank*TAG_BITS +: TAG_BITS] <= second_tag;
+        port0_row[bank*8 +: 8] <= second_request[17:10];
+        port0_tag[bank*TAG_BITS +: TAG_BITS] <= {second_request[9:0], grant_parity};
       end
     end
   end
@@ -226,9 +229,7 @@ module read_scheduler
       leftover_valid <= 1'b0;
     end else begin
       leftover_valid <= window_end;
-      for (int index = 0; index < VT_CAPACITY; index++) begin
-        leftover[index] <= window_end && pending_valid[grant_parity][index] && !granted[index];
-      end
+      leftover <= window_end ? (current_valid & ~granted) : '0;
     end
   end
 

@@ -95,10 +95,13 @@ module reorder_buffer
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
       egress_byte <= '0;
-    end else if (egress_running) begin
-      egress_byte <= entry[!fill_parity][egress_slot];
     end else begin
       egress_byte <= '0;
+      for (int slot = 0; slot < SLOTS; slot++) begin
+        if (egress_running && (egress_slot == 4'(slot))) begin
+          egress_byte <= entry[!fill_parity][slot];
+        end
+      end
     end
   end
 

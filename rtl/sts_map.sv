@@ -20,6 +20,7 @@ module sts_map
   input  logic        lead_running,
   input  logic        frame_end,
   input  logic        fill_page,
+  input  logic        fill_page_next,
   output logic        live_page,
   output logic        swap_pending,
   output logic [2:0]  check_result,
@@ -75,45 +76,57 @@ module sts_map
     end
   end
 
-  // read port for the register map
-  always_comb begin
-    read_data = '0;
-    for (int port = 0; port < PORTS; port++) begin
-      for (int slot = 0; slot < SLOTS; slot++) begin
-        if ((read_port == port) && (read_slot == slot)) begin
-          read_data = entry[read_page][port][slot];
+  // read port for the register map, registered
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      read_data <= '0;
+    end else begin
+      read_data <= '0;
+      for (int port = 0; port < PORTS; port++) begin
+        for (int slot = 0; slot < SLOTS; slot++) begin
+          if ((read_port == 3'(port)) && (read_slot == 4'(slot))) begin
+            read_data <= entry[read_page][port][slot];
+          end
         end
       end
     end
   end
 
-  // resolve the byte source of every egress STS-1 on the fill page
-  always_comb begin
-    for (int port = 0; port < PORTS; port++) begin
-      for (int slot = 0; slot < SLOTS; slot++) begin
-        logic [13:0] first;
-        logic [13:0] head;
-        logic [13:0] own;
-        int index;
-        index = port * SLOTS + slot;
-        first = entry[fill_page][port][0];
-        head = entry[fill_page][port][slot % 4];
-        own = entry[fill_page][port][slot];
-        source_kind[index*2 +: 2] = SOURCE_ZERO;
-        source_port[index*3 +: 3] = own[5:3];
-        source_slot[index*4 +: 4] = own[9:6];
-        if (first[2:0] == TYPE_STS12C) begin
-          source_kind[index*2 +: 2] = SOURCE_COARSE;
-          source_port[index*3 +: 3] = first[5:3];
-          source_slot[index*4 +: 4] = 4'(slot);
-        end else if (head[2:0] == TYPE_STS3C) begin
-          source_kind[index*2 +: 2] = SOURCE_COARSE;
-          source_port[index*3 +: 3] = head[5:3];
-          source_slot[index*4 +: 4] = head[9:6] + 4'(slot - slot % 4);
-        end else if (own[2:0] == TYPE_STS1) begin
-          source_kind[index*2 +: 2] = SOURCE_COARSE;
-        end else if (own[2:0] == TYPE_VT) begin
-          source_kind[index*2 +: 2] = SOURCE_VT;
+  // Resolve the byte source of every egress STS-1 on the page that the fill
+  // stage uses in the next cycle, and register it, so that the reorder buffers
+  // start from flip-flops.
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      source_kind <= '0;
+      source_port <= '0;
+      source_slot <= '0;
+    end else begin
+      for (int port = 0; port < PORTS; port++) begin
+        for (int slot = 0; slot < SLOTS; slot++) begin
+          logic [13:0] first;
+          logic [13:0] head;
+          logic [13:0] own;
+          int index;
+          index = port * SLOTS + slot;
+          first = entry[fill_page_next][port][0];
+          head = entry[fill_page_next][port][slot % 4];
+          own = entry[fill_page_next][port][slot];
+          source_kind[index*2 +: 2] <= SOURCE_ZERO;
+          source_port[index*3 +: 3] <= own[5:3];
+          source_slot[index*4 +: 4] <= own[9:6];
+          if (first[2:0] == TYPE_STS12C) begin
+            source_kind[index*2 +: 2] <= SOURCE_COARSE;
+            source_port[index*3 +: 3] <= first[5:3];
+            source_slot[index*4 +: 4] <= 4'(slot);
+          end else if (head[2:0] == TYPE_STS3C) begin
+            source_kind[index*2 +: 2] <= SOURCE_COARSE;
+            source_port[index*3 +: 3] <= head[5:3];
+            source_slot[index*4 +: 4] <= head[9:6] + 4'(slot - slot % 4);
+          end else if (own[2:0] == TYPE_STS1) begin
+            source_kind[index*2 +: 2] <= SOURCE_COARSE;
+          end else if (own[2:0] == TYPE_VT) begin
+            source_kind[index*2 +: 2] <= SOURCE_VT;
+          end
         end
       end
     end
@@ -166,7 +179,14 @@ module sts_map
       held_last <= last_entry;
       held_port <= check_port;
       held_slot <= check_slot;
-      checked <= entry[standby_page][check_port][check_slot];
+      checked <= '0;
+      for (int port = 0; port < PORTS; port++) begin
+        for (int slot = 0; slot < SLOTS; slot++) begin
+          if ((check_port == 3'(port)) && (check_slot == 4'(slot))) begin
+            checked <= entry[standby_page][port][slot];
+          end
+        end
+      end
       checked_first <= entry[standby_page][check_port][0];
       checked_head <= entry[standby_page][check_port][check_slot[1:0]];
     end

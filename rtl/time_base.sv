@@ -23,10 +23,13 @@ module time_base
 );
 
   // Lead and egress positions reload from the ingress position. The lead side
-  // shows the egress position 30 cycles ahead of the egress pins (ingress
-  // position 400, row 0 column 33 slot 4), the egress side the one that the
-  // output registers load next (ingress position 429, column 35 slot 9).
-  localparam logic [16:0] LEAD_RELOAD = {2'd0, 4'd0, 7'd33, 4'd4};
+  // shows the egress position 30 cycles ahead of the egress pins. It reloads one
+  // cycle early, at the last position of the multiframe (ingress position 399,
+  // row 0 column 33 slot 3), so that the first window is latched while running.
+  // The egress side shows the position that the output registers load next
+  // (ingress position 429, column 35 slot 9).
+  localparam logic [16:0] LEAD_RELOAD = {2'd0, 4'd0, 7'd33, 4'd3};
+  localparam logic [16:0] LEAD_LAST = {2'd3, 4'd8, 7'd89, 4'd11};
   localparam logic [16:0] EGRESS_RELOAD = {2'd0, 4'd0, 7'd35, 4'd9};
 
   logic [16:0] position;
@@ -74,7 +77,7 @@ module time_base
     end else begin
       if (locked || lock_now) begin
         if (current == LEAD_RELOAD) begin
-          lead_position <= '0;
+          lead_position <= LEAD_LAST;
           lead_running <= 1'b1;
         end else begin
           lead_position <= next_position(lead_position);
