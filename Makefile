@@ -1,0 +1,66 @@
+# Grooming switch build
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+.SUFFIXES:
+
+TOP := grooming_switch
+CONFIG := signoff/$(TOP).toml
+PYTHON ?= python3
+
+BUILD := build
+KIT := $(BUILD)/kit
+FLOW := $(BUILD)/flow
+STAMPS := $(FLOW)/stamps
+
+RTL_FILES = $(shell sed -e 's://.*$$::' -e 's/\#.*$$//' rtl/files.f)
+FUNC_SDC := constraints/func.sdc constraints/common.sdc
+SHIFT_SDC := constraints/shift.sdc constraints/common.sdc
+
+.PHONY: all kit early floorplan place clean FORCE
+
+all: synth
+
+# Content digests
+# A digest file is rewritten only when the content of its inputs changes, and every stage
+# depends on its digest, so a stage reruns on new content and never on a newer date alone.
+# The first argument lists files, the optional second one is a command whose output counts too.
+define write_digest
+@mkdir -p $(@D)
+@{ sha256sum $(1); $(if $(2),$(2);) } > $@.new
+@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "make: inputs of $(basename $(@F)) changed"; fi
+endef
+
+FORCE:
+
+# Technology kit
+KIT_SOURCES = $(FLOW_HOME)/platforms/sky130hd \
+	$(addprefix $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/,gds lef lib maglef spice verilog) \
+	$(addprefix $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__,ss_100C_1v60.lib ff_n40C_1v95.lib tt_025C_1v80.lib)
+
+$(STAMPS)/kit.sha256: FORCE
+	@test -n "$(PDK_ROOT)" -a -n "$(FLOW_HOME)" || { echo "make: PDK_ROOT and FLOW_HOME must be set" >&2; exit 1; }
+	$(call write_digest,scripts/make_kit.py $$(find $(KIT_SOURCES) -type f | sort))
+
+$(KIT)/MANIFEST.sha256: $(STAMPS)/kit.sha256
+	$(PYTHON) scripts/make_kit.py --out $(KIT)
+
+kit: $(KIT)/MANIFEST.sha256
+
+# Synthesis and equivalence
+include tools/synth.mk
+
+# Constraints against the synthesized netlist
+early: $(NETLIST)
+	signoff run $(CONFIG) --early $(NETLIST) --out $(FLOW)/early
+
+# Layout stages
+-include tools/layout.mk
+ifeq ($(wildcard tools/layout.mk),)
+floorplan place:
+	@echo "make: $@ is defined in tools/layout.mk, which is not there yet" >&2; exit 1
+endif
+
+clean:
+	rm -rf $(KIT) $(STAMPS) $(CLEAN_DIRS) $(FLOW)/early
