@@ -2,7 +2,7 @@
 module address_generator
   import grooming_pkg::*;
 #(
-  parameter int VT_CAPACITY = 12
+  parameter int VT_CAPACITY = 8
 ) (
   input  logic        clock,
   input  logic        reset_n,

@@ -2,7 +2,7 @@
 module grooming_switch
   import grooming_pkg::*;
 #(
-  parameter int VT_CAPACITY = 12
+  parameter int VT_CAPACITY = 8
 ) (
   input  logic        core_clk,
   input  logic        core_rst_n,

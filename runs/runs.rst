@@ -1,0 +1,56 @@
+====
+Runs
+====
+
+One row for each run that decided something. Slack is the worst setup slack
+on core_clk in ``func`` at ss_100C_1v60. A dash means that the stage did not
+measure the figure. Each row names the commit of the RTL and scripts that it
+ran on, and the record that explains it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Cells
+     - Area (um2)
+     - Record
+   * - synth-1
+     - 4470648
+     - synthesis, VT_CAPACITY 12
+     - -2.688 (ideal clocks)
+     - -480.5
+     - --
+     - --
+     - --
+     - 40,063
+     - 2,324,631
+     - `First synthesis <first_synthesis.rst>`_
+   * - synth-2
+     - 73f57aa
+     - synthesis, VT_CAPACITY 12
+     - +0.385 (ideal clocks)
+     - 0
+     - --
+     - --
+     - --
+     - 45,795
+     - 2,345,226
+     - `First synthesis <first_synthesis.rst>`_
+   * - synth-vt8 to synth-vt16
+     - 52e5db1
+     - synthesis, VT_CAPACITY 8, 10, 12, 16
+     - --
+     - --
+     - --
+     - --
+     - --
+     - 39,818 to 43,919
+     - 2,338,827 to 2,376,594
+     - `VT capacity <vt_capacity.rst>`_
