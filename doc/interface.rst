@@ -6,7 +6,7 @@ Ports
 =====
 
 The top level is ``grooming_switch`` with one parameter, ``VT_CAPACITY``
-(default 12, legal 8 to 16). Frame positions, time slots and VT positions are
+(default 8, legal 8 to 16). Frame positions, time slots and VT positions are
 those of the Grooming Switch Specification, section Frame reference.
 
 .. list-table::
@@ -236,7 +236,7 @@ addresses. ``apb_paddr[1:0]`` is ignored.
    * - 0x000
      - ID
      - RO
-     - {16'h4753, 8'h01, 8'(VT_CAPACITY)}, 0x4753010C at 12
+     - {16'h4753, 8'h01, 8'(VT_CAPACITY)}, 0x47530108 at 8
    * - 0x004
      - CONTROL
      - WO, reads 0

@@ -24,9 +24,10 @@ The block is flat and is built on the sky130hd library of the sky130A PDK with
 ten ``sky130_sram_1kbyte_1rw1r_32x256_8`` macros (256 words of 32 bits, one
 read/write port and one read port). core_clk runs at 77.76 MHz (12.86 ns),
 the STS-12 byte rate, and apb_clk at 50 MHz. The parameter ``VT_CAPACITY``
-(default 12, legal 8 to 16) is the number of egress STS-1s that can be
-VT-groomed at once. It is fixed after the first synthesis at the value whose
-cell count is nearest the size estimate.
+(legal 8 to 16) is the number of egress STS-1s that can be VT-groomed at
+once. It was fixed after the first synthesis at the value whose cell count is
+nearest the size estimate of 37,000 cells, which is 8 (see the run record VT
+capacity).
 
 Ports, registers and every behaviour seen at them are given in the Grooming
 Switch Interface Specification.
