@@ -1,0 +1,49 @@
+# Layout settings
+
+# Every stage
+set_thread_count 8
+set ::env(PLACE_SITE) unithd
+set ::env(TAP_CELL_NAME) sky130_fd_sc_hd__tapvpwrvgnd_1
+set ::env(MIN_ROUTING_LAYER) met1
+set ::env(MAX_ROUTING_LAYER) met4
+set ::env(MIN_CLK_ROUTING_LAYER) met3
+set ::env(DONT_USE_CELLS) {
+  sky130_fd_sc_hd__probe_p_8 sky130_fd_sc_hd__probec_p_8 sky130_fd_sc_hd__lpflow_*
+}
+
+# Floorplan
+set ::env(CORE_UTILIZATION) 46
+set ::env(CORE_ASPECT_RATIO) [expr {2.0 / 3.0}]
+set ::env(CORE_MARGIN) 5
+set ::env(NOTCH_WIDTH_DIVISOR) 5
+set ::env(NOTCH_HEIGHT_DIVISOR) 3
+set ::env(MACRO_PLACE_HALO) {2 2}
+set ::env(MACRO_PLACE_CHANNEL) 60
+set ::env(MACRO_BANK_CHANNEL) 120
+set ::env(MACRO_OUTER_CHANNEL) 80
+set ::env(MACRO_NOTCH_CLEARANCE) 100
+set ::env(MACRO_TOP_EDGE_PITCH) 6.9
+set ::env(MACRO_TOP_EDGE_OFFSET) 0.8
+set ::env(TAPCELL_DISTANCE) 14
+set ::env(IO_PLACER_H) met3
+set ::env(IO_PLACER_V) met2
+
+# Power grid
+# The met4 straps stand twice as far apart as the platform's, to leave met4
+# tracks for the wide read buses that cross the middle band.
+set ::env(PDN_RAIL_WIDTH) 0.48
+set ::env(PDN_MET4_WIDTH) 1.6
+set ::env(PDN_MET4_PITCH) 54.28
+set ::env(PDN_MET4_OFFSET) 13.57
+set ::env(PDN_MET5_WIDTH) 3.2
+set ::env(PDN_MET5_PITCH) 54.4
+set ::env(PDN_MET5_OFFSET) 27.2
+
+# Placement
+# Lower densities spread the logic over the free core, which lengthened the
+# wires and raised both the overflow and the setup slack misses.
+set ::env(PLACE_DENSITY) 0.6
+set ::env(GPL_TIMING_DRIVEN) 1
+set ::env(GPL_ROUTABILITY_DRIVEN) 1
+set ::env(SCAN_CHAINS_CORE) 7
+set ::env(ROUTING_LAYER_ADJUSTMENT) {met1 0.45 met2 0.35 met3 0.1 met4 0.1}

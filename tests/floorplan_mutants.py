@@ -1,0 +1,136 @@
+#!/usr/bin/env python3
+"""Floorplan check against mutated layouts."""
+
+import argparse
+import os
+import re
+import subprocess
+import sys
+
+CHECK = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "scripts", "check_floorplan.py")
+
+
+def move_pin_north(text, settings):
+    die_width, die_height = map(int, re.search(r"DIEAREA \( \S+ \S+ \) \( (\d+) (\d+) \)", text).groups())
+    entry = re.search(r"- ing_data\[0\] \+ NET.*?\+ PLACED \( (-?\d+) (-?\d+) \)", text, re.S)
+    return text[:entry.start(1)] + f"{die_width // 3} {die_height - 150}" + text[entry.end(2):], settings
+
+
+def notch_centre(text):
+    box = re.search(r"- PLACEMENT RECT \( (\d+) (\d+) \) \( (\d+) (\d+) \)", text)
+    x0, y0, x1, y1 = map(int, box.groups())
+    return (x0 + x1) // 2, (y0 + y1) // 2
+
+
+def cell_into_notch(text, settings):
+    x, y = notch_centre(text)
+    entry = re.search(r"- \S+ sky130_fd_sc_hd__(?!tap)\S+ \+ (?:SOURCE \S+ \+ )?PLACED \( (\d+) (\d+) \)", text)
+    return text[:entry.start(1)] + f"{x} {y}" + text[entry.end(2):], settings
+
+
+def turn_macro_outward(text, settings):
+    pattern = r"(u_ring_buffer\.g_bank\\\[2\\\]\.u_bank\.u_lo\.u_sram \S+ \+ FIXED \( \d+ \d+ \) )N"
+    return re.sub(pattern, r"\1FS", text, count=1), settings
+
+
+def plain_flop(text, settings):
+    return re.sub(r"sky130_fd_sc_hd__sdfrtp_1", "sky130_fd_sc_hd__dfrtp_1", text, count=1), settings
+
+
+def break_chain(text, settings):
+    return re.sub(r" \( \S+ SCD \)", "", text, count=1), settings
+
+
+def grid_into_notch(text, settings):
+    x, y = notch_centre(text)
+    wire = f"+ ROUTED met4 1600 + SHAPE STRIPE ( {x} {y} ) ( {x} {y + 50000} )\n      NEW"
+    return text.replace("+ ROUTED", wire, 1), settings
+
+
+def signal_on_met5(text, settings):
+    return text, settings.replace("set ::env(MAX_ROUTING_LAYER) met4", "set ::env(MAX_ROUTING_LAYER) met5")
+
+
+def smaller_target(text, settings):
+    return text, settings.replace("set ::env(CORE_UTILIZATION) 46", "set ::env(CORE_UTILIZATION) 40")
+
+
+MUTANTS = [
+    ("ingress pin on the north edge", move_pin_north, "FAIL  pin ing_data[0] on ['north']"),
+    ("cell in the notch", cell_into_notch, "FAIL  no cell in the notch"),
+    ("north macro with port 0 outward", turn_macro_outward, "FAIL  u_ring_buffer.g_bank[2].u_bank.u_lo.u_sram (FS)"),
+    ("plain flop", plain_flop, "every one a scan flop (1 plain"),
+    ("broken scan chain", break_chain, "breaks after"),
+    ("grid strap in the notch", grid_into_notch, "FAIL  no grid shape in the notch"),
+    ("signals up to met5", signal_on_met5, "FAIL  signal layers met1 to met5"),
+    ("utilization target of 40%", smaller_target, "FAIL  utilization at freeze"),
+]
+
+
+def run_check(args, def_file, settings_file):
+    command = [sys.executable, CHECK, "--def", def_file, "--netlist", args.netlist,
+               "--settings", settings_file, "--pdn", args.pdn]
+    for lef in args.lef:
+        command += ["--lef", lef]
+    return subprocess.run(command, capture_output=True, text=True)
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--def", dest="def_file", required=True)
+    parser.add_argument("--lef", action="append", required=True)
+    parser.add_argument("--netlist", required=True)
+    parser.add_argument("--settings", required=True)
+    parser.add_argument("--pdn", required=True)
+    parser.add_argument("--work", required=True)
+    args = parser.parse_args()
+    os.makedirs(args.work, exist_ok=True)
+    passed = failed = 0
+
+    # Check the layout as placed
+    print("Checking the placed layout as it is", flush=True)
+    result = run_check(args, args.def_file, args.settings)
+    if result.returncode == 0:
+        print("  ok    unmutated layout passes")
+        passed += 1
+    else:
+        print(result.stdout[-2000:])
+        print("  wrong unmutated layout fails")
+        failed += 1
+
+    # Check each mutant
+    text = open(args.def_file).read()
+    settings = open(args.settings).read()
+    for index, (name, mutate, expected) in enumerate(MUTANTS):
+        print(f"Checking mutant: {name}", flush=True)
+        mutant_text, mutant_settings = mutate(text, settings)
+        if mutant_text == text and mutant_settings == settings:
+            print("  wrong mutation changed nothing")
+            failed += 1
+            continue
+        def_file = os.path.join(args.work, f"mutant_{index}.def")
+        settings_file = os.path.join(args.work, f"mutant_{index}_settings.tcl")
+        with open(def_file, "w") as out:
+            out.write(mutant_text)
+        with open(settings_file, "w") as out:
+            out.write(mutant_settings)
+        result = run_check(args, def_file, settings_file)
+        line = next((row.strip() for row in result.stdout.splitlines() if expected in row and "FAIL" in row), None)
+        if result.returncode != 0 and line:
+            print(f"  ok    caught: {line}")
+            passed += 1
+        else:
+            print(f"  wrong not caught (exit {result.returncode})")
+            for row in result.stdout.splitlines():
+                if "FAIL" in row:
+                    print("        " + row.strip())
+            failed += 1
+        if line:
+            os.remove(def_file)
+
+    print(f"{passed} passed, {failed} failed")
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
