@@ -1,0 +1,1080 @@
+// Grooming switch testbench
+`timescale 1ns/1ps
+
+module grooming_switch_tb;
+
+  localparam int PORTS = 8;
+  localparam int SLOTS = 12;
+  localparam int ROW_CYCLES = 1080;
+  localparam int FRAME_CYCLES = 9720;
+  localparam int MULTIFRAME_CYCLES = 38880;
+  localparam int LATENCY = 432;
+  localparam int CLASSES = 29;
+  localparam int TABLE_SIZE = PORTS * SLOTS * CLASSES;
+  localparam int HISTORY = 4096;
+  localparam int REPORTED_ERRORS = 20;
+
+  localparam logic [11:0] ID_ADDRESS = 12'h000;
+  localparam logic [11:0] CONTROL_ADDRESS = 12'h004;
+  localparam logic [11:0] STATUS_ADDRESS = 12'h008;
+  localparam logic [11:0] MISSED_COUNT_ADDRESS = 12'h00C;
+  localparam logic [11:0] STS_PAGE0 = 12'h400;
+  localparam logic [11:0] STS_PAGE1 = 12'h600;
+  localparam logic [11:0] VT_PAGE0 = 12'h800;
+  localparam logic [11:0] VT_PAGE1 = 12'hC00;
+
+  localparam int KIND_STS1 = 1;
+  localparam int KIND_STS3C = 2;
+  localparam int KIND_STS12C = 3;
+  localparam int KIND_VT15 = 4;
+  localparam int KIND_VT_FIXED = 5;
+
+  // case file opcodes
+  localparam logic [3:0] OP_END = 4'h0;
+  localparam logic [3:0] OP_WRITE = 4'h1;
+  localparam logic [3:0] OP_SWAP = 4'h5;
+  localparam logic [3:0] OP_CAPACITY = 4'h7;
+
+  // design ports
+  logic        core_clk = 1'b0;
+  logic        core_rst_n = 1'b1;
+  logic [63:0] ing_data = '0;
+  logic [7:0]  ing_row = '0;
+  logic [7:0]  ing_spe = '0;
+  logic [7:0]  ing_mfr = '0;
+  logic [63:0] egr_data;
+  logic [7:0]  egr_row;
+  logic [7:0]  egr_spe;
+  logic [7:0]  egr_mfr;
+  logic        apb_clk = 1'b0;
+  logic        apb_rst_n = 1'b1;
+  logic        apb_psel = 1'b0;
+  logic        apb_penable = 1'b0;
+  logic        apb_pwrite = 1'b0;
+  logic [11:0] apb_paddr = '0;
+  logic [31:0] apb_pwdata = '0;
+  logic [31:0] apb_prdata;
+  logic        apb_pready;
+  logic        apb_pslverr;
+  logic        scan_en = 1'b0;
+  logic        scan_mode = 1'b0;
+  logic [7:0]  scan_in = '0;
+  logic [7:0]  scan_out;
+
+  grooming_switch dut (
+    .core_clk    (core_clk),
+    .core_rst_n  (core_rst_n),
+    .ing_data    (ing_data),
+    .ing_row     (ing_row),
+    .ing_spe     (ing_spe),
+    .ing_mfr     (ing_mfr),
+    .egr_data    (egr_data),
+    .egr_row     (egr_row),
+    .egr_spe     (egr_spe),
+    .egr_mfr     (egr_mfr),
+    .apb_clk     (apb_clk),
+    .apb_rst_n   (apb_rst_n),
+    .apb_psel    (apb_psel),
+    .apb_penable (apb_penable),
+    .apb_pwrite  (apb_pwrite),
+    .apb_paddr   (apb_paddr),
+    .apb_pwdata  (apb_pwdata),
+    .apb_prdata  (apb_prdata),
+    .apb_pready  (apb_pready),
+    .apb_pslverr (apb_pslverr),
+    .scan_en     (scan_en),
+    .scan_mode   (scan_mode),
+    .scan_in     (scan_in),
+    .scan_out    (scan_out)
+  );
+
+  // clocks
+  real period_ns = 12.86;
+  string test = "workload";
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 12.86;
+    forever #(period_ns / 2.0) core_clk = ~core_clk;
+  end
+
+  // The odd start puts apb_clk edges on 1 ps steps that core_clk edges at 6.43 ns never hit. Rising edges are at
+  // 17.313 ns + 20k ns.
+  initial begin
+    #7.313;
+    forever #10 apb_clk = ~apb_clk;
+  end
+
+  // bench state
+  longint cycle = 0;
+  bit     judging = 1'b0;
+  int     errors = 0;
+  longint bytes_checked = 0;
+  longint bytes_wrong = 0;
+
+  logic [15:0] source_table [0:2*TABLE_SIZE-1];
+  logic [47:0] register_ops [0:1023];
+  int          case_capacity = 0;
+  int          active_table = 0;
+
+  logic [63:0] history_data [0:HISTORY-1];
+  int          history_q [0:HISTORY-1];
+  longint      history_cycle [0:HISTORY-1];
+  longint      byte_cycle_start [0:255];
+
+  // stream driver
+  bit     stream_on = 1'b0;
+  int     stream_q = 0;
+  int     byte_count = 0;
+  bit     tag_payload = 1'b0;
+  bit     start_request = 1'b0;
+  int     jump_request = -1;
+  int     spe_glitch_port = -1;
+  bit     drop_row0_request = 1'b0;
+  longint dropped_row0_cycle = -1;
+  longint jump_cycle = -1;
+
+  // expected time base
+  bit      tb_locked = 1'b0;
+  int      tb_position = 0;
+  int      reset_quiet = 0;
+  longint  lock_cycle = -1;
+  longint  grace_lock = -1;
+  longint  grace_end = -1;
+  logic [7:0] expected_misaligned = '0;
+  bit      misaligned_known = 1'b1;
+  bit      expected_realigned = 1'b0;
+  int      expected_result = 0;
+  int      expected_entry = 0;
+
+  // page swap timing
+  bit     swap_armed = 1'b0;
+  int     swap_table = 1;
+  longint swap_cycle = -1;
+
+  // measurements
+  longint window_start = -1;
+  longint window_end = -1;
+  longint window_ingress_bytes = 0;
+  longint window_egress_bytes = 0;
+  int     latency_min [1:5];
+  int     latency_max [1:5];
+  longint latency_count [1:5];
+
+  // verdict
+  function automatic void fail(string message);
+    errors++;
+    if (errors <= REPORTED_ERRORS) $display("ERROR: cycle %0d: %s", cycle, message);
+    if (errors == REPORTED_ERRORS) $display("ERROR: further errors are counted but not shown");
+  endfunction
+
+  function automatic void finish_run();
+    if (errors == 0) $display("%s: %0d egress bytes checked, no error", test, bytes_checked);
+    else $display("%s: %0d egress bytes checked, %0d faults", test, bytes_checked, errors);
+    if (errors == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL");
+    $finish;
+  endfunction
+
+  // frame arithmetic
+  function automatic void marker_levels(input int q, output bit row, output bit spe, output bit mfr);
+    int column = (q / SLOTS) % 90;
+    int slot = q % SLOTS;
+    row = column == 0 && slot == 0;
+    spe = column >= 3;
+    mfr = q == 0;
+  endfunction
+
+  function automatic int column_class(input int column, output int k);
+    k = 0;
+    if (column >= 4 && column <= 31) begin
+      k = 0;
+      return column - 4 + 1;
+    end
+    if (column >= 33 && column <= 60) begin
+      k = 1;
+      return column - 33 + 1;
+    end
+    if (column >= 62 && column <= 89) begin
+      k = 2;
+      return column - 62 + 1;
+    end
+    return 0;
+  endfunction
+
+  // stream driver, time base model and egress check, one pass a cycle
+  always @(negedge core_clk) begin
+    cycle = cycle + 1;
+    drive_ingress();
+    track_time_base();
+    check_egress();
+    if (cycle % 5000 == 0) begin
+      $display("%s: cycle %0d, %0d egress bytes checked, %0d faults", test, cycle, bytes_checked, errors);
+    end
+  end
+
+  function automatic void drive_ingress();
+    logic [63:0] data = '0;
+    logic [7:0] row = '0;
+    logic [7:0] spe = '0;
+    logic [7:0] mfr = '0;
+    bit row_level;
+    bit spe_level;
+    bit mfr_level;
+    int index = int'(cycle % HISTORY);
+
+    if (start_request) begin
+      stream_on = 1'b1;
+      stream_q = 0;
+      start_request = 1'b0;
+    end
+    if (jump_request >= 0) begin
+      stream_q = jump_request;
+      jump_request = -1;
+      jump_cycle = cycle;
+    end
+
+    if (stream_on) begin
+      marker_levels(stream_q, row_level, spe_level, mfr_level);
+      row = {8{row_level}};
+      spe = {8{spe_level}};
+      mfr = {8{mfr_level}};
+      if (stream_q % SLOTS == 0) begin
+        byte_count = byte_count + 1;
+        byte_cycle_start[byte_count & 255] = cycle;
+      end
+      // A tagged byte holds its byte cycle count plus an odd multiple of its port and slot, so its value gives back its ingress cycle.
+      for (int port = 0; port < PORTS; port++) begin
+        if (tag_payload) data[8*port +: 8] = 8'(byte_count + 83 * (port * SLOTS + stream_q % SLOTS));
+        else data[8*port +: 8] = 8'($urandom);
+      end
+      if (spe_glitch_port >= 0) begin
+        spe[spe_glitch_port] = !spe[spe_glitch_port];
+        spe_glitch_port = -1;
+      end
+      if (drop_row0_request && row_level) begin
+        row[0] = 1'b0;
+        drop_row0_request = 1'b0;
+        dropped_row0_cycle = cycle;
+      end
+    end
+
+    ing_data = data;
+    ing_row = row;
+    ing_spe = spe;
+    ing_mfr = mfr;
+    history_data[index] = data;
+    history_q[index] = stream_on ? stream_q : -1;
+    history_cycle[index] = cycle;
+    if (stream_on) stream_q = (stream_q + 1) % MULTIFRAME_CYCLES;
+  endfunction
+
+  function automatic void lock_at(longint at);
+    tb_locked = 1'b1;
+    tb_position = 0;
+    lock_cycle = at;
+  endfunction
+
+  function automatic void track_time_base();
+    bit row_level;
+    bit spe_level;
+    bit mfr_level;
+    bit misplaced;
+
+    if (!core_rst_n) begin
+      tb_locked = 1'b0;
+      lock_cycle = -1;
+      grace_lock = -1;
+      reset_quiet = 3;
+      expected_misaligned = '0;
+      misaligned_known = 1'b1;
+      expected_realigned = 1'b0;
+      expected_result = 0;
+      expected_entry = 0;
+      return;
+    end
+    if (reset_quiet > 0) begin
+      reset_quiet--;
+      return;
+    end
+    if (!tb_locked) begin
+      if (ing_row[0] && ing_mfr[0]) lock_at(cycle);
+      return;
+    end
+
+    tb_position = (tb_position + 1) % MULTIFRAME_CYCLES;
+    marker_levels(tb_position, row_level, spe_level, mfr_level);
+    misplaced = (ing_row[0] && !row_level) || (ing_mfr[0] && !mfr_level);
+    for (int port = 0; port < PORTS; port++) begin
+      if ({ing_row[port], ing_spe[port], ing_mfr[port]} != {row_level, spe_level, mfr_level}) expected_misaligned[port] = 1'b1;
+    end
+    if (misplaced) begin
+      // Whether MISALIGNED takes the old or the new position in this cycle is open, so it is not judged until cleared.
+      misaligned_known = 1'b0;
+      expected_realigned = 1'b1;
+      grace_lock = lock_cycle;
+      grace_end = cycle + 3;
+      tb_locked = 1'b0;
+      lock_cycle = -1;
+      if (ing_row[0] && ing_mfr[0]) lock_at(cycle);
+      $display("%s: misplaced port 0 marker in cycle %0d%s", test, cycle, tb_locked ? ", locked again" : "");
+    end
+  endfunction
+
+  // expected source of one egress byte
+  function automatic bit expected_source(input int port, input int slot, input int column,
+                                         output int source_port, output int source_slot, output int source_column,
+                                         output int kind);
+    int k;
+    int column_index = column_class(column, k);
+    logic [15:0] entry = source_table[active_table * TABLE_SIZE + (port * SLOTS + slot) * CLASSES + column_index];
+    source_port = int'(entry[14:12]);
+    source_slot = int'(entry[11:8]);
+    kind = int'(entry[7:5]);
+    source_column = (column_index == 0 || kind != KIND_VT15) ? column : 4 + int'(entry[4:0]) + 29 * k;
+    return entry[15];
+  endfunction
+
+  function automatic void check_egress();
+    bit expect_data = lock_cycle >= 0 && cycle >= lock_cycle + LATENCY;
+    bit in_grace = !expect_data && grace_lock >= 0 && cycle < grace_end && cycle >= grace_lock + LATENCY;
+    longint use_lock;
+    int q;
+    int column;
+    int slot;
+    bit row_level;
+    bit spe_level;
+    bit mfr_level;
+    logic [63:0] expected = '0;
+    bit all_zero;
+    bit source_valid [PORTS];
+    int source_kind [PORTS];
+    int source_column [PORTS];
+    int source_slot [PORTS];
+    int source_port [PORTS];
+
+    all_zero = egr_data == '0 && egr_row == '0 && egr_spe == '0 && egr_mfr == '0;
+    if (!judging) return;
+    if (!expect_data && !in_grace) begin
+      if (!all_zero) fail($sformatf("egress must be 0, seen data %h row %h spe %h mfr %h", egr_data, egr_row, egr_spe, egr_mfr));
+      return;
+    end
+
+    use_lock = expect_data ? lock_cycle : grace_lock;
+    q = int'((cycle - LATENCY - use_lock) % MULTIFRAME_CYCLES);
+    column = (q / SLOTS) % 90;
+    slot = q % SLOTS;
+    marker_levels(q, row_level, spe_level, mfr_level);
+
+    if (expect_data && swap_armed && q % FRAME_CYCLES == 0) begin
+      active_table = swap_table;
+      swap_armed = 1'b0;
+      swap_cycle = cycle;
+      $display("%s: egress frame boundary in cycle %0d, new pages from here", test, cycle);
+    end
+
+    // look up each source byte in the ingress history
+    for (int port = 0; port < PORTS; port++) begin
+      longint source_cycle;
+      int source_q;
+      int index;
+      source_valid[port] = expected_source(port, slot, column, source_port[port], source_slot[port], source_column[port], source_kind[port]);
+      if (!source_valid[port]) continue;
+      source_cycle = cycle - LATENCY - (12 * (column - source_column[port]) + (slot - source_slot[port]));
+      source_q = q - 12 * (column - source_column[port]) - (slot - source_slot[port]);
+      index = int'(source_cycle % HISTORY);
+      if (history_cycle[index] != source_cycle || history_q[index] != source_q) begin
+        fail($sformatf("bench history holds no ingress byte for egress port %0d slot %0d column %0d", port, slot, column));
+        source_valid[port] = 1'b0;
+        continue;
+      end
+      expected[8*port +: 8] = history_data[index][8*source_port[port] +: 8];
+    end
+
+    if (in_grace && all_zero) return;
+
+    if (egr_row != {8{row_level}} || egr_spe != {8{spe_level}} || egr_mfr != {8{mfr_level}}) begin
+      fail($sformatf("egress markers at q %0d: expected row %0d spe %0d mfr %0d, seen row %h spe %h mfr %h",
+                     q, row_level, spe_level, mfr_level, egr_row, egr_spe, egr_mfr));
+    end
+    for (int port = 0; port < PORTS; port++) begin
+      logic [7:0] seen = egr_data[8*port +: 8];
+      bytes_checked++;
+      if (seen != expected[8*port +: 8]) begin
+        bytes_wrong++;
+        fail($sformatf("egress port %0d slot %0d column %0d (q %0d): expected %h from %s, seen %h", port, slot, column, q,
+                       expected[8*port +: 8],
+                       source_valid[port] ? $sformatf("port %0d slot %0d column %0d", source_port[port], source_slot[port], source_column[port]) : "no source",
+                       seen));
+      end else if (cycle >= window_start && cycle < window_end && source_valid[port]) begin
+        window_egress_bytes++;
+      end
+      if (tag_payload && source_valid[port]) measure_latency(port, slot, column, source_port[port], source_slot[port], source_kind[port], seen);
+    end
+    if (cycle >= window_start && cycle < window_end && tb_locked) window_ingress_bytes += PORTS;
+  endfunction
+
+  // recover the ingress cycle of a tagged byte from its value
+  function automatic void measure_latency(int port, int slot, int column, int source_port, int source_slot, int kind, logic [7:0] seen);
+    int tag = (int'(seen) - 83 * (source_port * SLOTS + source_slot)) & 255;
+    longint ingress_cycle = byte_cycle_start[tag] + source_slot;
+    int index = int'(ingress_cycle % HISTORY);
+    int ingress_column;
+    int latency;
+    if (byte_cycle_start[tag] < 0 || history_cycle[index] != ingress_cycle || history_q[index] < 0) begin
+      latency = -1;
+    end else begin
+      ingress_column = (history_q[index] / SLOTS) % 90;
+      latency = int'(cycle - ingress_cycle) - 12 * (column - ingress_column) - (slot - source_slot);
+    end
+    if (latency_count[kind] == 0 || latency < latency_min[kind]) latency_min[kind] = latency;
+    if (latency_count[kind] == 0 || latency > latency_max[kind]) latency_max[kind] = latency;
+    latency_count[kind]++;
+  endfunction
+
+  // APB master, driven on falling edges
+  task automatic apb_setup(input bit write, input logic [11:0] address, input logic [31:0] data);
+    apb_psel = 1'b1;
+    apb_penable = 1'b0;
+    apb_pwrite = write;
+    apb_paddr = address;
+    apb_pwdata = write ? data : 32'h0;
+  endtask
+
+  // waits is -1 for an access that was never answered
+  task automatic apb_complete(output logic [31:0] read_data, output bit error, output int waits);
+    @(negedge apb_clk);
+    apb_penable = 1'b1;
+    waits = 0;
+    while (!apb_pready) begin
+      @(negedge apb_clk);
+      waits++;
+      if (waits > 200) begin
+        fail($sformatf("APB access to %h not answered after 200 wait states", apb_paddr));
+        waits = -1;
+        break;
+      end
+    end
+    read_data = apb_prdata;
+    error = apb_pslverr;
+    @(negedge apb_clk);
+    apb_psel = 1'b0;
+    apb_penable = 1'b0;
+  endtask
+
+  task automatic apb_transfer(input bit write, input logic [11:0] address, input logic [31:0] data,
+                              output logic [31:0] read_data, output bit error, output int waits);
+    @(negedge apb_clk);
+    apb_setup(write, address, data);
+    apb_complete(read_data, error, waits);
+  endtask
+
+  // An access that is never launched is refused after one wait state; the access rules are judged in the core.
+  function automatic void judge_access(bit write, logic [11:0] address, logic [31:0] read_data, bit error, int waits, bit expect_error,
+                                       bit unlaunched = 1'b0);
+    string what = $sformatf("APB %s %h", write ? "write to" : "read of", address);
+    if (waits < 0) return;
+    if (error != expect_error) fail($sformatf("%s: PSLVERR %0d, expected %0d", what, error, expect_error));
+    if (error && unlaunched && waits != 1) fail($sformatf("%s: refused after %0d wait states, expected 1", what, waits));
+    if (error && !write && read_data != 0) fail($sformatf("%s: refused read returned %h", what, read_data));
+  endfunction
+
+  task automatic apb_write(input logic [11:0] address, input logic [31:0] data, input bit expect_error = 1'b0);
+    logic [31:0] read_data;
+    bit error;
+    int waits;
+    apb_transfer(1'b1, address, data, read_data, error, waits);
+    judge_access(1'b1, address, read_data, error, waits, expect_error);
+  endtask
+
+  task automatic apb_read(input logic [11:0] address, output logic [31:0] data, input bit expect_error = 1'b0);
+    bit error;
+    int waits;
+    apb_transfer(1'b0, address, 32'h0, data, error, waits);
+    judge_access(1'b0, address, data, error, waits, expect_error);
+  endtask
+
+  task automatic expect_register(input logic [11:0] address, input logic [31:0] expected, input logic [31:0] mask = 32'hFFFFFFFF);
+    logic [31:0] data;
+    apb_read(address, data);
+    if ((data & mask) != (expected & mask)) fail($sformatf("register %h reads %h, expected %h (mask %h)", address, data, expected, mask));
+  endtask
+
+  // status fields
+  function automatic logic [31:0] status_word(bit active, bit pending, bit locked, bit valid, int result, logic [7:0] misaligned,
+                                              bit missed, bit realigned, int entry);
+    return {1'b0, 7'(entry), 6'b0, realigned, missed, misaligned, 1'b0, 3'(result), valid, locked, pending, active};
+  endfunction
+
+  task automatic expect_status(input bit active, input bit locked, input bit valid);
+    logic [31:0] expected = status_word(active, 1'b0, locked, valid, expected_result, expected_misaligned, 1'b0, expected_realigned,
+                                        expected_entry);
+    logic [31:0] mask = 32'hFFFFFFFF;
+    if (!misaligned_known) mask[15:8] = 8'h00;
+    if (expected_result == 0) mask[30:24] = 7'h00;
+    expect_register(STATUS_ADDRESS, expected, mask);
+  endtask
+
+  task automatic clear_sticky(input logic [31:0] bits);
+    apb_write(STATUS_ADDRESS, bits);
+    expected_misaligned &= ~bits[15:8];
+    if (bits[17]) expected_realigned = 1'b0;
+    if (bits[15:8] == 8'hFF) misaligned_known = 1'b1;
+  endtask
+
+  // cycles
+  task automatic wait_cycle(input longint target);
+    while (cycle < target) @(posedge core_clk);
+  endtask
+
+  function automatic int egress_position();
+    return int'((cycle - LATENCY - lock_cycle) % MULTIFRAME_CYCLES);
+  endfunction
+
+  // cases
+  task automatic load_table(input string name, input int slot);
+    string file = {"tests/cases/", name, "_table.hex"};
+    for (int index = 0; index < TABLE_SIZE; index++) source_table[slot * TABLE_SIZE + index] = '0;
+    $readmemh(file, source_table, slot * TABLE_SIZE, slot * TABLE_SIZE + TABLE_SIZE - 1);
+    $display("%s: loaded %s into table %0d", test, file, slot);
+  endtask
+
+  task automatic load_registers(input string name);
+    string file = {"tests/cases/", name, "_regs.hex"};
+    for (int index = 0; index < 1024; index++) register_ops[index] = '0;
+    $readmemh(file, register_ops);
+    $display("%s: loaded %s", test, file);
+  endtask
+
+  task automatic check_identity();
+    logic [31:0] data;
+    apb_read(ID_ADDRESS, data);
+    if (data[31:8] != 24'h475301) fail($sformatf("ID reads %h", data));
+    if (int'(data[7:0]) != case_capacity) begin
+      fail($sformatf("the cases were made for VT_CAPACITY %0d but ID gives %0d: run python3 model/make_cases.py --vt-capacity %0d",
+                     case_capacity, data[7:0], data[7:0]));
+      finish_run();
+    end
+  endtask
+
+  task automatic swap_and_check(input int result, input int entry);
+    logic [31:0] data;
+    int polls = 0;
+    bit active_before;
+    apb_read(STATUS_ADDRESS, data);
+    active_before = data[0];
+    if (data[1]) fail("a swap is already pending");
+    apb_write(CONTROL_ADDRESS, 32'h1);
+    do begin
+      apb_read(STATUS_ADDRESS, data);
+      polls++;
+    end while (data[1] && polls < 100);
+    if (data[1]) fail("SWAP_PENDING never cleared");
+    if (int'(data[6:4]) != result) fail($sformatf("CHECK_RESULT %0d, expected %0d", data[6:4], result));
+    if (result != 0 && int'(data[30:24]) != entry) fail($sformatf("CHECK_ENTRY %0d, expected %0d", data[30:24], entry));
+    if (data[0] != (result == 0 ? !active_before : active_before)) fail($sformatf("ACTIVE_PAGE %0d after a check with result %0d", data[0], result));
+    expected_result = result;
+    expected_entry = entry;
+    $display("%s: swap request checked, result %0d entry %0d, active page %0d", test, data[6:4], data[30:24], data[0]);
+  endtask
+
+  task automatic run_registers(input string name);
+    int writes = 0;
+    load_registers(name);
+    for (int index = 0; index < 1024; index++) begin
+      logic [3:0] op = register_ops[index][47:44];
+      logic [11:0] address = register_ops[index][43:32];
+      logic [31:0] data = register_ops[index][31:0];
+      if (op == OP_END) break;
+      case (op)
+        OP_CAPACITY: begin
+          case_capacity = int'(data);
+          check_identity();
+        end
+        OP_WRITE: begin
+          apb_write(address, data);
+          writes++;
+        end
+        OP_SWAP: swap_and_check(int'(data[2:0]), int'(data[14:8]));
+        default: fail($sformatf("unknown opcode %h in %s", op, name));
+      endcase
+    end
+    $display("%s: %0d register writes of %s done in cycle %0d", test, writes, name, cycle);
+  endtask
+
+  // first write of a case to the given address range, as (address, data)
+  task automatic first_write(input string name, input logic [11:0] base, output logic [11:0] address, output logic [31:0] data);
+    load_registers(name);
+    address = '0;
+    data = '0;
+    for (int index = 0; index < 1024; index++) begin
+      if (register_ops[index][47:44] == OP_END) break;
+      if (register_ops[index][47:44] == OP_WRITE && (register_ops[index][43:32] & (base[11] ? 12'hC00 : 12'hE00)) == base) begin
+        address = register_ops[index][43:32];
+        data = register_ops[index][31:0];
+        return;
+      end
+    end
+    fail($sformatf("%s has no write at %h", name, base));
+  endtask
+
+  // Pulse both resets twice before judging any output. A flop whose asynchronous reset input starts low sees no
+  // edge in simulation, so a gated flop would keep its start value until the synchronizer output has risen and fallen.
+  task automatic power_on_reset();
+    #1;
+    core_rst_n = 1'b0;
+    apb_rst_n = 1'b0;
+    repeat (3) @(posedge apb_clk);
+    #2;
+    core_rst_n = 1'b1;
+    apb_rst_n = 1'b1;
+    repeat (4) @(posedge apb_clk);
+    #2;
+    core_rst_n = 1'b0;
+    apb_rst_n = 1'b0;
+    repeat (3) @(posedge core_clk);
+    judging = 1'b1;
+    repeat (4) @(posedge apb_clk);
+    #3 apb_rst_n = 1'b1;
+    repeat (10) @(posedge core_clk);
+    #2 core_rst_n = 1'b1;
+    repeat (6) @(posedge apb_clk);
+  endtask
+
+  // Release core_rst_n 4 ns after a core_clk edge, chosen so that the first apb_clk edge after the second core_clk
+  // edge of the release follows it by gap_min to gap_max ns, and return at that second edge. The window
+  // boundary is then tested at the phase where it is hardest to meet.
+  task automatic release_core_reset(input real gap_min, input real gap_max);
+    real second;
+    real gap;
+    forever begin
+      @(posedge core_clk);
+      second = $realtime + 2.0 * period_ns;
+      gap = 17.313 + 20.0 * $ceil((second - 17.313) / 20.0) - second;
+      if (gap > gap_min && gap < gap_max) break;
+    end
+    #4 core_rst_n = 1'b1;
+    repeat (2) @(posedge core_clk);
+  endtask
+
+  task automatic start_stream(input bit tag_bytes);
+    tag_payload = tag_bytes;
+    start_request = 1'b1;
+    while (lock_cycle < 0) @(posedge core_clk);
+    $display("%s: ingress stream started, locked in cycle %0d", test, lock_cycle);
+  endtask
+
+  function automatic void arm_window(longint start, longint length);
+    window_start = start;
+    window_end = start + length;
+  endfunction
+
+  task automatic final_checks(input bit active);
+    expect_status(active, 1'b1, 1'b1);
+    expect_register(MISSED_COUNT_ADDRESS, 32'h0);
+  endtask
+
+  // runs
+  task automatic run_workload();
+    longint steady;
+    load_table("workload", 0);
+    run_registers("workload");
+    start_stream(1'b0);
+    steady = lock_cycle + LATENCY + 36;
+    arm_window(steady, 4 * ROW_CYCLES);
+    wait_cycle(window_end);
+    final_checks(1'b1);
+    $display("FIGURE ingress_bytes_per_clock %0.3f", real'(window_ingress_bytes) / real'(window_end - window_start));
+    $display("FIGURE egress_bytes_per_clock %0.3f", real'(window_egress_bytes) / real'(window_end - window_start));
+    $display("FIGURE steady_start_ns %0.1f", real'(window_start) * period_ns);
+    $display("FIGURE steady_end_ns %0.1f", real'(window_end) * period_ns);
+  endtask
+
+  task automatic run_latency();
+    string names [1:4] = '{"sts1", "sts3c", "sts12c", "vt15"};
+    load_table("latency", 0);
+    run_registers("latency");
+    start_stream(1'b1);
+    // run through a multiframe boundary on the egress side and one row past it
+    wait_cycle(lock_cycle + LATENCY + MULTIFRAME_CYCLES + ROW_CYCLES + 24);
+    final_checks(1'b1);
+    for (int kind = 1; kind <= 4; kind++) begin
+      if (latency_count[kind] == 0) fail($sformatf("no %s byte was measured", names[kind]));
+      else if (latency_min[kind] != latency_max[kind]) begin
+        fail($sformatf("%s latency varies from %0d to %0d over %0d bytes", names[kind], latency_min[kind], latency_max[kind], latency_count[kind]));
+      end else begin
+        $display("%s: %0d %s bytes measured", test, latency_count[kind], names[kind]);
+        $display("FIGURE latency_%s_clocks %0d", names[kind], latency_min[kind]);
+      end
+    end
+  endtask
+
+  task automatic run_same_bank();
+    load_table("same_bank", 0);
+    run_registers("same_bank");
+    start_stream(1'b0);
+    wait_cycle(lock_cycle + LATENCY + 2 * ROW_CYCLES + 24);
+    final_checks(1'b1);
+    $display("FIGURE same_bank_lost_bytes %0d", bytes_wrong);
+  endtask
+
+  task automatic run_swap();
+    logic [11:0] active_address;
+    logic [31:0] active_data;
+    logic [11:0] sts_address;
+    logic [31:0] sts_data;
+    logic [11:0] vt_address;
+    logic [31:0] vt_data;
+    logic [31:0] data;
+    logic [31:0] saved_word;
+    longint boundary;
+    int position;
+
+    load_table("swap_first", 0);
+    load_table("swap_second", 1);
+    run_registers("swap_first");
+    start_stream(1'b0);
+    wait_cycle(lock_cycle + LATENCY + 100);
+
+    // refuse writes to the active pages
+    first_write("swap_first", STS_PAGE1, active_address, active_data);
+    apb_write(active_address, active_data ^ 32'h00000111, 1'b1);
+    expect_register(active_address, active_data);
+    apb_read(VT_PAGE1 + 12'h010, saved_word);
+    apb_write(VT_PAGE1 + 12'h010, ~saved_word, 1'b1);
+    expect_register(VT_PAGE1 + 12'h010, saved_word);
+
+    // load the standby pages
+    run_registers("swap_second");
+    first_write("swap_second", STS_PAGE0, sts_address, sts_data);
+    first_write("swap_second", VT_PAGE0, vt_address, vt_data);
+    expect_register(sts_address, sts_data);
+    expect_register(vt_address, vt_data);
+
+    // request the swap about 2,000 cycles ahead of an egress frame boundary
+    position = egress_position();
+    if (position % FRAME_CYCLES > FRAME_CYCLES - 2000) fail("the standby pages were loaded too late for the next frame boundary");
+    wait_cycle(cycle + (FRAME_CYCLES - 2000 - position % FRAME_CYCLES));
+    boundary = cycle + FRAME_CYCLES - egress_position() % FRAME_CYCLES;
+    $display("%s: requesting the swap in cycle %0d, egress frame boundary due in cycle %0d", test, cycle, boundary);
+    apb_write(CONTROL_ADDRESS, 32'h1);
+    swap_table = 1;
+    swap_armed = 1'b1;
+    expect_register(STATUS_ADDRESS, 32'h00000003, 32'h00000003);
+
+    // every map write and a second request are refused while the swap is pending
+    apb_write(sts_address, sts_data ^ 32'h00000010, 1'b1);
+    apb_write(vt_address, ~vt_data, 1'b1);
+    apb_write(active_address, 32'h0, 1'b1);
+    apb_write(VT_PAGE1 + 12'h010, ~saved_word, 1'b1);
+    apb_write(CONTROL_ADDRESS, 32'h1, 1'b1);
+    apb_write(CONTROL_ADDRESS, 32'h0);
+    expect_register(sts_address, sts_data);
+    expect_register(vt_address, vt_data);
+    expect_register(active_address, active_data);
+    expect_register(STATUS_ADDRESS, 32'h00000003, 32'h00000073);
+
+    follow_swap(boundary, 1'b0);
+
+    // the old page is standby now, so it takes writes and a refused check leaves the switch alone
+    apb_write(active_address, 32'h00000007);
+    swap_and_check(1, (int'(active_address) - int'(STS_PAGE1)) / 4);
+    apb_write(active_address, active_data);
+    wait_cycle(boundary + ROW_CYCLES + 24);
+    expect_status(1'b0, 1'b1, 1'b1);
+
+    // swap back at the following frame boundary
+    boundary = cycle + FRAME_CYCLES - egress_position() % FRAME_CYCLES;
+    $display("%s: requesting the swap back in cycle %0d, egress frame boundary due in cycle %0d", test, cycle, boundary);
+    apb_write(CONTROL_ADDRESS, 32'h1);
+    swap_table = 0;
+    swap_armed = 1'b1;
+    expected_result = 0;
+    follow_swap(boundary, 1'b1);
+    wait_cycle(boundary + ROW_CYCLES + 24);
+    final_checks(1'b1);
+  endtask
+
+  // follow STATUS across the frame boundary that takes a pending swap
+  task automatic follow_swap(input longint boundary, input bit new_page);
+    logic [31:0] data;
+    forever begin
+      longint issued = cycle;
+      apb_read(STATUS_ADDRESS, data);
+      if (data[1] != (data[0] != new_page)) fail($sformatf("STATUS %h: ACTIVE_PAGE and SWAP_PENDING must change together", data));
+      if (!data[1] && cycle < boundary - 60) fail($sformatf("swap taken in cycle %0d, before the frame boundary in cycle %0d", cycle, boundary));
+      if (data[1] && issued > boundary) fail($sformatf("swap still pending in cycle %0d, after the frame boundary", issued));
+      if (!data[1]) break;
+      if (cycle > boundary + 200) break;
+      if (cycle < boundary - 300) wait_cycle(boundary - 300);
+    end
+    if (swap_cycle != boundary) fail($sformatf("bench switched tables in cycle %0d, boundary %0d", swap_cycle, boundary));
+    expect_status(new_page, 1'b1, 1'b1);
+  endtask
+
+  task automatic run_refused();
+    logic [31:0] data;
+    load_table("refused", 0);
+    run_registers("refused");
+
+    // unmapped addresses, ID and the active page
+    apb_read(12'h010, data, 1'b1);
+    apb_write(12'h3FC, 32'h1, 1'b1);
+    apb_read(STS_PAGE0 + 12'h0B0, data, 1'b1);
+    apb_write(STS_PAGE1 + 12'h03C, 32'h1, 1'b1);
+    apb_write(ID_ADDRESS, 32'h0, 1'b1);
+    expect_register(ID_ADDRESS, {24'h475301, 8'(case_capacity)});
+    expect_register(CONTROL_ADDRESS, 32'h0);
+    apb_write(STS_PAGE1 + 12'h004, 32'h00000101, 1'b1);
+
+    // unused entry bits read 0, VT words keep every bit
+    apb_write(STS_PAGE0 + 12'h004, 32'hFFFFFFFF);
+    expect_register(STS_PAGE0 + 12'h004, 32'h000F0F77);
+    apb_write(STS_PAGE0 + 12'h004, 32'h0);
+    apb_write(VT_PAGE0 + 12'h3FC, 32'hDEADBEEF);
+    expect_register(VT_PAGE0 + 12'h3FC, 32'hDEADBEEF);
+
+    start_stream(1'b0);
+    wait_cycle(lock_cycle + LATENCY + ROW_CYCLES + 24);
+    apb_write(MISSED_COUNT_ADDRESS, 32'h0);
+    final_checks(1'b1);
+  endtask
+
+  task automatic run_core_reset();
+    logic [11:0] free_address;
+    logic [11:0] other_address = STS_PAGE1 + 12'h004;
+    logic [11:0] taken_address;
+    logic [31:0] taken_data;
+    logic [31:0] data;
+    logic [31:0] read_data;
+    bit error;
+    int waits;
+    realtime released;
+
+    load_table("traffic", 0);
+    run_registers("traffic");
+    start_stream(1'b0);
+    wait_cycle(lock_cycle + LATENCY + 600);
+    first_write("traffic", STS_PAGE1, taken_address, taken_data);
+
+    // find an unequipped entry of the active page
+    free_address = STS_PAGE1 + 12'h1EC;
+    forever begin
+      apb_read(free_address, data);
+      if (data == 0) break;
+      free_address -= 12'h004;
+    end
+
+    // reset with a write to the active page in flight, which lands on the reset state
+    $display("%s: core reset with an access in flight in cycle %0d", test, cycle);
+    @(negedge apb_clk);
+    apb_setup(1'b1, free_address, 32'h00000201);
+    fork
+      apb_complete(read_data, error, waits);
+      begin
+        @(posedge apb_clk);
+        #5 core_rst_n = 1'b0;
+        repeat (30) @(posedge core_clk);
+        #4 core_rst_n = 1'b1;
+        released = $realtime;
+      end
+    join
+    if (error) fail("the access in flight across the core reset was refused");
+    if ($realtime < released + 2 * period_ns) fail("the access in flight was answered before the core left reset");
+    expect_status(1'b0, 1'b0, 1'b0);
+    expect_register(free_address, 32'h00000201);
+    expect_register(taken_address, 32'h0);
+    expect_register(STS_PAGE0 + 12'h000, 32'h0);
+
+    // reset with accesses inside the refusal window, the last one at its final edge
+    $display("%s: core reset with refused accesses in cycle %0d", test, cycle);
+    @(posedge apb_clk);
+    #3 core_rst_n = 1'b0;
+    repeat (2) @(posedge apb_clk);
+    @(negedge apb_clk);
+    apb_setup(1'b1, other_address, 32'h00000302);
+    apb_complete(read_data, error, waits);
+    judge_access(1'b1, other_address, read_data, error, waits, 1'b1, 1'b1);
+    repeat (20) @(posedge core_clk);
+    release_core_reset(13.5, 19.5);
+    repeat (2) @(posedge apb_clk);
+    @(negedge apb_clk);
+    apb_setup(1'b1, other_address, 32'h00000403);
+    apb_complete(read_data, error, waits);
+    judge_access(1'b1, other_address, read_data, error, waits, 1'b1, 1'b1);
+    expect_register(other_address, 32'h0);
+    expect_register(free_address, 32'h0);
+
+    // reset, then an access in the first cycle allowed after the release
+    $display("%s: core reset with an access in the first allowed cycle in cycle %0d", test, cycle);
+    @(posedge apb_clk);
+    #3 core_rst_n = 1'b0;
+    repeat (20) @(posedge core_clk);
+    release_core_reset(0.5, 6.0);
+    repeat (3) @(posedge apb_clk);
+    @(negedge apb_clk);
+    apb_setup(1'b1, other_address, 32'h00000504);
+    apb_complete(read_data, error, waits);
+    judge_access(1'b1, other_address, read_data, error, waits, 1'b0);
+    expect_register(other_address, 32'h00000504);
+    apb_write(other_address, 32'h0);
+    expect_status(1'b0, 1'b0, 1'b0);
+
+    // reload the map and lock again
+    run_registers("traffic");
+    jump_request = 0;
+    while (lock_cycle < 0) @(posedge core_clk);
+    $display("%s: locked again in cycle %0d", test, lock_cycle);
+    wait_cycle(lock_cycle + LATENCY + ROW_CYCLES + 24);
+    final_checks(1'b1);
+  endtask
+
+  task automatic run_apb_reset();
+    logic [11:0] address = STS_PAGE0 + 4 * (16 * 3 + 5);
+    logic [31:0] read_data;
+    bit error;
+    int waits;
+
+    load_table("traffic", 0);
+    run_registers("traffic");
+    start_stream(1'b0);
+    wait_cycle(lock_cycle + LATENCY + 300);
+
+    // reset the APB side two cycles after a write was launched
+    $display("%s: APB reset with a write in flight in cycle %0d", test, cycle);
+    @(negedge apb_clk);
+    apb_setup(1'b1, address, 32'h00000A31);
+    @(negedge apb_clk);
+    apb_penable = 1'b1;
+    repeat (2) @(posedge apb_clk);
+    #5 apb_rst_n = 1'b0;
+    apb_psel = 1'b0;
+    apb_penable = 1'b0;
+    repeat (10) begin
+      @(negedge apb_clk);
+      if (apb_pready || apb_pslverr || apb_prdata != 0) fail("APB outputs must be 0 during the APB reset");
+    end
+
+    // A read presented in the first cycle after the release, while the synchronizer still holds, must be answered.
+    #2 apb_rst_n = 1'b1;
+    apb_setup(1'b0, address, 32'h0);
+    apb_complete(read_data, error, waits);
+    if (waits >= 0 && waits < 2) fail($sformatf("the read presented during the APB reset was answered after %0d wait states", waits));
+    if (waits >= 0 && !error && read_data != 32'h00000A31) fail($sformatf("the write in flight across the APB reset left %h", read_data));
+
+    // another reset, then a read in the first cycle after the synchronizer releases
+    @(posedge apb_clk);
+    #5 apb_rst_n = 1'b0;
+    repeat (6) @(posedge apb_clk);
+    #5 apb_rst_n = 1'b1;
+    repeat (2) @(posedge apb_clk);
+    @(negedge apb_clk);
+    apb_setup(1'b0, address, 32'h0);
+    apb_complete(read_data, error, waits);
+    judge_access(1'b0, address, read_data, error, waits, 1'b0);
+    if (waits >= 0 && !error && read_data != 32'h00000A31) fail($sformatf("the write in flight across the APB reset left %h", read_data));
+    expect_status(1'b1, 1'b1, 1'b1);
+    apb_write(address, 32'h0);
+    wait_cycle(cycle + ROW_CYCLES);
+    final_checks(1'b1);
+  endtask
+
+  task automatic run_markers();
+    longint realign;
+    load_table("traffic", 0);
+    run_registers("traffic");
+    start_stream(1'b0);
+    wait_cycle(lock_cycle + LATENCY + 200);
+    expect_status(1'b1, 1'b1, 1'b1);
+
+    // a glitch on port 5 and a missing port 0 row marker
+    spe_glitch_port = 5;
+    wait_cycle(cycle + 20);
+    expect_status(1'b1, 1'b1, 1'b1);
+    if (expected_misaligned != 8'h20) fail("bench did not misalign port 5");
+    drop_row0_request = 1'b1;
+    while (dropped_row0_cycle < 0) @(posedge core_clk);
+    wait_cycle(cycle + 20);
+    if (expected_misaligned != 8'h21 || expected_realigned) fail("bench did not drop one port 0 row marker");
+    expect_status(1'b1, 1'b1, 1'b1);
+    clear_sticky(32'h00000100);
+    expect_status(1'b1, 1'b1, 1'b1);
+    clear_sticky(32'h0000FF00);
+    expect_status(1'b1, 1'b1, 1'b1);
+
+    // a row marker in mid row sends the time base back to SEARCH until the next multiframe
+    while (tb_position % ROW_CYCLES < 100 || tb_position % ROW_CYCLES > 900) @(posedge core_clk);
+    jump_request = MULTIFRAME_CYCLES - 2 * ROW_CYCLES;
+    while (jump_cycle < 0) @(posedge core_clk);
+    realign = jump_cycle;
+    wait_cycle(realign + 40);
+    if (!expected_realigned || tb_locked) fail("bench did not misplace the port 0 row marker");
+    expect_status(1'b1, 1'b0, 1'b0);
+    while (lock_cycle < 0) @(posedge core_clk);
+    $display("%s: locked again in cycle %0d", test, lock_cycle);
+    wait_cycle(lock_cycle + LATENCY + 200);
+    expect_status(1'b1, 1'b1, 1'b1);
+    clear_sticky(32'h0002FF00);
+    expect_status(1'b1, 1'b1, 1'b1);
+
+    // a row and multiframe marker in mid row locks again at once
+    while (tb_position % ROW_CYCLES < 100 || tb_position % ROW_CYCLES > 900) @(posedge core_clk);
+    jump_cycle = -1;
+    jump_request = 0;
+    while (jump_cycle < 0) @(posedge core_clk);
+    realign = jump_cycle;
+    wait_cycle(realign + 40);
+    if (lock_cycle != realign) fail("bench did not lock again on the misplaced multiframe marker");
+    expect_status(1'b1, 1'b1, 1'b0);
+    wait_cycle(realign + LATENCY + ROW_CYCLES + 24);
+    expect_status(1'b1, 1'b1, 1'b1);
+    expect_register(MISSED_COUNT_ADDRESS, 32'h0);
+  endtask
+
+  // watchdog, in cycles of the planned run
+  task automatic watchdog(input longint cycles);
+    fork
+      begin
+        repeat (cycles) @(posedge core_clk);
+        fail($sformatf("watchdog: no verdict after %0d cycles", cycles));
+        finish_run();
+      end
+    join_none
+  endtask
+
+  // main
+  initial begin
+    for (int index = 0; index < HISTORY; index++) begin
+      history_data[index] = '0;
+      history_q[index] = -1;
+      history_cycle[index] = -1;
+    end
+    for (int index = 0; index < 256; index++) byte_cycle_start[index] = -1;
+    for (int kind = 1; kind <= 5; kind++) begin
+      latency_min[kind] = 0;
+      latency_max[kind] = 0;
+      latency_count[kind] = 0;
+    end
+    void'($value$plusargs("test=%s", test));
+    $display("%s: starting, core_clk period %0.3f ns", test, period_ns);
+
+    case (test)
+      "latency": watchdog(60000);
+      "swap": watchdog(32000);
+      default: watchdog(16000);
+    endcase
+    power_on_reset();
+    case (test)
+      "workload": run_workload();
+      "latency": run_latency();
+      "same_bank": run_same_bank();
+      "swap": run_swap();
+      "refused": run_refused();
+      "core_reset": run_core_reset();
+      "apb_reset": run_apb_reset();
+      "markers": run_markers();
+      default: fail($sformatf("unknown test %s", test));
+    endcase
+    finish_run();
+  end
+
+endmodule

@@ -1,0 +1,105 @@
+#!/usr/bin/env python3
+"""Build the testbench once with Verilator and run every plusargs entry of design.json."""
+
+import argparse
+import concurrent.futures
+import json
+import os
+import re
+import shutil
+import subprocess
+import sys
+import time
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parent.parent
+BUILD = ROOT / "build" / "tb"
+KIT_VERILOG = Path(os.environ.get("PDK_ROOT", "/opt/pdk")) / "sky130A" / "libs.ref" / "sky130_fd_sc_hd" / "verilog"
+KIT_FILES = ["primitives.v", "sky130_fd_sc_hd.v"]
+MACRO_MODEL = "tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.v"
+
+
+def kit_models():
+    """Run-time copies of the standard cell models, which hold the clock gate cell."""
+    folder = BUILD / "kit"
+    folder.mkdir(parents=True, exist_ok=True)
+    copies = []
+    for name in KIT_FILES:
+        copy = folder / name
+        if not copy.exists():
+            shutil.copyfile(KIT_VERILOG / name, copy)
+        copies.append(copy)
+    return copies
+
+
+def build(design, jobs):
+    bench = design["bench"]
+    sources = [ROOT / name for name in design["files"]] + [ROOT / MACRO_MODEL] + [ROOT / name for name in bench["files"]]
+    command = ["verilator", "--binary", "--timing", "--timescale", bench.get("timescale", "1ns/1ps"),
+               "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-UNOPTFLAT", "-Wno-MODDUP", "-Wno-TIMESCALEMOD", "-Wno-ZERODLY",
+               "-DFUNCTIONAL", "-DUNIT_DELAY=", "--x-initial", "unique", "--x-assign", "unique",
+               "--top-module", bench["top"], "--Mdir", str(BUILD / "obj"), "-o", "bench", "--build-jobs", str(jobs),
+               "-MAKEFLAGS", "OPT_FAST=-O1 OPT_GLOBAL=-O1", *map(str, sources), *map(str, kit_models())]
+    print(f"building the bench in {BUILD / 'obj'}", flush=True)
+    start = time.time()
+    log = BUILD / "build.log"
+    with open(log, "w") as output:
+        done = subprocess.run(command, cwd=ROOT, stdout=output, stderr=subprocess.STDOUT)
+    if done.returncode:
+        errors = [line for line in log.read_text(errors="replace").splitlines() if line.startswith("%Error")]
+        print("\n".join(errors[:20]) or f"build failed, see {log}")
+        sys.exit(1)
+    print(f"built in {time.time() - start:.0f} s", flush=True)
+
+
+def run(plusargs, period):
+    name = plusargs.lstrip("+").replace(" +", ",")
+    log = BUILD / f"run.{name}.log"
+    command = [str(BUILD / "obj" / "bench"), "+verilator+seed+1", *plusargs.split(), f"+period_ns={period}"]
+    start = time.time()
+    done = subprocess.run(command, cwd=ROOT, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True, errors="replace")
+    wall = time.time() - start
+    log.write_text(done.stdout)
+    cpu = re.findall(r"^- Verilator: cpu ([\d.]+) s", done.stdout, re.M)
+    lines = [line.strip() for line in done.stdout.splitlines()
+             if line.strip() and not re.match(r"FIGURE |- |SIGNOFF ", line.strip())]
+    passed = done.returncode == 0 and lines[-1:] == ["BENCH PASS"] and "BENCH FAIL" not in done.stdout
+    figures = re.findall(r"^FIGURE (\S+) (\S+)", done.stdout, re.M)
+    first_error = next((line for line in lines if line.startswith("ERROR")), "")
+    return name, passed, float(cpu[-1]) if cpu else wall, wall, figures, first_error, log
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--no-build", action="store_true", help="reuse the last build")
+    parser.add_argument("--only", action="append", help="run only these tests (test=NAME)")
+    parser.add_argument("--jobs", type=int, default=4)
+    arguments = parser.parse_args()
+
+    design = json.loads((ROOT / "design.json").read_text())
+    BUILD.mkdir(parents=True, exist_ok=True)
+    if not arguments.no_build:
+        build(design, arguments.jobs)
+    runs = [entry for entry in design["bench"]["plusargs"]
+            if not arguments.only or any(entry.lstrip("+").startswith(f"test={only}") for only in arguments.only)]
+    period = design["clocks"][0]["period_ns"]
+
+    print(f"running {len(runs)} runs, {arguments.jobs} at a time", flush=True)
+    results = []
+    with concurrent.futures.ThreadPoolExecutor(arguments.jobs) as pool:
+        for name, passed, cpu, wall, figures, first_error, log in pool.map(lambda entry: run(entry, period), runs):
+            verdict = "PASS" if passed else "FAIL"
+            print(f"{name:24s} {verdict}  cpu {cpu:6.2f} s  wall {wall:6.2f} s  {log.relative_to(ROOT)}", flush=True)
+            for figure, value in figures:
+                print(f"{'':24s} {figure} {value}")
+            if first_error:
+                print(f"{'':24s} {first_error}")
+            results.append((passed, cpu))
+    total = sum(cpu for _, cpu in results)
+    failed = sum(not passed for passed, _ in results)
+    print(f"{len(results) - failed} of {len(results)} runs passed, {total:.1f} s of simulation in all")
+    sys.exit(1 if failed else 0)
+
+
+if __name__ == "__main__":
+    main()
