@@ -454,9 +454,11 @@ PSLVERR and have no effect, and a refused read returns 0.
    * - any access
      - inside a reset window given under Resets
 
-The APB outputs are registered. A refused access ends after one wait state.
-An accepted access crosses to core_clk and back and takes about 8 to 10
-apb_clk cycles. ``apb_pready`` rises only after the handshake has fully ended,
+The APB inputs and outputs are registered. An access that the APB side does
+not launch (inside a reset window, or while the acknowledge of an earlier
+access is still high) ends with PSLVERR after one wait state. Every other
+access crosses to core_clk and back, and takes about 10 apb_clk cycles, also
+when the core refuses it by the access rules above. ``apb_pready`` rises only after the handshake has fully ended,
 so the next access never finds the previous one still in flight.
 
 Page swap
@@ -500,19 +502,23 @@ the time base is in SEARCH and page 0 is active. The APB side is not reset.
 
    * - APB access
      - Outcome
-   * - setup phase in the first two apb_clk cycles after ``core_rst_n``
-       asserts
-     - The order is free. The access either gets PSLVERR with no effect, or is
-       launched and treated as in flight.
-   * - setup phase from the second apb_clk rising edge after the assertion
-       until the third apb_clk rising edge that follows the second core_clk
-       rising edge after the release
-     - PSLVERR, no effect.
-   * - setup phase after that edge (the first allowed cycle)
+   * - setup phase that ends on the first apb_clk rising edge after
+       ``core_rst_n`` asserts, or earlier
+     - launched, so treated as in flight (below)
+   * - setup phase that ends on a later edge, up to and including edge A1
+     - PSLVERR, no effect
+   * - setup phase that ends on edge A2 or later (the first allowed cycle)
      - carried out on the reset state
    * - launched before the assertion (in flight)
      - ``apb_pready`` stays low during the reset. The core carries out the
        access once it leaves reset, on the reset state, and answers it.
+
+Edges A1 and A2 are counted from the release. The core leaves reset on the
+second core_clk rising edge after ``core_rst_n`` rises and flags itself ready
+on the third (C3). A1 is the first apb_clk rising edge after C3 and A2 the next
+one. These counts hold in simulation, where no synchronizer goes metastable. In
+silicon the synchronizers can add one apb_clk cycle to the start and the end of
+the refusal window.
 
 An in-flight access is judged by the access rules on the reset state, so a
 write to page 0, which is active after the reset, gets PSLVERR and any other
@@ -524,10 +530,11 @@ access is still answered OKAY.
 APB reset
 ---------
 
-While ``apb_rst_n`` is low, and until its synchronizer releases 2 apb_clk
-cycles after it rises, the APB side is idle with ``apb_pready``,
-``apb_pslverr`` and ``apb_prdata`` at 0, and no access is answered. Switching
-goes on with the active pages and every core register keeps its value.
+While ``apb_rst_n`` is low, and until its synchronizer releases the APB side
+on the second apb_clk rising edge after ``apb_rst_n`` rises, the APB side is
+idle with ``apb_pready``, ``apb_pslverr`` and ``apb_prdata`` at 0, and no
+access is answered. Switching goes on with the active pages and every core
+register keeps its value.
 
 .. list-table::
    :header-rows: 1
@@ -539,10 +546,12 @@ goes on with the active pages and every core register keeps its value.
        dropped.
    * - launched less than 2 apb_clk cycles before the assertion
      - The order is free. The core either carries it out or never sees it.
-   * - presented while the APB side is in reset
-     - answered after the synchronizer releases, as below
-   * - after the synchronizer releases, while the acknowledge of an access
-       carried out under the reset is still high
+   * - setup phase while the APB side is in reset, with ``apb_psel`` still
+       high when it is released
+     - The first transfer seen after the release is taken, even in its access
+       phase, and answered as below.
+   * - after the release, while the acknowledge of an access carried out
+       under the reset is still high
      - PSLVERR, no effect
    * - after that acknowledge has fallen
      - carried out

@@ -36,18 +36,22 @@ module apb_interface (
   logic       acknowledge_sync;
   logic       ready_sync;
   logic       launch;
+  logic       starting;
+  logic       fresh;
   logic       error_held;
 
+  // Keep both synchronizers out of the APB reset, so that they show the core's
+  // true state as soon as the APB side leaves reset.
   synchronizer u_acknowledge_sync (
     .clock    (clock),
-    .reset_n  (reset_n),
+    .reset_n  (1'b1),
     .data_in  (acknowledge),
     .data_out (acknowledge_sync)
   );
 
   synchronizer u_ready_sync (
     .clock    (clock),
-    .reset_n  (reset_n),
+    .reset_n  (1'b1),
     .data_in  (core_ready),
     .data_out (ready_sync)
   );
@@ -69,8 +73,21 @@ module apb_interface (
     wdata <= pwdata;
   end
 
-  // launch only into an idle, ready core, one cycle behind the setup phase
-  assign launch = (state == APB_IDLE) && select && !enable && !acknowledge_sync && ready_sync;
+  // Start on the setup phase, one cycle behind the pins. The first transfer
+  // after a reset may already be in its access phase, when its setup phase
+  // fell while the reset synchronizer still held the APB side.
+  assign starting = (state == APB_IDLE) && select && (!enable || fresh);
+
+  // launch only into an idle, ready core
+  assign launch = starting && !acknowledge_sync && ready_sync;
+
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      fresh <= 1'b1;
+    end else if (starting) begin
+      fresh <= 1'b0;
+    end
+  end
 
   // Address, data and direction have no reset, so an APB reset cannot
   // change them under a request that the core is still serving.
@@ -96,7 +113,7 @@ module apb_interface (
           if (launch) begin
             request <= 1'b1;
             state <= APB_WAIT_ACKNOWLEDGE;
-          end else if (select && !enable) begin
+          end else if (starting) begin
             pready <= 1'b1;
             pslverr <= 1'b1;
             prdata <= '0;

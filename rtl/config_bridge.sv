@@ -28,6 +28,7 @@ module config_bridge
   input  logic [31:0] vt_access_rdata,
   output logic        swap_request,
   input  logic        live_page,
+  input  logic        active_page,
   input  logic        swap_pending,
   input  logic [2:0]  check_result,
   input  logic [6:0]  check_entry,
@@ -119,7 +120,7 @@ module config_bridge
   assign vt_access_address = access_address[7:0];
   assign vt_access_wdata = access_wdata;
 
-  assign status = {1'b0, check_entry, 6'd0, realigned_sticky, missed_sticky, misaligned_sticky, 1'b0, check_result, egress_running, locked, swap_pending, live_page};
+  assign status = {1'b0, check_entry, 6'd0, realigned_sticky, missed_sticky, misaligned_sticky, 1'b0, check_result, egress_running, locked, swap_pending, active_page};
 
   // serve one access a handshake
   always_ff @(posedge clock or negedge reset_n) begin

@@ -412,6 +412,7 @@ module grooming_switch
     .vt_access_rdata   (vt_access_rdata),
     .swap_request      (swap_request),
     .live_page         (live_page),
+    .active_page       (fill_page),
     .swap_pending      (swap_pending),
     .check_result      (check_result),
     .check_entry       (check_entry),

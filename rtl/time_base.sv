@@ -23,13 +23,14 @@ module time_base
 );
 
   // Lead and egress positions reload from the ingress position. The lead side
-  // shows the egress position 30 cycles ahead of the egress pins. It reloads one
-  // cycle early, at the last position of the multiframe (ingress position 399,
-  // row 0 column 33 slot 3), so that the first window is latched while running.
-  // The egress side shows the position that the output registers load next
-  // (ingress position 429, column 35 slot 9).
-  localparam logic [16:0] LEAD_RELOAD = {2'd0, 4'd0, 7'd33, 4'd3};
-  localparam logic [16:0] LEAD_LAST = {2'd3, 4'd8, 7'd89, 4'd11};
+  // shows the egress position 30 cycles ahead of the egress pins. It reloads
+  // two cycles early, at lead slot 10 of the last byte cycle of the multiframe
+  // (ingress position 398, row 0 column 33 slot 2), because the address
+  // generator reads the next column at lead slot 10 and latches the first
+  // window at lead slot 11. The egress side shows the position that the output
+  // registers load next (ingress position 429, column 35 slot 9).
+  localparam logic [16:0] LEAD_RELOAD = {2'd0, 4'd0, 7'd33, 4'd2};
+  localparam logic [16:0] LEAD_START = {2'd3, 4'd8, 7'd89, 4'd10};
   localparam logic [16:0] EGRESS_RELOAD = {2'd0, 4'd0, 7'd35, 4'd9};
 
   logic [16:0] position;
@@ -77,7 +78,7 @@ module time_base
     end else begin
       if (locked || lock_now) begin
         if (current == LEAD_RELOAD) begin
-          lead_position <= LEAD_LAST;
+          lead_position <= LEAD_START;
           lead_running <= 1'b1;
         end else begin
           lead_position <= next_position(lead_position);
