@@ -18,7 +18,7 @@ RTL_FILES = $(shell sed -e 's://.*$$::' -e 's/\#.*$$//' rtl/files.f)
 FUNC_SDC := constraints/func.sdc constraints/common.sdc
 SHIFT_SDC := constraints/shift.sdc constraints/common.sdc
 
-.PHONY: all kit early floorplan place clean FORCE
+.PHONY: all kit early floorplan place clean FORCE model_test bench mutants coverage early_place ci
 
 all: synth
 
@@ -61,6 +61,26 @@ ifeq ($(wildcard tools/layout.mk),)
 floorplan place:
 	@echo "make: $@ is defined in tools/layout.mk, which is not there yet" >&2; exit 1
 endif
+
+# Checks of every landing
+SIGNOFF_OUT := $(BUILD)/signoff
+
+model_test:
+	$(PYTHON) -m unittest discover -s model -p 'test_*.py' -v
+
+bench:
+	signoff run $(CONFIG) --only lock,design,bench --out $(SIGNOFF_OUT)/bench
+
+mutants:
+	signoff run $(CONFIG) --only mutants --out $(SIGNOFF_OUT)/mutants
+
+coverage:
+	signoff run $(CONFIG) --only coverage --out $(SIGNOFF_OUT)/coverage
+
+early_place: $(BUILD)/layout/3_place.def
+	signoff run $(CONFIG) --early $< --out $(BUILD)/layout/early
+
+ci: model_test bench mutants place check_floorplan check_floorplan_mutants eqcheck_place early_place
 
 clean:
 	rm -rf $(KIT) $(STAMPS) $(CLEAN_DIRS) $(FLOW)/early

@@ -48,6 +48,7 @@ detailed_placement
 check_placement -verbose
 write_db $::env(LAYOUT_DIR)/3_place.odb
 write_def $::env(LAYOUT_DIR)/3_place.def
+write_verilog $::env(LAYOUT_DIR)/3_place.v
 
 # Report timing at the slow corner
 set report_dir $::env(LAYOUT_DIR)/reports

@@ -32,12 +32,18 @@ reason = "Every APB access is a word access, so the two low bits of the byte add
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
 lef = "build/kit/sram/lef/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
+model = ["tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.v"]
 
 [[timing.macro_pin]]
 name = ["*.u_sram/addr0", "*.u_sram/addr1", "*.u_sram/wmask0"]
 reason = "The macro's Liberty limits address and mask pins to 0.04 ns, which no sky130hd cell meets on a net of real length (clkinv_16 gives about 0.07 ns at ss). Each macro has its own registers and a strong driver beside each pin, and the pins are held to the SDC's max transition of 0.5 ns."
 
 # Power
+[power]
+workload = "test=workload"
+from_ns = "steady_start_ns"
+to_ns = "steady_end_ns"
+
 # The locked limits give every sky130_sram_1kbyte_1rw1r_32x256_8 5 mW. The two VT map macros are
 # the same master as the eight data macros and are estimated at 2 mW, but a second value for one
 # master can't be added to a locked one, so all ten are counted at 5 mW and the drop of the map
