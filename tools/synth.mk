@@ -53,3 +53,25 @@ $(EQCHECK_DIR)/passed: $(STAMPS)/eqcheck.sha256
 	grep -h "Verdict:" $(EQCHECK_DIR)/eqcheck.out > $@
 
 eqcheck: $(EQCHECK_DIR)/passed
+
+# Equivalence of the placed netlist, with its scan chains, and the RTL
+PLACED_NETLIST := $(BUILD)/layout/3_place.v
+EQCHECK_PLACE_DIR := $(FLOW)/eqcheck_place
+
+$(PLACED_NETLIST): $(BUILD)/layout/3_place.def ;
+
+$(STAMPS)/eqcheck_place.sha256: $(PLACED_NETLIST) $(EQCHECK_DIR)/reference.v FORCE
+	$(call write_digest,$(PLACED_NETLIST) $(EQCHECK_DIR)/reference.v $(EQCHECK_DIR)/reference.findings tools/eqcheck_job.py,eqcheck --version)
+
+$(EQCHECK_PLACE_DIR)/passed: $(STAMPS)/eqcheck_place.sha256 $(NETLIST)
+	rm -f $@
+	$(PYTHON) tools/eqcheck_job.py --top $(TOP) --netlist $(PLACED_NETLIST) \
+		--reference $(EQCHECK_DIR)/reference.v --findings $(EQCHECK_DIR)/reference.findings \
+		--stages $(SYNTH_DIR)/stages --lib $(SLOW_LIB) --lib $(MACRO_LIB) \
+		--clock core_clk --clock apb_clk $(addprefix --remove-port ,$(SCAN_OUTPUTS)) \
+		--constant scan_en=0 --budget 3600 --threads 8 --out $(EQCHECK_PLACE_DIR)
+	cd "$$(realpath $(EQCHECK_PLACE_DIR))" && eqcheck --config job.yaml 2>&1 | tee eqcheck.out
+	grep -h "Verdict:" $(EQCHECK_PLACE_DIR)/eqcheck.out > $@
+
+eqcheck_place: $(EQCHECK_PLACE_DIR)/passed
+.PHONY: eqcheck_place
