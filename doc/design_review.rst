@@ -138,3 +138,28 @@ The last column names the testbench run or the check that covers it.
      - minor
      - The size estimate includes them, 8,100 flip-flops in all.
      - cell and flip-flop count at the first synthesis
+
+Changes after the review
+========================
+
+Two later changes touch the plan. They were made from run results and have
+not had a review of their own.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - Change
+     - Reason
+     - Covered by
+   * - VT_CAPACITY is 8, not the planned 12
+     - the rule of the plan: every value from 8 to 16 synthesized above
+       37,000 cells, and 8 is nearest (run record VT capacity)
+     - every testbench run, which reads VT_CAPACITY from ID. At 8 the
+       same-bank run can no longer tell a scheduler that grants one request
+       a bank a cycle from one that grants two, since port 1 alone gives 12
+       slots a window
+   * - the VT map macros stand at the west edge of the middle band
+     - placed mid-band they split the write and coarse-read channel, and
+       global routing overflowed by 6,921 tracks
+     - global-route overflow of every layout run

@@ -268,9 +268,13 @@ the egress output register in cycles m0 - 1 to m0 + 10, so a byte granted in
 the last cycle of W is written one cycle before time slot 0 drains.
 
 The time base drives this schedule from a lead counter that holds the egress
-position of pin cycle c + 30 in cycle c. The address generator window starts
-at lead slot 0, the grant window one byte cycle later. Fill cycles are lead
-slots 5 to 11 and 0 to 4, and drain cycles follow one byte cycle later.
+position of pin cycle c + 30 in cycle c. The address generator reads the next
+column at lead slot 10, latches its window at lead slot 11 and reads the VT
+map from lead slot 0. The grant window starts one byte cycle later at lead
+slot 0. Fill cycles are lead slots 5 to 11 and 0 to 4, and drain cycles follow
+one byte cycle later. After a lock the lead counter starts at lead slot 10 of
+the last byte cycle of a multiframe, so that the first window is latched from
+its own column.
 
 Ring addresses of a window
 --------------------------
@@ -287,18 +291,24 @@ Fine request scheduling
 =======================
 
 The address generator reads the active VT map page at most
-NW = ceil(VT_CAPACITY / 2) words a byte cycle, two entries a word, and forms
-every request of window W during the window before it. A request holds bank,
-row, lane, egress port, egress time slot and the parity of its window.
+NW = ceil(VT_CAPACITY / 2) words a byte cycle, two entries a word, one word a
+cycle from lead slot 0. Each word reaches its read register three cycles
+later, is decoded in one register stage, and gives its two requests in the
+next cycle, so the last of eight words is stored by the end of lead slot 11.
+Every request of window W is thus formed during the window before it. A
+request holds bank, row, lane, egress port and egress time slot, and takes
+the parity of its window when it is granted.
 
-The request store has two sets, one for each window parity, of
-``VT_CAPACITY`` entries each. The entry index is the VT index v of the egress
-STS-1. In every cycle of W, port 1 of each bank takes the lowest-index
-current request of that bank, and port 0, when neither the write nor the
-coarse read uses it, takes the next one. The grant and the store update close
-in one cycle. Requests of the next window are never granted. Requests left at
-the end of W are counted as missed and dropped, and their bytes are sent as
-zero.
+The request store has a next set and a current set of ``VT_CAPACITY``
+entries each. The entry index is the VT index v of the egress STS-1. The
+address generator writes the next set. At the end of each window the current
+set is emptied and the next set moves into it, together with any request
+written in that cycle. In every cycle of W, port 1 of each bank takes the
+lowest-index current request of that bank, and port 0, when neither the write
+nor the coarse read uses it, takes the next one. The grant and the store update
+close in one cycle. Requests of the next window are never granted, because
+they are not in the current set. Requests left at the end of W are counted as
+missed and dropped, and their bytes are sent as zero.
 
 Every fine byte carries its window parity on the bus, and a reorder entry
 takes it only when the parity matches its filling half. This keeps a byte
@@ -505,7 +515,9 @@ Floorplan
 =========
 
 The outline is set from the synthesized netlist at RTL freeze and never grows.
-The figures below are the pre-synthesis estimate.
+The figures below are the pre-synthesis estimate. The layout derives the
+outline again from the netlist that it reads, and the table of the README
+gives the outline of the last layout.
 
 Utilization counts standard cells, taps and macros over the core area less the
 notch, with a starting figure of 46%. The estimate is about 0.45 mm\ :sup:`2`
@@ -536,8 +548,8 @@ with no cells, wires or grid in it.
         | port 1 read registers and lane selects     |   PLL   |
         | [lo2] [hi2]   [lo3] [hi3]   port 0 south   |  notch  |
         |                                            +---------+
-  west  | write  | VT map 0  VT map 1 | scheduler    | STS map |  east
-        | bus    | address generator, coarse bus     | reorder |
+  west  | VT map 0  VT map 1   address generator,    | STS map |  east
+        | write bus            scheduler, coarse bus | reorder |
         | [lo0] [hi0]   [lo1] [hi1]   port 0 north   | buffers |
         | port 1 read registers and lane selects, APB|         |
   south +--------------------------------------------+---------+
@@ -553,8 +565,13 @@ orientation a macro has the data pins of port 0 on its south edge and those of
 port 1 on its north edge, so the north row is placed unflipped and the south
 row is mirrored about the x axis. Port 1 of each row faces an outer channel, where
 its read registers and lane selects are placed. The two VT map macros stand in
-the middle band beside the address generator. Macros keep at least 40 um
-between one another for pin access and routing.
+the middle band, flush with the west edge of the core, beside the address
+generator. Placed in the middle of the band they split the write and
+coarse-read channel in two, and global routing overflowed by 6,921 tracks
+against about 330 with them at the west edge. Macros keep at least 40 um
+between one another for pin access and routing. The layout uses 60 um inside
+a bank and 120 um between banks, and places each macro's top edge 0.8 um above
+a multiple of 6.9 um, where the router reaches the macro pins.
 
 A row of four macros with 40 um gaps is 2,039 um long. The north row must end
 at least 100 um west of the notch, that is at x = 2,220 um or less, which
