@@ -62,6 +62,9 @@ floorplan place:
 	@echo "make: $@ is defined in tools/layout.mk, which is not there yet" >&2; exit 1
 endif
 
+# Four-state and scan shift simulations
+include tools/checks.mk
+
 # Checks of every landing
 SIGNOFF_OUT := $(BUILD)/signoff
 
@@ -80,7 +83,7 @@ coverage:
 early_place: $(BUILD)/layout/3_place.def
 	signoff run $(CONFIG) --early $< --out $(BUILD)/layout/early
 
-ci: model_test bench mutants place check_floorplan check_floorplan_mutants eqcheck_place early_place
+ci: model_test bench mutants place check_floorplan check_floorplan_mutants eqcheck_place early_place checks
 
 clean:
 	rm -rf $(KIT) $(STAMPS) $(CLEAN_DIRS) $(FLOW)/early

@@ -115,18 +115,25 @@ for {set chain 0} {$chain < $strips} {incr chain} {
 }
 lappend chains [u_order $apb_flops $band]
 
-# Keep synchronizer first stages off the chain ends
-# A first stage may capture a metastable value, which must not reach
-# scan_out directly, so such a flop trades places with its predecessor.
-proc first_stage {inst} {
-  return [regexp {stage_first} [$inst getName]]
+# Choose the chain ends
+# A chain ends on a flop with a reset, so that scan_out is known from reset on
+# in functional mode, and never on a synchronizer's first stage, which may
+# capture a metastable value. The nearest such flop moves to the end.
+proc good_end {inst} {
+  if {[regexp {stage_first} [$inst getName]]} {
+    return 0
+  }
+  return [expr {[$inst findITerm RESET_B] ne "NULL" || [$inst findITerm SET_B] ne "NULL"}]
 }
 
 set fixed {}
 foreach order $chains {
   set index [expr {[llength $order] - 1}]
-  while {$index > 0 && [first_stage [lindex $order $index]]} {
+  while {$index > 0 && ![good_end [lindex $order $index]]} {
     incr index -1
+  }
+  if {![good_end [lindex $order $index]]} {
+    error "no flop of a chain can end it"
   }
   if {$index != [llength $order] - 1} {
     set tail [lindex $order $index]
