@@ -9,7 +9,7 @@ MACRO_LIB := $(KIT)/sram/lib/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib
 SCAN_OUTPUTS := scan_out
 CLEAN_DIRS += $(SYNTH_DIR) $(EQCHECK_DIR)
 
-.PHONY: synth eqcheck
+.PHONY: synth equivalence
 
 # Synthesis
 $(STAMPS)/synth.sha256: $(KIT)/MANIFEST.sha256 FORCE
@@ -52,7 +52,7 @@ $(EQCHECK_DIR)/passed: $(STAMPS)/eqcheck.sha256
 	cd "$$(realpath $(EQCHECK_DIR))" && eqcheck --config job.yaml 2>&1 | tee eqcheck.out
 	grep -h "Verdict:" $(EQCHECK_DIR)/eqcheck.out > $@
 
-eqcheck: $(EQCHECK_DIR)/passed
+equivalence: $(EQCHECK_DIR)/passed
 
 # Equivalence of the placed netlist, with its scan chains, and the RTL
 PLACED_NETLIST := $(BUILD)/layout/3_place.v
@@ -73,5 +73,5 @@ $(EQCHECK_PLACE_DIR)/passed: $(STAMPS)/eqcheck_place.sha256 $(NETLIST)
 	cd "$$(realpath $(EQCHECK_PLACE_DIR))" && eqcheck --config job.yaml 2>&1 | tee eqcheck.out
 	grep -h "Verdict:" $(EQCHECK_PLACE_DIR)/eqcheck.out > $@
 
-eqcheck_place: $(EQCHECK_PLACE_DIR)/passed
-.PHONY: eqcheck_place
+equivalence_place: $(EQCHECK_PLACE_DIR)/passed
+.PHONY: equivalence_place
