@@ -44,7 +44,9 @@
       "+test=refused",
       "+test=core_reset",
       "+test=apb_reset",
-      "+test=markers"
+      "+test=markers",
+      "+test=registers",
+      "+test=rotation"
     ]
   },
   "spec": "doc/specification.rst",

@@ -12,6 +12,9 @@ import grooming_model as gm  # noqa: E402
 
 COMMAND = "python3 model/make_cases.py"
 
+# Page pairs of the rotation run
+ROTATION_STEPS = 12
+
 # Register file opcodes
 OP_END, OP_WRITE, OP_SWAP, OP_CAPACITY = 0, 1, 5, 7
 
@@ -188,6 +191,65 @@ def refused_good_page(rng, capacity):
     return page, vt_page
 
 
+def vt_check_slots(capacity):
+    """Egress STS-1s for VT indices, one a port first, in the order that the page check meets them."""
+    slots = [(port, (5 * port + 3) % gm.SLOTS) for port in range(gm.PORTS)]
+    slots += [(port, (5 * port + 9) % gm.SLOTS) for port in range(gm.PORTS)]
+    return sorted(slots[:capacity])
+
+
+def ordered_page(rng, capacity, order):
+    """A good page whose VT indices the page check meets in the given order."""
+    page = gm.StsPage()
+    vt_slots = vt_check_slots(capacity)
+    for (port, slot), index in zip(vt_slots, order):
+        page[(port, slot)] = gm.StsEntry(gm.VT_GROOMED, rng.randrange(gm.PORTS), rng.randrange(gm.SLOTS), index)
+    fill_mixed(rng, page, range(gm.PORTS), set(vt_slots))
+    return page
+
+
+def rotation_config(rng, capacity, step):
+    """One of twelve page pairs in which every egress port carries a VT-groomed STS-1 and three STS-3c groups.
+
+    Even steps go to page 1 and odd ones to page 0. Over the twelve steps every egress STS-1 is VT-groomed
+    once, and the STS fields of every other pair on a page are complemented, so every field bit of every head
+    takes both values on each page.
+    """
+    page, vt_page = gm.StsPage(), gm.VtPage()
+    flip = step // 2 % 2
+    for port in range(gm.PORTS):
+        index = (3 * port + step) % 8
+        vt_slot = (step + 5 * port) % gm.SLOTS
+        vt_group = vt_slot % 4
+        page[(port, vt_slot)] = gm.StsEntry(gm.VT_GROOMED, rng.randrange(gm.PORTS), rng.randrange(gm.SLOTS), index)
+        for pos in range(gm.VT_POSITIONS):
+            vt_page[(index, pos)] = random_vt(rng)
+        for head in range(4):
+            if head == vt_group:
+                continue
+            source_port = (port + head) % gm.PORTS
+            source_slot = (port + head) % 4
+            if flip:
+                source_port, source_slot = 7 - source_port, 3 - source_slot
+            page[(port, head)] = gm.StsEntry(gm.STS3C_HEAD, source_port, source_slot)
+        for slot in range(vt_group, gm.SLOTS, 4):
+            if slot == vt_slot:
+                continue
+            source_port = (port + slot + 1) % gm.PORTS
+            source_slot = 4 + (port + slot) % 8
+            if flip:
+                source_port, source_slot = 7 - source_port, 15 - source_slot
+            page[(port, slot)] = gm.StsEntry(gm.STS1, source_port, source_slot)
+    return page, vt_page
+
+
+def clearing_writes(page_number, old, new):
+    """Zero writes for the entries that the old content of a page sets and the new one leaves unequipped."""
+    return [(gm.sts_address(page_number, port, slot), 0)
+            for port in range(gm.PORTS) for slot in range(gm.SLOTS)
+            if old[(port, slot)].word() and not new[(port, slot)].word()]
+
+
 def register_line(op, address, data):
     return f"{op:01x}{address:03x}{data:08x}"
 
@@ -246,6 +308,54 @@ def refused_case(folder, rng, capacity):
     write_case(folder, "refused_table", table_lines(page, vt_page), "refused: expected source of each egress (port, slot, column class)", capacity)
 
 
+def register_cases(folder, rng, capacity):
+    """Page checks on page 0, and VT indices met in rising and falling order on both pages."""
+    first = ordered_page(rng, capacity, range(capacity))
+    lines = [register_line(OP_CAPACITY, 0, capacity)]
+    lines += [register_line(OP_WRITE, address, data) for address, data in gm.page_writes(1, first, gm.VtPage(), capacity)]
+    lines.append(swap_line(first, capacity))
+    lines.append(register_line(OP_END, 0, 0))
+    write_case(folder, "registers_first_regs", lines, "registers: a page 1 whose VT indices rise in check order", capacity)
+
+    lines = []
+    for what, entries in refused_steps(capacity):
+        page = gm.StsPage()
+        for key, entry in entries:
+            page[key] = entry
+            lines.append(register_line(OP_WRITE, gm.sts_address(0, *key), entry.word()))
+        assert gm.check_page(page, capacity)[0] != gm.CHECK_PASS, what
+        lines.append(swap_line(page, capacity))
+        lines += [register_line(OP_WRITE, gm.sts_address(0, *key), 0) for key, _ in entries]
+    pages = [gm.StsPage(), first]
+    for page_number, order in ((0, range(capacity - 1, -1, -1)), (1, range(capacity - 1, -1, -1)), (0, range(capacity))):
+        page = ordered_page(rng, capacity, order)
+        assert gm.check_page(page, capacity)[0] == gm.CHECK_PASS
+        lines += [register_line(OP_WRITE, address, data) for address, data in clearing_writes(page_number, pages[page_number], page)]
+        lines += [register_line(OP_WRITE, address, data) for address, data in gm.page_writes(page_number, page, gm.VtPage(), capacity)]
+        lines.append(swap_line(page, capacity))
+        pages[page_number] = page
+    lines.append(register_line(OP_END, 0, 0))
+    write_case(folder, "registers_second_regs", lines, "registers: refused pages on page 0, then VT indices in falling and rising order", capacity)
+
+
+def rotation_cases(folder, rng, capacity):
+    pages = [gm.StsPage(), gm.StsPage()]
+    for step in range(ROTATION_STEPS):
+        page_number = 1 - step % 2
+        page, vt_page = rotation_config(rng, capacity, step)
+        assert gm.check_page(page, capacity)[0] == gm.CHECK_PASS
+        name = f"rotation_{step}"
+        lines = [register_line(OP_CAPACITY, 0, capacity)]
+        lines += [register_line(OP_WRITE, address, data) for address, data in clearing_writes(page_number, pages[page_number], page)]
+        lines += [register_line(OP_WRITE, address, data) for address, data in gm.page_writes(page_number, page, vt_page, capacity)]
+        if step == 0:
+            lines.append(swap_line(page, capacity))
+        lines.append(register_line(OP_END, 0, 0))
+        write_case(folder, f"{name}_regs", lines, f"{name}: register writes (op, address, data)", capacity)
+        write_case(folder, f"{name}_table", table_lines(page, vt_page), f"{name}: expected source of each egress (port, slot, column class)", capacity)
+        pages[page_number] = page
+
+
 def rtl_capacity():
     """The default VT_CAPACITY of the top level, which the testbench finds in ID."""
     top = Path(__file__).resolve().parent.parent / "rtl" / "grooming_switch.sv"
@@ -272,6 +382,8 @@ def main():
     config_case(folder, "swap_second", second, second_vt, capacity, page_number=0, swap=False)
     refused_case(folder, rng, capacity)
     config_case(folder, "traffic", *traffic_config(rng, capacity), capacity)
+    register_cases(folder, rng, capacity)
+    rotation_cases(folder, rng, capacity)
     print("done")
 
 

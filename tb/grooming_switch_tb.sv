@@ -13,6 +13,7 @@ module grooming_switch_tb;
   localparam int TABLE_SIZE = PORTS * SLOTS * CLASSES;
   localparam int HISTORY = 4096;
   localparam int REPORTED_ERRORS = 20;
+  localparam int ROTATION_STEPS = 12;
 
   localparam logic [11:0] ID_ADDRESS = 12'h000;
   localparam logic [11:0] CONTROL_ADDRESS = 12'h004;
@@ -99,9 +100,12 @@ module grooming_switch_tb;
 
   // The odd start puts apb_clk edges on 1 ps steps that core_clk edges at 6.43 ns never hit. Rising edges are at
   // 17.313 ns + 20k ns.
+  localparam real APB_FIRST_RISE = 17.313;
+  localparam real APB_PERIOD = 20.0;
+
   initial begin
-    #7.313;
-    forever #10 apb_clk = ~apb_clk;
+    #(APB_FIRST_RISE - APB_PERIOD / 2.0);
+    forever #(APB_PERIOD / 2.0) apb_clk = ~apb_clk;
   end
 
   // bench state
@@ -128,7 +132,7 @@ module grooming_switch_tb;
   bit     tag_payload = 1'b0;
   bit     start_request = 1'b0;
   int     jump_request = -1;
-  int     spe_glitch_port = -1;
+  logic [7:0] spe_glitch_mask = '0;
   bit     drop_row0_request = 1'b0;
   longint dropped_row0_cycle = -1;
   longint jump_cycle = -1;
@@ -145,6 +149,13 @@ module grooming_switch_tb;
   bit      expected_realigned = 1'b0;
   int      expected_result = 0;
   int      expected_entry = 0;
+
+  // reset timing
+  realtime core_released = 0;
+  realtime answered_at = 0;
+
+  // register images
+  logic [31:0] sts_image [0:2*PORTS*SLOTS-1];
 
   // page swap timing
   bit     swap_armed = 1'b0;
@@ -247,10 +258,8 @@ module grooming_switch_tb;
         if (tag_payload) data[8*port +: 8] = 8'(byte_count + 83 * (port * SLOTS + stream_q % SLOTS));
         else data[8*port +: 8] = 8'($urandom);
       end
-      if (spe_glitch_port >= 0) begin
-        spe[spe_glitch_port] = !spe[spe_glitch_port];
-        spe_glitch_port = -1;
-      end
+      spe ^= spe_glitch_mask;
+      spe_glitch_mask = '0;
       if (drop_row0_request && row_level) begin
         row[0] = 1'b0;
         drop_row0_request = 1'b0;
@@ -316,7 +325,8 @@ module grooming_switch_tb;
       tb_locked = 1'b0;
       lock_cycle = -1;
       if (ing_row[0] && ing_mfr[0]) lock_at(cycle);
-      $display("%s: misplaced port 0 marker in cycle %0d%s", test, cycle, tb_locked ? ", locked again" : "");
+      if (tb_locked) $display("%s: misplaced port 0 marker in cycle %0d, locked again", test, cycle);
+      else $display("%s: misplaced port 0 marker in cycle %0d", test, cycle);
     end
   endfunction
 
@@ -454,6 +464,7 @@ module grooming_switch_tb;
         break;
       end
     end
+    answered_at = $realtime;
     read_data = apb_prdata;
     error = apb_pslverr;
     @(negedge apb_clk);
@@ -484,7 +495,19 @@ module grooming_switch_tb;
     int waits;
     apb_transfer(1'b1, address, data, read_data, error, waits);
     judge_access(1'b1, address, read_data, error, waits, expect_error);
+    if (!expect_error) note_sts_write(address, data);
   endtask
+
+  // follow the STS pages through every accepted write
+  function automatic void note_sts_write(logic [11:0] address, logic [31:0] data);
+    if (address[11:10] != 2'b01 || address[5:2] > 4'd11) return;
+    sts_image[(address[9] ? PORTS * SLOTS : 0) + int'(address[8:6]) * SLOTS + int'(address[5:2])] = data & 32'h000F0F77;
+  endfunction
+
+  // The core reset sets every STS entry to unequipped.
+  always @(negedge core_rst_n) begin
+    for (int index = 0; index < 2 * PORTS * SLOTS; index++) sts_image[index] = '0;
+  end
 
   task automatic apb_read(input logic [11:0] address, output logic [31:0] data, input bit expect_error = 1'b0);
     bit error;
@@ -640,20 +663,34 @@ module grooming_switch_tb;
     repeat (6) @(posedge apb_clk);
   endtask
 
-  // Release core_rst_n 4 ns after a core_clk edge, chosen so that the first apb_clk edge after the second core_clk
-  // edge of the release follows it by gap_min to gap_max ns, and return at that second edge. The window
-  // boundary is then tested at the phase where it is hardest to meet.
-  task automatic release_core_reset(input real gap_min, input real gap_max);
-    real second;
-    real gap;
+  // Release core_rst_n 4 ns after a core_clk edge, at a phase where edge A1 follows C3 by gap_min to gap_max ns,
+  // and return the time of A1. Keeping the gap away from 0 and 20 ns avoids coincident edges at the boundary.
+  task automatic release_core_reset(input real gap_min, input real gap_max, output realtime edge_a1);
+    realtime third;
     forever begin
       @(posedge core_clk);
-      second = $realtime + 2.0 * period_ns;
-      gap = 17.313 + 20.0 * $ceil((second - 17.313) / 20.0) - second;
-      if (gap > gap_min && gap < gap_max) break;
+      third = $realtime + 3.0 * period_ns;
+      edge_a1 = APB_FIRST_RISE + APB_PERIOD * $ceil((third - APB_FIRST_RISE) / APB_PERIOD);
+      if (edge_a1 - third > gap_min && edge_a1 - third < gap_max) break;
     end
     #4 core_rst_n = 1'b1;
-    repeat (2) @(posedge core_clk);
+    core_released = $realtime;
+  endtask
+
+  // assert core_rst_n 3 ns after an apb_clk edge and return the time of the next edge (E1)
+  task automatic assert_core_reset(output realtime edge_e1);
+    @(posedge apb_clk);
+    #3 core_rst_n = 1'b0;
+    edge_e1 = $realtime + APB_PERIOD - 3.0;
+  endtask
+
+  // run one access whose setup phase ends on the apb_clk rising edge at the given time
+  task automatic access_with_setup_at(input realtime setup_end, input bit write, input logic [11:0] address, input logic [31:0] data,
+                                      output logic [31:0] read_data, output bit error, output int waits);
+    while ($realtime < setup_end - 0.75 * APB_PERIOD) @(negedge apb_clk);
+    if ($realtime > setup_end - 0.25 * APB_PERIOD) fail($sformatf("bench missed the setup phase that ends at %0.3f ns", setup_end));
+    apb_setup(write, address, data);
+    apb_complete(read_data, error, waits);
   endtask
 
   task automatic start_stream(input bit tag_bytes);
@@ -671,6 +708,59 @@ module grooming_switch_tb;
   task automatic final_checks(input bit active);
     expect_status(active, 1'b1, 1'b1);
     expect_register(MISSED_COUNT_ADDRESS, 32'h0);
+  endtask
+
+  // read back every entry of both STS pages
+  task automatic check_sts_pages();
+    int wrong = 0;
+    for (int page = 0; page < 2; page++) begin
+      for (int port = 0; port < PORTS; port++) begin
+        for (int slot = 0; slot < SLOTS; slot++) begin
+          logic [11:0] address = (page == 1 ? STS_PAGE1 : STS_PAGE0) + 12'(4 * (16 * port + slot));
+          logic [31:0] data;
+          apb_read(address, data);
+          if (data != sts_image[page * PORTS * SLOTS + port * SLOTS + slot]) begin
+            wrong++;
+            fail($sformatf("STS page %0d entry (%0d, %0d) reads %h, expected %h", page, port, slot, data,
+                           sts_image[page * PORTS * SLOTS + port * SLOTS + slot]));
+          end
+        end
+      end
+    end
+    $display("%s: both STS pages read back in cycle %0d, %0d entries wrong", test, cycle, wrong);
+  endtask
+
+  // A distinct 14-bit value for every entry, shown in the register map's fields.
+  function automatic logic [31:0] sts_pattern(int page, int port, int slot, bit inverted);
+    logic [13:0] bits = 14'((96 * page + 16 * port + slot) * 157) ^ 14'h1555;
+    if (inverted) bits = ~bits;
+    return {12'h000, bits[13:10], 4'h0, bits[9:6], 1'b0, bits[5:3], 1'b0, bits[2:0]};
+  endfunction
+
+  // write every entry of one STS page, with the unused bits set when inverted
+  task automatic fill_sts_page(input int page, input bit inverted, input bit clear = 1'b0);
+    for (int port = 0; port < PORTS; port++) begin
+      for (int slot = 0; slot < SLOTS; slot++) begin
+        logic [11:0] address = (page == 1 ? STS_PAGE1 : STS_PAGE0) + 12'(4 * (16 * port + slot));
+        logic [31:0] data = clear ? 32'h0 : sts_pattern(page, port, slot, inverted) | (inverted ? 32'hFFF0F088 : 32'h0);
+        apb_write(address, data);
+      end
+    end
+    if (clear) $display("%s: STS page %0d cleared in cycle %0d", test, page, cycle);
+    else $display("%s: STS page %0d filled with the %s pattern in cycle %0d", test, page, inverted ? "inverted" : "plain", cycle);
+  endtask
+
+  // write VT words whose addresses walk every address bit, then read them back
+  task automatic check_vt_words(input int page);
+    int words [12] = '{0, 1, 2, 4, 8, 16, 32, 64, 128, 255, 170, 85};
+    logic [11:0] base = page == 1 ? VT_PAGE1 : VT_PAGE0;
+    for (int index = 0; index < 12; index++) begin
+      apb_write(base + 12'(4 * words[index]), {8'(page), 8'(words[index]), 8'(~words[index]), 8'(index * 17)});
+    end
+    for (int index = 0; index < 12; index++) begin
+      expect_register(base + 12'(4 * words[index]), {8'(page), 8'(words[index]), 8'(~words[index]), 8'(index * 17)});
+    end
+    $display("%s: VT page %0d words read back in cycle %0d", test, page, cycle);
   endtask
 
   // runs
@@ -839,16 +929,88 @@ module grooming_switch_tb;
     final_checks(1'b1);
   endtask
 
+  task automatic run_register_map();
+    logic [31:0] saved_data;
+
+    // reset values
+    expect_status(1'b0, 1'b0, 1'b0);
+    expect_register(MISSED_COUNT_ADDRESS, 32'h0);
+    expect_register(CONTROL_ADDRESS, 32'h0);
+    check_sts_pages();
+
+    // both patterns on page 1 while page 0 is active
+    fill_sts_page(1, 1'b0);
+    check_sts_pages();
+    fill_sts_page(1, 1'b1);
+    apb_write(STS_PAGE1 + 12'h0F0, 32'h00000001, 1'b1);
+    apb_read(STS_PAGE1 + 12'h1FC, saved_data, 1'b1);
+    check_sts_pages();
+    fill_sts_page(1, 1'b0, 1'b1);
+    check_vt_words(1);
+
+    // swap to page 1, then both patterns on page 0
+    run_registers("registers_first");
+    fill_sts_page(0, 1'b0);
+    check_sts_pages();
+    fill_sts_page(0, 1'b1);
+    check_sts_pages();
+    fill_sts_page(0, 1'b0, 1'b1);
+    check_vt_words(0);
+
+    // refused checks on page 0, and VT indices met in both orders on both pages
+    run_registers("registers_second");
+    check_sts_pages();
+
+    // writes that change nothing
+    apb_write(MISSED_COUNT_ADDRESS, 32'hFFFFFFFF);
+    apb_write(CONTROL_ADDRESS, 32'hFFFFFFFE);
+    apb_write(STATUS_ADDRESS, 32'hFFFFFFFF);
+    expect_status(1'b0, 1'b0, 1'b0);
+    expect_register(MISSED_COUNT_ADDRESS, 32'h0);
+    expect_register(ID_ADDRESS, {24'h475301, 8'(case_capacity)});
+  endtask
+
+  // twelve page pairs, one an egress frame, alternating between the pages
+  task automatic run_rotation();
+    load_table("rotation_0", 0);
+    run_registers("rotation_0");
+    start_stream(1'b0);
+    wait_cycle(lock_cycle + LATENCY + 200);
+    for (int step = 1; step < ROTATION_STEPS; step++) begin
+      string name = $sformatf("rotation_%0d", step);
+      load_table(name, step % 2);
+      run_registers(name);
+      swap_at_next_frame(step % 2, step % 2 == 0);
+      wait_cycle(cycle + 200);
+    end
+    wait_cycle(cycle + ROW_CYCLES);
+    final_checks((ROTATION_STEPS - 1) % 2 == 0);
+  endtask
+
+  // request a swap early enough in the egress frame and follow it to the boundary
+  task automatic swap_at_next_frame(input int table_slot, input bit new_page);
+    longint boundary;
+    if (egress_position() % FRAME_CYCLES > FRAME_CYCLES - 1500) wait_cycle(cycle + FRAME_CYCLES - egress_position() % FRAME_CYCLES + 100);
+    boundary = cycle + FRAME_CYCLES - egress_position() % FRAME_CYCLES;
+    $display("%s: requesting a swap to page %0d in cycle %0d, egress frame boundary due in cycle %0d", test, new_page, cycle, boundary);
+    apb_write(CONTROL_ADDRESS, 32'h1);
+    swap_table = table_slot;
+    swap_armed = 1'b1;
+    follow_swap(boundary, new_page);
+  endtask
+
   task automatic run_core_reset();
     logic [11:0] free_address;
-    logic [11:0] other_address = STS_PAGE1 + 12'h004;
+    logic [11:0] entry_address = STS_PAGE1 + 12'h004;
+    logic [11:0] other_address = STS_PAGE1 + 12'h008;
+    logic [11:0] vt_address = VT_PAGE1 + 12'h020;
     logic [11:0] taken_address;
     logic [31:0] taken_data;
     logic [31:0] data;
     logic [31:0] read_data;
     bit error;
     int waits;
-    realtime released;
+    realtime reset_edge;
 
     load_table("traffic", 0);
     run_registers("traffic");
@@ -864,7 +1026,7 @@ module grooming_switch_tb;
       free_address -= 12'h004;
     end
 
-    // reset with a write to the active page in flight, which lands on the reset state
+    // reset just after a write to the active page was presented, which then lands on the reset state
     $display("%s: core reset with an access in flight in cycle %0d", test, cycle);
     @(negedge apb_clk);
     apb_setup(1'b1, free_address, 32'h00000201);
@@ -875,47 +1037,75 @@ module grooming_switch_tb;
         #5 core_rst_n = 1'b0;
         repeat (30) @(posedge core_clk);
         #4 core_rst_n = 1'b1;
-        released = $realtime;
+        core_released = $realtime;
       end
     join
-    if (error) fail("the access in flight across the core reset was refused");
-    if ($realtime < released + 2 * period_ns) fail("the access in flight was answered before the core left reset");
+    judge_access(1'b1, free_address, read_data, error, waits, 1'b0);
+    if (answered_at < core_released + 2 * period_ns) fail("the access in flight was answered before the core left reset");
     expect_status(1'b0, 1'b0, 1'b0);
     expect_register(free_address, 32'h00000201);
     expect_register(taken_address, 32'h0);
-    expect_register(STS_PAGE0 + 12'h000, 32'h0);
+    note_sts_write(free_address, 32'h00000201);
+    check_sts_pages();
 
-    // reset with accesses inside the refusal window, the last one at its final edge
-    $display("%s: core reset with refused accesses in cycle %0d", test, cycle);
-    @(posedge apb_clk);
-    #3 core_rst_n = 1'b0;
-    repeat (2) @(posedge apb_clk);
-    @(negedge apb_clk);
-    apb_setup(1'b1, other_address, 32'h00000302);
-    apb_complete(read_data, error, waits);
-    judge_access(1'b1, other_address, read_data, error, waits, 1'b1, 1'b1);
-    repeat (20) @(posedge core_clk);
-    release_core_reset(13.5, 19.5);
-    repeat (2) @(posedge apb_clk);
-    @(negedge apb_clk);
-    apb_setup(1'b1, other_address, 32'h00000403);
-    apb_complete(read_data, error, waits);
-    judge_access(1'b1, other_address, read_data, error, waits, 1'b1, 1'b1);
-    expect_register(other_address, 32'h0);
+    // The VT map is not reset, so this word shows whether a refused write had any effect.
+    apb_write(vt_address, 32'hA5A50F0F);
+
+    // a setup phase that ends on E1 is launched and waits for the core
+    $display("%s: core reset with a setup phase on its first edge in cycle %0d", test, cycle);
+    assert_core_reset(reset_edge);
+    fork
+      access_with_setup_at(reset_edge, 1'b1, entry_address, 32'h00000302, read_data, error, waits);
+      begin
+        repeat (30) @(posedge core_clk);
+        #4 core_rst_n = 1'b1;
+        core_released = $realtime;
+      end
+    join
+    judge_access(1'b1, entry_address, read_data, error, waits, 1'b0);
+    if (answered_at < core_released + 2 * period_ns) fail("the access launched on E1 was answered before the core left reset");
+    expect_register(entry_address, 32'h00000302);
     expect_register(free_address, 32'h0);
+    expect_register(vt_address, 32'hA5A50F0F);
 
-    // reset, then an access in the first cycle allowed after the release
-    $display("%s: core reset with an access in the first allowed cycle in cycle %0d", test, cycle);
-    @(posedge apb_clk);
-    #3 core_rst_n = 1'b0;
+    // refuse a read ending its setup on E2, then a write ending it on A1 with A1 late after C3
+    $display("%s: core reset with refused accesses on E2 and on a late A1 in cycle %0d", test, cycle);
+    assert_core_reset(reset_edge);
+    access_with_setup_at(reset_edge + APB_PERIOD, 1'b0, ID_ADDRESS, 32'h0, read_data, error, waits);
+    judge_access(1'b0, ID_ADDRESS, read_data, error, waits, 1'b1, 1'b1);
     repeat (20) @(posedge core_clk);
-    release_core_reset(0.5, 6.0);
-    repeat (3) @(posedge apb_clk);
-    @(negedge apb_clk);
-    apb_setup(1'b1, other_address, 32'h00000504);
-    apb_complete(read_data, error, waits);
+    release_core_reset(13.5, 19.5, reset_edge);
+    access_with_setup_at(reset_edge, 1'b1, vt_address, 32'h0F0FA5A5, read_data, error, waits);
+    judge_access(1'b1, vt_address, read_data, error, waits, 1'b1, 1'b1);
+    expect_register(vt_address, 32'hA5A50F0F);
+    expect_register(entry_address, 32'h0);
+
+    // refuse a write ending its setup on A1 just after C3
+    $display("%s: core reset with a refused access on an early A1 in cycle %0d", test, cycle);
+    assert_core_reset(reset_edge);
+    repeat (20) @(posedge core_clk);
+    release_core_reset(0.5, 6.0, reset_edge);
+    access_with_setup_at(reset_edge, 1'b1, entry_address, 32'h00000403, read_data, error, waits);
+    judge_access(1'b1, entry_address, read_data, error, waits, 1'b1, 1'b1);
+    expect_register(entry_address, 32'h0);
+
+    // carry out writes ending their setup on A2, with A1 just after C3 and late after it
+    $display("%s: core reset with an access on A2 after an early A1 in cycle %0d", test, cycle);
+    assert_core_reset(reset_edge);
+    repeat (20) @(posedge core_clk);
+    release_core_reset(0.5, 6.0, reset_edge);
+    access_with_setup_at(reset_edge + APB_PERIOD, 1'b1, entry_address, 32'h00000504, read_data, error, waits);
+    judge_access(1'b1, entry_address, read_data, error, waits, 1'b0);
+    expect_register(entry_address, 32'h00000504);
+
+    $display("%s: core reset with an access on A2 after a late A1 in cycle %0d", test, cycle);
+    assert_core_reset(reset_edge);
+    repeat (20) @(posedge core_clk);
+    release_core_reset(13.5, 19.5, reset_edge);
+    access_with_setup_at(reset_edge + APB_PERIOD, 1'b1, other_address, 32'h00000605, read_data, error, waits);
     judge_access(1'b1, other_address, read_data, error, waits, 1'b0);
-    expect_register(other_address, 32'h00000504);
+    expect_register(other_address, 32'h00000605);
+    expect_register(entry_address, 32'h0);
     apb_write(other_address, 32'h0);
     expect_status(1'b0, 1'b0, 1'b0);
 
@@ -987,7 +1177,7 @@ module grooming_switch_tb;
     expect_status(1'b1, 1'b1, 1'b1);
 
     // a glitch on port 5 and a missing port 0 row marker
-    spe_glitch_port = 5;
+    spe_glitch_mask = 8'h20;
     wait_cycle(cycle + 20);
     expect_status(1'b1, 1'b1, 1'b1);
     if (expected_misaligned != 8'h20) fail("bench did not misalign port 5");
@@ -999,6 +1189,18 @@ module grooming_switch_tb;
     clear_sticky(32'h00000100);
     expect_status(1'b1, 1'b1, 1'b1);
     clear_sticky(32'h0000FF00);
+    expect_status(1'b1, 1'b1, 1'b1);
+
+    // glitch every port, write zeros, then clear alternate bits
+    spe_glitch_mask = 8'hFF;
+    wait_cycle(cycle + 20);
+    if (expected_misaligned != 8'hFF) fail("bench did not misalign every port");
+    expect_status(1'b1, 1'b1, 1'b1);
+    clear_sticky(32'h00000000);
+    expect_status(1'b1, 1'b1, 1'b1);
+    clear_sticky(32'h00005500);
+    expect_status(1'b1, 1'b1, 1'b1);
+    clear_sticky(32'h0000AA00);
     expect_status(1'b1, 1'b1, 1'b1);
 
     // a row marker in mid row sends the time base back to SEARCH until the next multiframe
@@ -1013,7 +1215,9 @@ module grooming_switch_tb;
     $display("%s: locked again in cycle %0d", test, lock_cycle);
     wait_cycle(lock_cycle + LATENCY + 200);
     expect_status(1'b1, 1'b1, 1'b1);
-    clear_sticky(32'h0002FF00);
+    clear_sticky(32'h0000FF00);
+    expect_status(1'b1, 1'b1, 1'b1);
+    clear_sticky(32'h00020000);
     expect_status(1'b1, 1'b1, 1'b1);
 
     // a row and multiframe marker in mid row locks again at once
@@ -1060,6 +1264,8 @@ module grooming_switch_tb;
     case (test)
       "latency": watchdog(60000);
       "swap": watchdog(32000);
+      "registers": watchdog(80000);
+      "rotation": watchdog(160000);
       default: watchdog(16000);
     endcase
     power_on_reset();
@@ -1072,6 +1278,8 @@ module grooming_switch_tb;
       "core_reset": run_core_reset();
       "apb_reset": run_apb_reset();
       "markers": run_markers();
+      "registers": run_register_map();
+      "rotation": run_rotation();
       default: fail($sformatf("unknown test %s", test));
     endcase
     finish_run();
