@@ -161,9 +161,10 @@ proc snap_x {x origin step} {
 set south_y [snap_macro_y [expr {$core_y0 + $::env(MACRO_OUTER_CHANNEL)}] $macro_height]
 set north_y [snap_macro_y [expr {$core_y1 - $::env(MACRO_OUTER_CHANNEL) - $macro_height}] $macro_height]
 set bank_pitch [expr {2 * $macro_width + $::env(MACRO_PLACE_CHANNEL) + $::env(MACRO_BANK_CHANNEL)}]
+set macro_west [expr {$core_x0 + $::env(MACRO_WEST_CHANNEL)}]
 set macro_east 0.0
 dict for {bank halves} $bank_macros {
-  set lo_x [snap_x [expr {$core_x0 + ($bank % 2) * $bank_pitch}] $core_x0 $site_width]
+  set lo_x [snap_x [expr {$macro_west + ($bank % 2) * $bank_pitch}] $core_x0 $site_width]
   set hi_x [snap_x [expr {$lo_x + $macro_width + $::env(MACRO_PLACE_CHANNEL)}] $core_x0 $site_width]
   if {$bank < 2} {
     set y $south_y
@@ -185,14 +186,14 @@ if {$clearance < $::env(MACRO_NOTCH_CLEARANCE)} {
 }
 
 # Place the map macros at the west edge
-# The map macros stand at the west end of the middle band, flush with the
-# core edge. Further east they split the write bus and coarse read channel in
-# two, and global routing overflowed many times more.
+# The map macros stand at the west end of the middle band, in line with the
+# west macros of the banks. Further east they split the write bus and coarse
+# read channel in two, and global routing overflowed many times more.
 set band_y0 [expr {$south_y + $macro_height}]
 set band_y1 $north_y
 set vt_y [snap_macro_y [expr {($band_y0 + $band_y1 - $macro_height) / 2.0}] $macro_height]
 dict for {page inst} $vt_macros {
-  set x [snap_x [expr {$core_x0 + $page * ($macro_width + $::env(MACRO_PLACE_CHANNEL))}] $core_x0 $site_width]
+  set x [snap_x [expr {$macro_west + $page * ($macro_width + $::env(MACRO_PLACE_CHANNEL))}] $core_x0 $site_width]
   place_macro -macro_name [$inst getName] -location [list $x $vt_y] -orientation [expr {$page ? "MY" : "R0"}] -exact
 }
 foreach inst $macros {

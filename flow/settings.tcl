@@ -22,6 +22,10 @@ set ::env(MACRO_PLACE_CHANNEL) 60
 set ::env(MACRO_BANK_CHANNEL) 120
 set ::env(MACRO_OUTER_CHANNEL) 80
 set ::env(MACRO_NOTCH_CLEARANCE) 100
+# The west macros keep a channel from the core edge, because nine port 0
+# pins (csb0, web0, addr0[7:1]) lie on their west side on met3. Flush with
+# the edge, the wires to them shared the 5 um margin and overflowed there.
+set ::env(MACRO_WEST_CHANNEL) 20
 set ::env(MACRO_TOP_EDGE_PITCH) 6.9
 set ::env(MACRO_TOP_EDGE_OFFSET) 0.8
 set ::env(TAPCELL_DISTANCE) 14
@@ -47,3 +51,25 @@ set ::env(GPL_TIMING_DRIVEN) 1
 set ::env(GPL_ROUTABILITY_DRIVEN) 1
 set ::env(SCAN_CHAINS_CORE) 7
 set ::env(ROUTING_LAYER_ADJUSTMENT) {met1 0.45 met2 0.35 met3 0.1 met4 0.1}
+
+# Clock tree and its repair
+# The skew bound keeps the port registers near the mean clock arrival, which
+# the port budgets count from. Clock nets get no non-default rule, because
+# timing repair and global routing can stop on such rules (ODB-0445, GRT-0183).
+set ::env(CTS_MAX_SKEW) 0.3
+set ::env(CTS_APPLY_NDR) none
+set ::env(SETUP_SLACK_MARGIN) 0.1
+set ::env(HOLD_SLACK_MARGIN) 0.05
+
+# Global route
+set ::env(GRT_LAYER_ADJUSTMENT) {met1 0.45 met2 0.35 met3 0.1 met4 0.1}
+set ::env(DIODE_CELL) sky130_fd_sc_hd__diode_2
+set ::env(ANTENNA_RATIO_MARGIN) 30
+
+# Detailed route and fill
+set ::env(DETAILED_ROUTE_END_ITERATION) 64
+set ::env(FILL_CELLS) {
+  sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_6
+  sky130_fd_sc_hd__decap_4 sky130_fd_sc_hd__decap_3
+  sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1
+}

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Picture of the placed layout."""
+"""Picture of the layout."""
 
 import argparse
 import os
@@ -16,16 +16,20 @@ def main():
     parser.add_argument("--out", required=True)
     parser.add_argument("--copy")
     parser.add_argument("--microns-per-pixel", type=float, default=4.0)
+    parser.add_argument("--routed", action="store_true",
+                        help="draw the signal wires rather than the cell outlines")
     args = parser.parse_args()
 
     # Write the drawing script
+    options = ["{Nets/Power false}", "{Nets/Ground false}"]
+    if not args.routed:
+        options += ["{{Misc/Detailed view} true}"]
     lines = [f"read_lef {os.path.abspath(lef)}" for lef in args.lef]
     lines += [
         f"read_def {os.path.abspath(args.def_file)}",
-        f"save_image -resolution {args.microns_per_pixel}"
-        " -display_option {Nets/Power false} -display_option {Nets/Ground false}"
-        " -display_option {{Misc/Detailed view} true}"
-        f" {os.path.abspath(args.out)}",
+        f"save_image -resolution {args.microns_per_pixel} "
+        + " ".join(f"-display_option {option}" for option in options)
+        + f" {os.path.abspath(args.out)}",
     ]
     os.makedirs(os.path.dirname(os.path.abspath(args.out)), exist_ok=True)
     with tempfile.NamedTemporaryFile("w", suffix=".tcl", delete=False) as script:

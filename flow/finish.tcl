@@ -1,0 +1,68 @@
+# Detailed route and fill of grooming_switch
+
+set flow_dir [file dirname [info script]]
+source $flow_dir/settings.tcl
+source $flow_dir/scenes.tcl
+
+# Read the global route
+read_db $::env(LAYOUT_DIR)/5_1_grt.odb
+read_corners
+set ::clock_tree_built 1
+read_modes
+propagate_clocks
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set report_dir $::env(LAYOUT_DIR)/reports
+file mkdir $report_dir
+
+# Fill the rows ahead of routing
+# Decap and filler cells go in before the router runs, so that their rails
+# and local shapes are routed around and never added beside finished wires.
+# The filler list holds only the two narrowest fill cells, so that every
+# gap of three sites or more takes decap.
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+
+# Route in detail
+detailed_route -output_drc $report_dir/route_drc.rpt \
+  -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
+set drc_report [open $report_dir/route_drc.rpt]
+set violations [regexp -all -line {^\s*violation type} [read $drc_report]]
+close $drc_report
+set antennas [check_antennas -report_file $report_dir/final_antennas.rpt]
+set wiring [check_wiring]
+puts "Router violations $violations, antenna violations $antennas, wiring faults $wiring"
+
+# Save the final database, DEF and netlist
+# The DEF is written ahead of extraction, which drops the router's patches.
+write_db $::env(LAYOUT_DIR)/6_final.odb
+write_def $::env(LAYOUT_DIR)/6_final.def
+write_verilog -remove_cells [concat $::env(FILL_CELLS) $::env(TAP_CELL_NAME)] \
+  $::env(LAYOUT_DIR)/6_final.v
+
+# Time the extracted layout
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $::env(LAYOUT_DIR)/6_final.spef
+read_spef $::env(LAYOUT_DIR)/6_final.spef
+report_scenes "detailed route"
+report_design_area
+report_clock_skew
+report_checks -path_delay max -group_path_count 10 -sort_by_slack -format full_clock_expanded \
+  > $report_dir/final_setup.rpt
+report_checks -path_delay min -group_path_count 10 -sort_by_slack -format full_clock_expanded \
+  > $report_dir/final_hold.rpt
+
+# Report the limits on every net
+# The case analysis on scan_en and scan_mode is lifted for this report, so
+# that their trees are held to the slew limit as sign-off holds them.
+foreach mode {func shift} {
+  set_mode $mode
+  unset_case_analysis [get_ports {scan_en scan_mode}]
+}
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/final_limits.rpt
+
+# Fail on what sign-off would refuse
+if {$violations > 0 || $antennas > 0} {
+  error "detailed route left $violations router and $antennas antenna violations"
+}
