@@ -18,7 +18,7 @@ RTL_FILES = $(shell sed -e 's://.*$$::' -e 's/\#.*$$//' rtl/files.f)
 FUNC_SDC := constraints/func.sdc constraints/common.sdc
 SHIFT_SDC := constraints/shift.sdc constraints/common.sdc
 
-.PHONY: all kit early floorplan place clean FORCE model_test bench mutants coverage early_place ci
+.PHONY: all kit early floorplan place clean FORCE model_test bench mutants coverage early_place ci signoff
 
 all: synth
 
@@ -84,6 +84,12 @@ early_place: $(BUILD)/layout/3_place.def
 	signoff run $(CONFIG) --early $< --out $(BUILD)/layout/early
 
 ci: model_test bench mutants place check_floorplan check_floorplan_mutants equivalence_place early_place checks
+
+# Whole sign-off from a clean checkout: layout to GDS, the sign-off command, and
+# the project's own checks on the routed netlist
+signoff: layout
+	$(MAKE) check_floorplan checks SCAN_STAGE=6_final XCHECK_NETLIST=$(LAYOUT_DIR)/6_final.v
+	signoff run $(CONFIG) --out $(SIGNOFF_OUT)/$(TOP)
 
 clean:
 	rm -rf $(KIT) $(STAMPS) $(CLEAN_DIRS) $(FLOW)/early

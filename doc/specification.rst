@@ -515,9 +515,12 @@ Floorplan
 =========
 
 The outline is set from the synthesized netlist at RTL freeze and never grows.
-The figures below are the pre-synthesis estimate. The layout derives the
-outline again from the netlist that it reads, and the table of the README
-gives the outline of the last layout.
+The figures below are the pre-synthesis estimate. At RTL freeze the same
+derivation on the frozen netlist (451,000 um\ :sup:`2` of standard cells,
+taps at 1.6% of the free rows) gave a core of 2,891.10 x 1,928.48 um (6,285
+sites by 709 rows) and a die of 2,901.22 x 1,939.36 um, with a notch of
+580.52 x 647.36 um. The layout keeps that outline and prints the derivation
+of the netlist that it reads beside it.
 
 Utilization counts standard cells, taps and macros over the core area less the
 notch, with a starting figure of 46%. The estimate is about 0.45 mm\ :sup:`2`
@@ -565,8 +568,9 @@ orientation a macro has the data pins of port 0 on its south edge and those of
 port 1 on its north edge, so the north row is placed unflipped and the south
 row is mirrored about the x axis. Port 1 of each row faces an outer channel, where
 its read registers and lane selects are placed. The two VT map macros stand in
-the middle band, flush with the west edge of the core, beside the address
-generator. Placed in the middle of the band they split the write and
+the middle band at the west side, 20 um from the edge of the core, beside the
+address generator. The 20 um channel takes the wires to the nine port-0 pins
+that the west column of macros has on its west side. Placed in the middle of the band they split the write and
 coarse-read channel in two, and global routing overflowed by 6,921 tracks
 against about 330 with them at the west edge. Macros keep at least 40 um
 between one another for pin access and routing. The layout uses 60 um inside

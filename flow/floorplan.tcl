@@ -57,6 +57,16 @@ set core_width [expr {$core_area / $core_height}]
 # Snap the core to whole sites and rows
 set core_sites [expr {int(round($core_width / $site_width))}]
 set core_rows [expr {int(round($core_height / $row_height))}]
+puts [format "Outline from this netlist: %d sites x %d rows" $core_sites $core_rows]
+
+# Keep the outline of the RTL freeze
+# It was derived as above from the frozen netlist and never grows, so a later
+# netlist is laid out on it whatever its own derivation gives.
+if {[info exists ::env(CORE_SITES)]} {
+  set core_sites $::env(CORE_SITES)
+  set core_rows $::env(CORE_ROWS)
+  puts [format "Outline of the RTL freeze: %d sites x %d rows" $core_sites $core_rows]
+}
 set core_width [expr {$core_sites * $site_width}]
 set core_height [expr {$core_rows * $row_height}]
 set margin_x [expr {ceil($::env(CORE_MARGIN) / $site_width) * $site_width}]

@@ -15,6 +15,10 @@ set ::env(DONT_USE_CELLS) {
 set ::env(CORE_UTILIZATION) 46
 set ::env(CORE_ASPECT_RATIO) [expr {2.0 / 3.0}]
 set ::env(CORE_MARGIN) 5
+# Outline of the RTL freeze, derived at 46% from the frozen netlist
+# (core 2891.10 x 1928.48 um, die 2901.22 x 1939.36 um)
+set ::env(CORE_SITES) 6285
+set ::env(CORE_ROWS) 709
 set ::env(NOTCH_WIDTH_DIVISOR) 5
 set ::env(NOTCH_HEIGHT_DIVISOR) 3
 set ::env(MACRO_PLACE_HALO) {2 2}
