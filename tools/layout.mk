@@ -102,7 +102,7 @@ layout: gds routed_picture
 # Picture of the routed layout
 routed_picture: $(LAYOUT_DIR)/6_final.def
 	$(PYTHON) scripts/layout_picture.py --def $< $(addprefix --lef ,$(LAYOUT_LEF_FILES)) --routed \
-		--out $(LAYOUT_DIR)/layout_routed.png
+		--out $(LAYOUT_DIR)/layout_routed.png --copy doc/layout_routed.png
 
 # Sign-off checks that read the routed DEF alone
 signoff_partial: $(LAYOUT_DIR)/6_final.def
