@@ -54,3 +54,25 @@ ran on, and the record that explains it.
      - 39,818 to 43,919
      - 2,338,827 to 2,376,594
      - `VT capacity <vt_capacity.rst>`_
+   * - layout-1
+     - 412a8a1
+     - detailed route, GDS
+     - +1.598 (flow, extracted)
+     - 0
+     - +0.058 at ff
+     - 859 (derated, routable)
+     - 0 router violations
+     - 66,882 placed
+     - 47.0% of core
+     - `First layout pass <layout_first_pass.rst>`_
+   * - signoff-partial-1
+     - 412a8a1
+     - sign-off groups on the routed DEF
+     - +1.704
+     - 0
+     - +0.044 at ff
+     - --
+     - 0 router violations
+     - 66,882 placed
+     - 47.03%
+     - `First layout pass <layout_first_pass.rst>`_
