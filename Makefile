@@ -83,7 +83,7 @@ coverage:
 early_place: $(BUILD)/layout/3_place.def
 	signoff run $(CONFIG) --early $< --out $(BUILD)/layout/early
 
-ci: model_test bench mutants place check_floorplan check_floorplan_mutants equivalence_place early_place checks
+ci: model_test bench mutants coverage place check_floorplan check_floorplan_mutants equivalence_place early_place checks
 
 # Whole sign-off from a clean checkout: layout to GDS, the sign-off command, and
 # the project's own checks on the routed netlist
