@@ -31,6 +31,11 @@ def main():
     options = technology.load_layout_options
     options.lefdef_config.lef_files = [os.path.abspath(lef) for lef in args.lef]
     options.lefdef_config.read_lef_with_def = False
+
+    # Leave the DEF's blockages out of the layout
+    # They are no mask shapes, and the technology file maps the mcon blockage
+    # of the notch onto drawn mcon, which breaks ct.1_b, ct.4 and m1.4.
+    options.lefdef_config.produce_blockages = False
     layout = db.Layout()
     print(f"Reading {args.def_file}", flush=True)
     layout.read(args.def_file, options)
