@@ -76,3 +76,14 @@ ran on, and the record that explains it.
      - 66,882 placed
      - 47.03%
      - `First layout pass <layout_first_pass.rst>`_
+   * - signoff-1
+     - 412a8a1
+     - whole sign-off, FAIL on drc only
+     - +1.704
+     - 0
+     - +0.044
+     - --
+     - 6 DRC markers
+     - 39,664 synthesized
+     - 5,626,500 die
+     - `First whole sign-off <signoff_first.rst>`_
