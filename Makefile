@@ -18,7 +18,7 @@ RTL_FILES = $(shell sed -e 's://.*$$::' -e 's/\#.*$$//' rtl/files.f)
 FUNC_SDC := constraints/func.sdc constraints/common.sdc
 SHIFT_SDC := constraints/shift.sdc constraints/common.sdc
 
-.PHONY: all kit early floorplan place clean FORCE model_test bench mutants coverage early_place ci signoff
+.PHONY: all kit early floorplan place clean FORCE model_test bench mutants coverage early_place ci signoff check_supplies_bad
 
 all: synth
 
@@ -65,6 +65,10 @@ endif
 # Four-state and scan shift simulations
 include tools/checks.mk
 
+# The supply check of the placement, seen to fail on a cut supply pin
+check_supplies_bad: $(BUILD)/layout/3_place.def
+	LEF_FILES="$(LAYOUT_LEF_FILES)" PLACED_DEF=$< openroad -no_splash -exit tests/supplies/open_supply.tcl
+
 # Checks of every landing
 SIGNOFF_OUT := $(BUILD)/signoff
 
@@ -83,7 +87,7 @@ coverage:
 early_place: $(BUILD)/layout/3_place.def
 	signoff run $(CONFIG) --early $< --out $(BUILD)/layout/early
 
-ci: model_test bench mutants coverage place check_floorplan check_floorplan_mutants equivalence_place early_place checks
+ci: model_test bench mutants coverage place check_floorplan check_floorplan_mutants check_supplies_bad equivalence_place early_place checks
 
 # Whole sign-off from a clean checkout: layout to GDS, the sign-off command, and
 # the project's own checks on the routed netlist

@@ -46,6 +46,7 @@ repair_design -case_ports
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 detailed_placement
 check_placement -verbose
+source $flow_dir/check_supplies.tcl
 write_db $::env(LAYOUT_DIR)/3_place.odb
 write_def $::env(LAYOUT_DIR)/3_place.def
 write_verilog $::env(LAYOUT_DIR)/3_place.v
