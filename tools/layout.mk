@@ -108,3 +108,26 @@ routed_picture: $(LAYOUT_DIR)/6_final.def
 signoff_partial: $(LAYOUT_DIR)/6_final.def
 	signoff run $(CONFIG) --only slack,electrical,clocks,placement,macros,grid,routing,antenna \
 		--out $(BUILD)/signoff_partial
+
+# Hand-off views: abstract LEF and a timing view at each corner, one session a corner
+VIEW_DIR := $(BUILD)/views
+TT_LIB := $(KIT)/lib/sky130_fd_sc_hd__tt_025C_1v80.lib
+VIEW_CORNERS := ss_100C_1v60:$(SLOW_LIB) tt_025C_1v80:$(TT_LIB) ff_n40C_1v95:$(FAST_LIB)
+
+$(VIEW_DIR)/grooming_switch.lef: $(LAYOUT_DIR)/6_final.def flow/views.tcl $(FUNC_SDC)
+	mkdir -p $(VIEW_DIR)
+	set -e; for pair in $(VIEW_CORNERS); do \
+		corner=$${pair%%:*}; lib=$${pair#*:}; \
+		$(LAYOUT_ENV) VIEW_DIR=$(VIEW_DIR) VIEW_CORNER=$$corner VIEW_LIB_FILES="$$lib $(MACRO_LIB)" \
+			laypnr -exit flow/views.tcl 2>&1 | tee $(VIEW_DIR)/views_$$corner.log; \
+	done
+
+# Views that chip integration takes: GDS, LEF, Liberty, netlist, SPEF and SDC
+views: $(LAYOUT_DIR)/6_final.gds $(VIEW_DIR)/grooming_switch.lef
+	cp $(LAYOUT_DIR)/6_final.gds $(VIEW_DIR)/grooming_switch.gds
+	cp $(LAYOUT_DIR)/6_final.v $(VIEW_DIR)/grooming_switch.v
+	cp $(LAYOUT_DIR)/6_final.spef $(VIEW_DIR)/grooming_switch.spef
+	cp constraints/func.sdc constraints/shift.sdc constraints/common.sdc $(VIEW_DIR)/
+	ls -l $(VIEW_DIR)
+
+.PHONY: views
