@@ -155,6 +155,11 @@ proc pin_net {iterm name} {
 }
 
 # Stitch the chains
+set gate_master [[ord::get_db] findMaster sky130_fd_sc_hd__and2_1]
+set scan_mode_net [[$block findBTerm scan_mode] getNet]
+if {$gate_master eq "NULL" || $scan_mode_net eq "NULL"} {
+  error "the scan_out gate or the scan_mode net is missing"
+}
 set chain 0
 foreach order $chains {
   set scan_in [$block findBTerm "scan_in\[$chain\]"]
@@ -172,12 +177,19 @@ foreach order $chains {
     set net [pin_net [$inst findITerm Q] "scan_link_[$inst getId]"]
   }
 
-  # Drive scan_out from the chain end
-  # The port is tied low in the netlist, so its tie net is dropped, and the
-  # tie cell with it once nothing else hangs on it.
+  # Drive scan_out from the chain end, gated by scan_mode
+  # The gate holds scan_out at 0 in functional mode, where the chain end may
+  # carry SRAM read data that is unknown until a word is written. The port is
+  # tied low in the netlist, so its tie net is dropped, and the tie cell with
+  # it once nothing else hangs on it.
+  set gate [odb::dbInst_create $block $gate_master "scan_out_gate_$chain"]
+  [$gate findITerm A] connect $net
+  [$gate findITerm B] connect $scan_mode_net
+  set gated_net [odb::dbNet_create $block "scan_out_gated_$chain"]
+  [$gate findITerm X] connect $gated_net
   set tie_net [$scan_out getNet]
   $scan_out disconnect
-  $scan_out connect $net
+  $scan_out connect $gated_net
   if {$tie_net ne "NULL" && [llength [$tie_net getBTerms]] == 0} {
     set loads 0
     set drivers {}
@@ -208,3 +220,6 @@ foreach order $chains {
   puts "Scan chain $chain: [llength $order] flops, last [[lindex $order end] getName]"
   incr chain
 }
+
+# Join the new gates to the supplies
+global_connect

@@ -10,6 +10,8 @@ from pathlib import Path
 CHAINS = 8
 BUFFER = re.compile(r"sky130_fd_sc_hd__(buf|clkbuf|dlygate|dlymetal|clkdlybuf|bufbuf)\w*$")
 INVERTER = re.compile(r"sky130_fd_sc_hd__(inv|clkinv|bufinv)\w*$")
+# The layout gates each scan_out with scan_mode, which is 1 while shifting
+SCAN_OUT_GATE = re.compile(r"sky130_fd_sc_hd__and2_\w+$")
 SCAN_FLOP = re.compile(r"sky130_fd_sc_hd__s\w*df\w*$")
 PLAIN_FLOP = re.compile(r"sky130_fd_sc_hd__e?df\w*$")
 INSTANCE = re.compile(r"^\s*(sky130_\w+)\s+(\\\S+|\w+)\s*\((.*?)\);", re.S | re.M)
@@ -47,7 +49,7 @@ class Netlist:
         return [name for name, master in self.masters.items() if pattern.match(master)]
 
     def successors(self, net, inverted=False, seen=None):
-        """Scan inputs and scan outputs that a net reaches through buffers, inverters and assigns."""
+        """Scan inputs and scan outputs that a net reaches through buffers, inverters, scan_out gates and assigns."""
         seen = set() if seen is None else seen
         if net in seen:
             return []
@@ -64,6 +66,8 @@ class Netlist:
                 found += self.successors(self.pins[name]["X"], inverted, seen)
             elif pin == "A" and INVERTER.match(master) and "Y" in self.pins[name]:
                 found += self.successors(self.pins[name]["Y"], not inverted, seen)
+            elif pin == "A" and SCAN_OUT_GATE.match(master) and name.startswith("scan_out_gate_") and "X" in self.pins[name]:
+                found += self.successors(self.pins[name]["X"], inverted, seen)
         for alias in self.aliases.get(net, []):
             found += self.successors(alias, inverted, seen)
         return found
