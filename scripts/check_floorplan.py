@@ -315,7 +315,8 @@ def main():
     check.expect(not plain, f"{len(flops)} flops, every one a scan flop" + (f" ({len(plain)} plain, e.g. {plain[0]})" if plain else ""))
 
     def through_buffers(net):
-        # Follow a net forward through buffers and inverters
+        # Follow a net forward through buffers, inverters and the scan_out gates,
+        # which pass pin A while scan_mode is 1
         reached, queue, seen = [], [net], set()
         while queue:
             current = queue.pop()
@@ -329,6 +330,8 @@ def main():
                 inputs = [name for name, value in pins.items() if value["direction"] == "INPUT"]
                 if len(inputs) == 1 and len(outputs) == 1 and outputs[0] in pin_of[inst]:
                     queue.append(pin_of[inst][outputs[0]])
+                elif inst.startswith("scan_out_gate_") and pin == "A" and "X" in pin_of[inst]:
+                    queue.append(pin_of[inst]["X"])
         return reached
 
     def clock_port(inst):
@@ -349,6 +352,12 @@ def main():
     scan_enable = set(through_buffers(design["pin_net"].get("scan_en", "")))
     loose = [name for name in flops if pin_of[name].get("SCE") not in scan_enable]
     check.expect(not loose, f"scan_en reaches every scan enable ({len(loose)} missed)")
+
+    scan_mode = set(through_buffers(design["pin_net"].get("scan_mode", "")))
+    gates = [name for name in components if name.startswith("scan_out_gate_")]
+    open_gates = [name for name in gates if pin_of[name].get("B") not in scan_mode]
+    check.expect(len(gates) == CHAINS and not open_gates,
+                 f"{len(gates)} scan_out gates, each enabled by scan_mode" + (f" ({len(open_gates)} not)" if open_gates else ""))
 
     on_chain = {}
     lengths = []
