@@ -87,3 +87,14 @@ ran on, and the record that explains it.
      - 39,664 synthesized
      - 5,626,500 die
      - `First whole sign-off <signoff_first.rst>`_
+   * - signoff-3
+     - aebee30
+     - whole sign-off, SIGNOFF PASS
+     - +1.459
+     - 0
+     - +0.048
+     - --
+     - 0
+     - 39,664 synthesized, 67,214 placed
+     - 5,626,510 die
+     - `Sign-off pass <signoff_pass.rst>`_

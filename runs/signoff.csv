@@ -8,16 +8,16 @@ grooming_switch,bench_latency_vt15_clocks,432
 grooming_switch,bench_same_bank_lost_bytes,0
 grooming_switch,bench_steady_end_ns,118646
 grooming_switch,bench_steady_start_ns,63091.2
-grooming_switch,cell_area_um2,660700
+grooming_switch,cell_area_um2,662464
 grooming_switch,core_area_um2,5.57543e+06
 grooming_switch,die_area_um2,5.62651e+06
 grooming_switch,excepted_endpoints,328
 grooming_switch,exceptions,10
-grooming_switch,hold_slack_ns,0.044266
+grooming_switch,hold_slack_ns,0.047807
 grooming_switch,max_delays_ns,12.86
 grooming_switch,period_ns,12.86
-grooming_switch,power_mw,133.226
-grooming_switch,setup_slack_ns,1.70417
+grooming_switch,power_mw,134.605
+grooming_switch,setup_slack_ns,1.45894
 grooming_switch,synth_cells,39664
-grooming_switch,timed_endpoints,48998
-grooming_switch,wire_length_um,4.08033e+06
+grooming_switch,timed_endpoints,48990
+grooming_switch,wire_length_um,4.11742e+06
