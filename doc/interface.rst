@@ -126,7 +126,7 @@ those of the Grooming Switch Specification, section Frame reference.
      - out
      - 8
      -
-     - scan chain outputs, 0 in the RTL
+     - scan chain outputs, 0 whenever ``scan_mode`` is 0
 
 In functional simulation you hold scan_en, scan_mode and scan_in at 0. The
 scan chains exist only in the netlist after layout.

@@ -503,7 +503,10 @@ Every flip-flop is a scan flop on one of eight chains (``scan_in[7:0]``,
 location. Chain 7 holds the apb_clk domain alone. No chain ends on the first
 stage of a synchronizer, to keep that stage off the port paths. The chains are
 stitched in the layout, so the RTL leaves scan_in unread and ties scan_out
-low.
+low. In the layout every chain ends on a flip-flop with a reset, and an AND
+gate with scan_mode drives each scan_out, so scan_out is 0 in functional mode
+although a chain end may hold SRAM read data that is unknown until its word
+is written.
 
 Clock gates are ``sky130_fd_sc_hd__sdlclkp`` cells behind the ``clock_gate``
 wrapper, with scan_en on the test enable (SCE) so that every gated clock runs

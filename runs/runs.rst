@@ -31,7 +31,7 @@ ran on, and the record that explains it.
      - --
      - 40,063
      - 2,324,631
-     - `First synthesis <first_synthesis.rst>`_
+     - First synthesis
    * - synth-2
      - 73f57aa
      - synthesis, VT_CAPACITY 12
@@ -42,7 +42,7 @@ ran on, and the record that explains it.
      - --
      - 45,795
      - 2,345,226
-     - `First synthesis <first_synthesis.rst>`_
+     - First synthesis
    * - synth-vt8 to synth-vt16
      - 52e5db1
      - synthesis, VT_CAPACITY 8, 10, 12, 16
@@ -53,7 +53,7 @@ ran on, and the record that explains it.
      - --
      - 39,818 to 43,919
      - 2,338,827 to 2,376,594
-     - `VT capacity <vt_capacity.rst>`_
+     - VT capacity
    * - layout-1
      - 412a8a1
      - detailed route, GDS
@@ -64,7 +64,7 @@ ran on, and the record that explains it.
      - 0 router violations
      - 66,882 placed
      - 47.0% of core
-     - `First layout pass <layout_first_pass.rst>`_
+     - First layout pass
    * - signoff-partial-1
      - 412a8a1
      - sign-off groups on the routed DEF
@@ -75,7 +75,7 @@ ran on, and the record that explains it.
      - 0 router violations
      - 66,882 placed
      - 47.03%
-     - `First layout pass <layout_first_pass.rst>`_
+     - First layout pass
    * - signoff-1
      - 412a8a1
      - whole sign-off, FAIL on drc only
@@ -86,7 +86,7 @@ ran on, and the record that explains it.
      - 6 DRC markers
      - 39,664 synthesized
      - 5,626,500 die
-     - `First whole sign-off <signoff_first.rst>`_
+     - First whole sign-off
    * - signoff-3
      - aebee30
      - whole sign-off, SIGNOFF PASS
@@ -97,4 +97,4 @@ ran on, and the record that explains it.
      - 0
      - 39,664 synthesized, 67,214 placed
      - 5,626,510 die
-     - `Sign-off pass <signoff_pass.rst>`_
+     - Sign-off pass
