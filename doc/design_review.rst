@@ -139,6 +139,74 @@ The last column names the testbench run or the check that covers it.
      - The size estimate includes them, 8,100 flip-flops in all.
      - cell and flip-flop count at the first synthesis
 
+Second review
+=============
+
+A second review of the plan, made later from the requirements and the plan
+alone, worked the cases below through it. All five held for the plan as
+written. Each now has a testbench run, which was also run on the design as it
+stood before the fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 34 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - The plan refuses an access while the synchronized acknowledge is high
+       but does not say when the previous access ends. If ``apb_pready``
+       rose as soon as the acknowledge was seen, a back-to-back write could
+       find the old acknowledge still high at some clock phases and be
+       refused.
+     - serious
+     - None needed in the design, which already raises ``apb_pready`` only
+       after the acknowledge has fallen again. The interface specification
+       states it.
+     - ``back_to_back``
+   * - S2
+     - The VT pages are macros, which no reset clears. After power-up a VT
+       entry that software never wrote holds random bits, looks valid about
+       a third of the time, and sends another connection's bytes in place
+       of zeros.
+     - serious
+     - A core reset writes 0 to every word of both VT pages before the core
+       flags itself ready, and the refusal window after the core reset
+       grows by 256 cycles.
+     - ``vt_reset``
+   * - S3
+     - An APB reset withdraws a request that the core may already have
+       taken. The APB side then sees the acknowledge low, launches a new
+       read, and completes it with the old read's data once the old
+       acknowledge arrives.
+     - serious
+     - Every access in the first 14 apb_clk cycles after the APB side is
+       released is refused, which covers the longest core service.
+     - ``apb_reset_race``
+   * - S4
+     - The plan's page check passes an STS-3c head with a source slot above
+       3, whose last member would come from a slot that does not exist, and
+       leaves open what an STS-12c source slot or an old entry behind a
+       concatenation does.
+     - moderate
+     - A head with a source slot above 3 is refused (result 2). The source
+       slot of an STS-12c is not used, and entries behind a concatenation
+       are ignored by the check and the lookups. Both are stated in the
+       specification.
+     - ``concatenation``, ``refused``
+   * - S5
+     - One time base serves all eight ports, but the plan does not say whose
+       markers it follows. With port 3's markers missing, a rule that needs
+       every port to agree would never lock.
+     - moderate
+     - The time base follows port 0 alone. Other ports are only compared and
+       flagged in MISALIGNED, and their bytes are switched as they arrive.
+       The specification states it.
+     - ``silent_port``, ``markers``
+
 Changes after the review
 ========================
 

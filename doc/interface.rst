@@ -264,15 +264,16 @@ addresses. ``apb_paddr[1:0]`` is ignored.
    * - 0x800 + 4w
      - VT page 0 word w, w 0 to 255
      - RW
-     - not reset
+     - 0, written by the core after a core reset
    * - 0xC00 + 4w
      - VT page 1 word w, w 0 to 255
      - RW
-     - not reset
+     - 0, written by the core after a core reset
 
 STS entries with s from 12 to 15 are unmapped. The VT map words are macro
-contents and are not changed by either reset. After power-up they hold
-unknown values until written.
+contents. After a core reset the core writes 0 to every word of both VT pages
+before it accepts an access (see Resets), so a VT entry that has not been
+written since is invalid. An APB reset leaves them unchanged.
 
 CONTROL
 -------
@@ -366,14 +367,17 @@ STS entry
      - 0 to 7
    * - 11:8
      - source slot
-     - 0 to 11
+     - 0 to 11, 0 to 3 for an STS-3c head, not used by STS-12c
    * - 19:16
      - VT index v
      - below ``VT_CAPACITY``, VT-groomed only
 
 Other bits read 0 and are ignored on write. How an entry is resolved into a
 source, including STS-3c and STS-12c members, is given in the Grooming Switch
-Specification, section Resolution.
+Specification, section Resolution. An STS-12c in slot 0 takes slots 0 to 11
+of its source port, whatever its source slot field holds. Entries behind an
+STS-3c head or an STS-12c are ignored by the page check and by the lookups,
+whatever they hold.
 
 VT word and entry
 -----------------
@@ -514,18 +518,18 @@ the time base is in SEARCH and page 0 is active. The APB side is not reset.
        access once it leaves reset, on the reset state, and answers it.
 
 Edges A1 and A2 are counted from the release. The core leaves reset on the
-second core_clk rising edge after ``core_rst_n`` rises and flags itself ready
-on the third (C3). A1 is the first apb_clk rising edge after C3 and A2 the next
-one. These counts hold in simulation, where no synchronizer goes metastable. In
+second core_clk rising edge after ``core_rst_n`` rises (C2). It then writes 0
+to all 256 words of both VT pages, one word a cycle, and flags itself ready on
+C259. A1 is the first apb_clk rising edge after C259 and A2 the next one. These counts hold in simulation, where no synchronizer goes metastable. In
 silicon the synchronizers can add one apb_clk cycle to the start and the end of
 the refusal window.
 
 An in-flight access is judged by the access rules on the reset state, so a
 write to page 0, which is active after the reset, gets PSLVERR and any other
-legal access is answered OKAY. If the core had already carried out an
+legal access is answered OKAY. It is carried out after C259, so a VT map word
+that it writes keeps the written value. If the core had already carried out an
 in-flight write just before the reset, the reset clears its effect on the core
-registers and the STS map, and a VT map word keeps the written value. The
-access is still answered OKAY.
+registers and on both maps. The access is still answered OKAY.
 
 APB reset
 ---------
@@ -548,16 +552,19 @@ register keeps its value.
      - The order is free. The core either carries it out or never sees it.
    * - setup phase while the APB side is in reset, with ``apb_psel`` still
        high when it is released
-     - The first transfer seen after the release is taken, even in its access
-       phase, and answered as below.
-   * - after the release, while the acknowledge of an access carried out
-       under the reset is still high
+     - The first transfer seen after the release is answered in its access
+       phase, with PSLVERR and no effect.
+   * - setup phase that ends on edge B1 to B14
      - PSLVERR, no effect
-   * - after that acknowledge has fallen
+   * - setup phase that ends on edge B15 or later
      - carried out
 
-The acknowledge is internal. It falls once the core has served the access and
-has seen the request withdrawn by the reset.
+B0 is the apb_clk rising edge on which the synchronizer releases the APB side,
+and B1 to B15 are the edges that follow it. The window covers the core's
+service of a request that the reset withdrew, which can end well after the
+release, so that its acknowledge never completes a new access. The
+Grooming Switch Specification, section Clock domains and resets, derives its
+length.
 
 Requests that meet
 ==================

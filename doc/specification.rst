@@ -39,6 +39,14 @@ All eight ingress ports carry the same frame alignment. Inside the design and
 its testbench every index starts at 0. Transport columns and rows in SONET
 terms start at 1.
 
+The time base follows the markers of port 0 alone. The markers of the other
+ports are only compared with it, so a port whose framer sends no markers is
+flagged as misaligned while the other seven run normally, and its bytes are
+still switched as they arrive, at the positions of the port 0 frame. Port 0
+must carry markers for the block to lock after a reset. Once locked, missing
+port 0 markers are bridged by the flywheel, and only a port 0 marker at the
+wrong position realigns all ports.
+
 .. list-table::
    :header-rows: 1
 
@@ -348,7 +356,10 @@ Maps
 The STS map is a flop array of 2 pages of 96 entries because every egress port
 reads it every cycle. The VT map has one macro per page. The active VT page is
 read on port 1 for lookups and on port 0 for APB reads. The standby page is
-written and read on port 0.
+written and read on port 0. The macros power up with unknown contents, and a
+stale word could hold an entry that looks valid and sends the bytes of another
+connection. For that reason a core reset clears both VT pages through port 0,
+and an entry that software has not written since is invalid.
 
 An STS entry holds a type (unequipped, STS-1, STS-3c head, STS-12c,
 VT-groomed), a source port and time slot, and a VT index v for a VT-groomed
@@ -364,10 +375,13 @@ Resolution
 Egress STS-1 (p, s) is resolved in this order:
 
 1. If entry (p, 0) is STS-12c, the source is (port of entry (p, 0), s), read
-   coarse. Entries (p, 1) to (p, 11) are ignored.
+   coarse. Entries (p, 1) to (p, 11) are ignored, and so is the source slot
+   field of entry (p, 0).
 2. Otherwise, if entry (p, s mod 4) is an STS-3c head, the source is (port of
    the head, slot of the head + s - s mod 4), read coarse. Entries (p, s) with
-   s of 4 or more behind such a head are ignored.
+   s of 4 or more behind such a head are ignored. The head's source slot must
+   be 3 or less, so that its members come from slots 4 and 8 further on of
+   the same port.
 3. Otherwise entry (p, s) applies. Unequipped sends zero bytes, STS-1 reads
    (port, slot) coarse, and VT-groomed selects VT index v.
 
@@ -382,7 +396,9 @@ Page check and swap
 
 A swap request starts the check of the standby STS page. It reads one entry a
 cycle, p from 0 to 7 and s from 0 to 11, skips ignored entries and stops at the
-first failure. The check takes about 100 cycles. VT pages are not checked
+first failure. An ignored entry is neither checked nor looked up, whatever it
+holds, so a stale VT-groomed entry behind a concatenation makes no request and
+takes no VT index. The check takes about 100 cycles. VT pages are not checked
 because an invalid VT entry can only send zero bytes.
 
 When the check passes and egress is running, both maps switch at the next
@@ -417,13 +433,27 @@ reset synchronizer in their own domain.
    * - ``core_rst_n``
      - The time base returns to SEARCH and egress outputs are held at zero.
        STS map entries of both pages become unequipped, page 0 becomes active
-       and status and counters clear. The write address restarts at 0. The
-       macros keep their contents. The APB side is not touched, and new
-       accesses are refused until the core is ready again.
+       and status and counters clear. The write address restarts at 0. After
+       the release the core writes 0 to all 256 words of both VT pages, which
+       takes 256 cycles, and only then flags itself ready. The ring macros
+       keep their contents. The APB side is not touched, and new accesses are
+       refused until the core is ready again.
    * - ``apb_rst_n``
      - The APB side returns to idle. Switching goes on with the active pages,
        and the core registers keep their values. A request that the core has
-       already taken is carried out and its answer is dropped.
+       already taken is carried out and its answer is dropped. For 15 apb_clk
+       cycles after the release every access is refused, because the core can
+       still be serving a request that the reset withdrew.
+
+The refusal window after an APB reset is sized from the longest core service.
+A VT map read holds the core for at most 13 core_clk cycles (167 ns) from the
+request edge to the fall of its acknowledge, counting the request synchronizer,
+a one-cycle wait on the missed count and the macro read. The acknowledge
+synchronizer adds up to three apb_clk cycles (60 ns), so the acknowledge of a
+withdrawn request is low on the APB side at most 227 ns after the request rose.
+The APB side is released at least 20 ns after the reset asserted, and its
+first new request rises on the sixteenth apb_clk edge after the release
+(320 ns), which leaves at least 113 ns in hand.
 
 The Grooming Switch Interface Specification, section Resets, gives the access
 windows in cycles.

@@ -39,6 +39,8 @@ module apb_interface (
   logic       starting;
   logic       fresh;
   logic       error_held;
+  logic [3:0] settle_count;
+  logic       settled;
 
   // Keep both synchronizers out of the APB reset, so that they show the core's
   // true state as soon as the APB side leaves reset.
@@ -78,8 +80,21 @@ module apb_interface (
   // fell while the reset synchronizer still held the APB side.
   assign starting = (state == APB_IDLE) && select && (!enable || fresh);
 
+  // Refuse every access for 15 cycles after a reset. A request that the reset
+  // withdrew can still be served by the core, and its acknowledge, which may
+  // not have risen yet, must not complete a new access.
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      settle_count <= '0;
+    end else if (!settled) begin
+      settle_count <= settle_count + 4'd1;
+    end
+  end
+
+  assign settled = &settle_count;
+
   // launch only into an idle, ready core
-  assign launch = starting && !acknowledge_sync && ready_sync;
+  assign launch = starting && settled && !acknowledge_sync && ready_sync;
 
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin

@@ -12,6 +12,7 @@ module config_bridge
   input  logic        held_write,
   output logic        acknowledge,
   output logic        core_ready,
+  input  logic        vt_cleared,
   output logic [31:0] answer_rdata,
   output logic        answer_error,
   output logic        sts_write_enable,
@@ -53,6 +54,7 @@ module config_bridge
 
   bridge_state_t state;
   logic        request_sync;
+  logic        accept;
   logic [1:0]  wait_count;
   logic        decode;
   logic [9:0]  access_address;
@@ -82,9 +84,12 @@ module config_bridge
     .data_out (request_sync)
   );
 
+  // take a request only once the core is ready
+  assign accept = (state == BRIDGE_IDLE) && request_sync && core_ready;
+
   // copy the held access into core registers as it starts
   always_ff @(posedge clock) begin
-    if ((state == BRIDGE_IDLE) && request_sync) begin
+    if (accept) begin
       access_address <= held_address;
       access_wdata <= held_wdata;
       access_write <= held_write;
@@ -133,7 +138,7 @@ module config_bridge
     end else begin
       case (state)
         BRIDGE_IDLE: begin
-          if (request_sync) begin
+          if (accept) begin
             state <= BRIDGE_CAPTURE;
           end
         end
@@ -206,12 +211,12 @@ module config_bridge
     end
   end
 
-  // flag the core ready once out of reset
+  // flag the core ready once the VT pages are clear
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
       core_ready <= 1'b0;
     end else begin
-      core_ready <= 1'b1;
+      core_ready <= vt_cleared;
     end
   end
 

@@ -183,6 +183,7 @@ module grooming_switch
   logic [7:0]  vt_access_address;
   logic [31:0] vt_access_wdata;
   logic [31:0] vt_access_rdata;
+  logic        vt_cleared;
 
   vt_map u_vt_map (
     .clock          (core_clk),
@@ -196,7 +197,8 @@ module grooming_switch
     .access_page    (vt_access_page),
     .access_address (vt_access_address),
     .access_wdata   (vt_access_wdata),
-    .access_rdata   (vt_access_rdata)
+    .access_rdata   (vt_access_rdata),
+    .cleared        (vt_cleared)
   );
 
   // fine requests and grants
@@ -396,6 +398,7 @@ module grooming_switch
     .held_write        (held_write),
     .acknowledge       (acknowledge),
     .core_ready        (core_ready),
+    .vt_cleared        (vt_cleared),
     .answer_rdata      (answer_rdata),
     .answer_error      (answer_error),
     .sts_write_enable  (sts_write_enable),

@@ -11,23 +11,46 @@ module vt_map (
   input  logic        access_page,
   input  logic [7:0]  access_address,
   input  logic [31:0] access_wdata,
-  output logic [31:0] access_rdata
+  output logic [31:0] access_rdata,
+  output logic        cleared
 );
 
   logic [31:0] page_lookup_data [2];
   logic [31:0] page_access_data [2];
   logic [2:0]  lookup_page_delay;
   logic [2:0]  access_page_delay;
+  logic        clearing;
+  logic [7:0]  clear_address;
+  logic        port0_write;
+  logic [7:0]  port0_address;
+  logic [31:0] port0_wdata;
+
+  // Write zero to every word of both pages after reset, because the macros
+  // power up with unknown contents and a stale word can hold a valid entry.
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      clearing <= 1'b1;
+      clear_address <= '0;
+    end else if (clearing) begin
+      clear_address <= clear_address + 8'd1;
+      clearing <= (clear_address != 8'd255);
+    end
+  end
+
+  assign cleared = !clearing;
+  assign port0_write = clearing || access_write;
+  assign port0_address = clearing ? clear_address : access_address;
+  assign port0_wdata = clearing ? 32'd0 : access_wdata;
 
   // one macro a page: lookups on port 1, register accesses on port 0
   for (genvar page = 0; page < 2; page++) begin : g_page
     sram_256x32 u_page (
       .clock         (clock),
       .reset_n       (reset_n),
-      .port0_enable  (access_enable && (access_page == page)),
-      .port0_write   (access_write),
-      .port0_address (access_address),
-      .port0_wdata   (access_wdata),
+      .port0_enable  (clearing || (access_enable && (access_page == page))),
+      .port0_write   (port0_write),
+      .port0_address (port0_address),
+      .port0_wdata   (port0_wdata),
       .port0_rdata   (page_access_data[page]),
       .port1_enable  (lookup_enable && (lookup_page == page)),
       .port1_address (lookup_address),

@@ -286,13 +286,15 @@ module xcheck_tb;
     wait_cycles(CONNECTED_CYCLES);
     if (nonzero_bytes == 0) fail("no egress byte carried data after the swap");
 
-    // probe the unknown SRAM start
-    // An unwritten VT map word must read as x, or the bench could not see an unknown read.
-    // This read is outside the judged window.
+    // probe the cleared VT pages
+    // Both pages started unknown, and the clear after the core reset must have made every
+    // word known. This read is outside the judged window.
     checking = 1'b0;
     phase = "probe";
     apb_read(12'h800, rdata);
-    if (!$isunknown(rdata)) fail("an unwritten VT map word reads known, so the SRAMs did not start unknown");
+    if (rdata !== 32'h0) fail($sformatf("VT page 0 word 0 reads %h after the clear, expected 0", rdata));
+    apb_read(12'hFFC, rdata);
+    if (rdata !== 32'h0) fail($sformatf("VT page 1 word 255 reads %h after the clear, expected 0", rdata));
 
     // verdict
     if (egress_rows == 0) fail("no egress row marker seen");
@@ -331,6 +333,12 @@ module xcheck_sram_unknown;
     end
     sky130_sram_1kbyte_1rw1r_32x256_8.dout0_reg = 'x;
     sky130_sram_1kbyte_1rw1r_32x256_8.dout1_reg = 'x;
+
+    // confirm the unknown start before the first clock edge
+    #0.5;
+    if (!$isunknown(sky130_sram_1kbyte_1rw1r_32x256_8.mem[0]) || !$isunknown(sky130_sram_1kbyte_1rw1r_32x256_8.mem[255])) begin
+      xcheck_tb.fail("an SRAM array is known after it was set to x, so the unknown start is not in force");
+    end
   end
 
 endmodule
