@@ -41,12 +41,14 @@
       "+test=latency",
       "+test=same_bank",
       "+test=swap",
-      "+test=refused",
+      "+test=refused,concatenation",
       "+test=core_reset",
       "+test=apb_reset",
-      "+test=markers",
-      "+test=registers",
-      "+test=rotation"
+      "+test=markers,silent_port",
+      "+test=registers,back_to_back",
+      "+test=rotation",
+      "+test=vt_reset",
+      "+test=apb_reset_race"
     ]
   },
   "spec": "doc/specification.rst",

@@ -460,9 +460,10 @@ PSLVERR and have no effect, and a refused read returns 0.
 
 The APB inputs and outputs are registered. An access that the APB side does
 not launch (inside a reset window, or while the acknowledge of an earlier
-access is still high) ends with PSLVERR after one wait state. Every other
-access crosses to core_clk and back, and takes about 10 apb_clk cycles, also
-when the core refuses it by the access rules above. ``apb_pready`` rises only after the handshake has fully ended,
+access is still high) ends with PSLVERR after one wait state, or after three
+when it is first seen in its access phase after an APB reset. Every other
+access crosses to core_clk and back, and takes 12 to 15 apb_clk cycles with
+its setup phase, also when the core refuses it by the access rules above. ``apb_pready`` rises only after the handshake has fully ended,
 so the next access never finds the previous one still in flight.
 
 Page swap
@@ -514,8 +515,9 @@ the time base is in SEARCH and page 0 is active. The APB side is not reset.
    * - setup phase that ends on edge A2 or later (the first allowed cycle)
      - carried out on the reset state
    * - launched before the assertion (in flight)
-     - ``apb_pready`` stays low during the reset. The core carries out the
-       access once it leaves reset, on the reset state, and answers it.
+     - ``apb_pready`` stays low during the reset and the clear of the VT
+       pages, about 3.4 us after the release. The core then carries out the
+       access on the reset state and answers it.
 
 Edges A1 and A2 are counted from the release. The core leaves reset on the
 second core_clk rising edge after ``core_rst_n`` rises (C2). It then writes 0

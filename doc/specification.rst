@@ -453,7 +453,9 @@ synchronizer adds up to three apb_clk cycles (60 ns), so the acknowledge of a
 withdrawn request is low on the APB side at most 227 ns after the request rose.
 The APB side is released at least 20 ns after the reset asserted, and its
 first new request rises on the sixteenth apb_clk edge after the release
-(320 ns), which leaves at least 113 ns in hand.
+(320 ns), which leaves at least 113 ns in hand. The count is fixed, so it
+holds for core_clk at 77.76 MHz and apb_clk at 50 MHz or slower. A faster
+apb_clk, a slower core_clk or a longer core service needs a longer window.
 
 The Grooming Switch Interface Specification, section Resets, gives the access
 windows in cycles.

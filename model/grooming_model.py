@@ -140,6 +140,14 @@ class VtPage:
     def __setitem__(self, key, entry):
         self.entries[key] = entry
 
+    def set_words(self, capacity):
+        """{word address: 32-bit word} of the words that hold at least one set entry, the other half 0 if unset."""
+        per_position = words_per_position(capacity)
+        addresses = {pos * per_position + index // 2 for index, pos in self.entries}
+        return {address: self[(address % per_position * 2, address // per_position)].half()
+                | self[(address % per_position * 2 + 1, address // per_position)].half() << 16
+                for address in sorted(addresses)}
+
     def words(self, capacity, indices=None):
         """{word address: 32-bit word} covering every entry of the given VT indices."""
         indices = sorted(indices if indices is not None else {index for index, _ in self.entries})
@@ -267,6 +275,63 @@ def page_writes(page_number, page, vt_page, capacity):
                if page[(port, slot)].kind == VT_GROOMED and page.governing(port, slot)[0] == "own"}
     writes += [(vt_address(page_number, word), data) for word, data in sorted(vt_page.words(capacity, indices).items())]
     return writes
+
+
+class MapState:
+    """Both pages of both maps and the active page, as the register map shows them."""
+
+    def __init__(self, capacity, vt_words=None):
+        self.capacity = capacity
+        self.sts = [StsPage(), StsPage()]
+        self.vt_words = [dict(words) for words in vt_words] if vt_words else [{}, {}]
+        self.active = 0
+
+    def core_reset(self):
+        """Every STS entry unequipped, every word of both VT pages 0, page 0 active."""
+        self.sts = [StsPage(), StsPage()]
+        self.vt_words = [{}, {}]
+        self.active = 0
+
+    def write(self, address, data):
+        """Apply a map write; False where the access rules refuse it (active page, unmapped STS entry)."""
+        for number in range(2):
+            if STS_PAGE_BASE[number] <= address < STS_PAGE_BASE[number] + 0x200:
+                port, slot = divmod((address - STS_PAGE_BASE[number]) // 4, 16)
+                if number == self.active or slot >= SLOTS:
+                    return False
+                self.sts[number][(port, slot)] = StsEntry.decode(data)
+                return True
+            if VT_PAGE_BASE[number] <= address < VT_PAGE_BASE[number] + 0x400:
+                if number == self.active:
+                    return False
+                self.vt_words[number][(address - VT_PAGE_BASE[number]) // 4] = data & 0xFFFFFFFF
+                return True
+        raise ValueError(f"{address:#05x} is not a map address")
+
+    def read_vt(self, number, word):
+        return self.vt_words[number].get(word, 0)
+
+    def swap(self):
+        """Check the standby STS page and make the standby pages active if it passes; (result, entry)."""
+        result, entry = check_page(self.sts[1 - self.active], self.capacity)
+        if result == CHECK_PASS:
+            self.active = 1 - self.active
+        return result, entry
+
+    def vt_page(self, number):
+        """The entries of one VT page, decoded from its words."""
+        page = VtPage()
+        per_position = words_per_position(self.capacity)
+        for word, data in self.vt_words[number].items():
+            pos, pair = divmod(word, per_position)
+            for half in range(2):
+                index = 2 * pair + half
+                if pos < VT_POSITIONS and index < self.capacity:
+                    page[(index, pos)] = VtEntry.decode(data >> 16 * half & 0xFFFF)
+        return page
+
+    def source_table(self):
+        return source_table(self.sts[self.active], self.vt_page(self.active))
 
 
 def identification(capacity):

@@ -259,8 +259,8 @@ def swap_line(page, capacity):
     return register_line(OP_SWAP, 0, entry << 8 | result)
 
 
-def table_lines(page, vt_page):
-    table = gm.source_table(page, vt_page)
+def table_lines(page, vt_page, table=None):
+    table = table or gm.source_table(page, vt_page)
     lines = []
     for port in range(gm.PORTS):
         for slot in range(gm.SLOTS):
@@ -288,17 +288,24 @@ def config_case(folder, name, page, vt_page, capacity, page_number=1, swap=True)
     write_case(folder, f"{name}_table", table_lines(page, vt_page), f"{name}: expected source of each egress (port, slot, column class)", capacity)
 
 
-def refused_case(folder, rng, capacity):
-    lines = [register_line(OP_CAPACITY, 0, capacity)]
-    for what, entries in refused_steps(capacity):
+def refusal_lines(page_number, steps, capacity):
+    """Each bad page written into an empty standby page, checked and cleared again."""
+    lines = []
+    for what, entries in steps:
         page = gm.StsPage()
         for key, entry in entries:
             page[key] = entry
-            lines.append(register_line(OP_WRITE, gm.sts_address(1, *key), entry.word()))
+            lines.append(register_line(OP_WRITE, gm.sts_address(page_number, *key), entry.word()))
         result, _ = gm.check_page(page, capacity)
         assert result != gm.CHECK_PASS, what
         lines.append(swap_line(page, capacity))
-        lines += [register_line(OP_WRITE, gm.sts_address(1, *key), 0) for key, _ in entries]
+        lines += [register_line(OP_WRITE, gm.sts_address(page_number, *key), 0) for key, _ in entries]
+    return lines
+
+
+def refused_case(folder, rng, capacity):
+    lines = [register_line(OP_CAPACITY, 0, capacity)]
+    lines += refusal_lines(1, refused_steps(capacity), capacity)
     page, vt_page = refused_good_page(rng, capacity)
     assert gm.check_page(page, capacity)[0] == gm.CHECK_PASS
     lines += [register_line(OP_WRITE, address, data) for address, data in gm.page_writes(1, page, vt_page, capacity)]
@@ -317,15 +324,7 @@ def register_cases(folder, rng, capacity):
     lines.append(register_line(OP_END, 0, 0))
     write_case(folder, "registers_first_regs", lines, "registers: a page 1 whose VT indices rise in check order", capacity)
 
-    lines = []
-    for what, entries in refused_steps(capacity):
-        page = gm.StsPage()
-        for key, entry in entries:
-            page[key] = entry
-            lines.append(register_line(OP_WRITE, gm.sts_address(0, *key), entry.word()))
-        assert gm.check_page(page, capacity)[0] != gm.CHECK_PASS, what
-        lines.append(swap_line(page, capacity))
-        lines += [register_line(OP_WRITE, gm.sts_address(0, *key), 0) for key, _ in entries]
+    lines = refusal_lines(0, refused_steps(capacity), capacity)
     pages = [gm.StsPage(), first]
     for page_number, order in ((0, range(capacity - 1, -1, -1)), (1, range(capacity - 1, -1, -1)), (0, range(capacity))):
         page = ordered_page(rng, capacity, order)
@@ -356,6 +355,106 @@ def rotation_cases(folder, rng, capacity):
         pages[page_number] = page
 
 
+def concatenation_steps():
+    """Bad STS-3c and STS-12c pages that the refused run leaves out."""
+    return [
+        ("STS-3c head in slot 0 from slot 5", [((6, 0), gm.StsEntry(gm.STS3C_HEAD, 1, 5))]),
+        ("STS-12c in slot 7 behind STS-1s in slots 0 and 3", [((5, 0), gm.StsEntry(gm.STS1, 2, 2)), ((5, 3), gm.StsEntry(gm.STS1, 0, 1)),
+                                                               ((5, 7), gm.StsEntry(gm.STS12C, 4, 0))]),
+    ]
+
+
+def concatenation_page(rng, capacity):
+    """An STS-12c with source slot field 3, and ignored VT-groomed members that reuse live VT indices.
+
+    In check order the live index 0 comes before its ignored copy behind the STS-3c head (4,1), and the ignored
+    index 1 behind the STS-12c comes before its live copy, so a check that judged ignored entries would fail
+    either way.
+    """
+    page, vt_page = gm.StsPage(), gm.VtPage()
+    page[(2, 0)] = gm.StsEntry(gm.STS12C, 5, 3)
+    page[(2, 6)] = gm.StsEntry(gm.VT_GROOMED, 7, 1, 1)
+    page[(4, 1)] = gm.StsEntry(gm.STS3C_HEAD, 3, 2)
+    page[(4, 9)] = gm.StsEntry(gm.VT_GROOMED, 6, 6, 0)
+    page[(1, 5)] = gm.StsEntry(gm.VT_GROOMED, 0, 7, 0)
+    page[(6, 2)] = gm.StsEntry(gm.VT_GROOMED, 3, 4, 1)
+    for index in range(2):
+        for pos in range(gm.VT_POSITIONS):
+            vt_page[(index, pos)] = random_vt(rng)
+    for port in (0, 3, 7):
+        for slot in range(gm.SLOTS):
+            page[(port, slot)] = gm.StsEntry(gm.STS1, rng.randrange(gm.PORTS), rng.randrange(gm.SLOTS))
+    return page, vt_page
+
+
+def concatenation_case(folder, rng, capacity):
+    page, vt_page = concatenation_page(rng, capacity)
+    assert gm.check_page(page, capacity) == (gm.CHECK_PASS, 0)
+    table = gm.source_table(page, vt_page)
+    for slot in range(gm.SLOTS):
+        for column_class in range(gm.CLASSES):
+            assert table[(2, slot, column_class)] == gm.Source(5, slot, column_class - 1, gm.KIND_STS12C)
+            assert slot % 4 != 1 or table[(4, slot, column_class)].kind == gm.KIND_STS3C
+    lines = [register_line(OP_CAPACITY, 0, capacity)]
+    lines += refusal_lines(1, concatenation_steps(), capacity)
+    lines += [register_line(OP_WRITE, address, data) for address, data in gm.page_writes(1, page, vt_page, capacity)]
+    lines.append(swap_line(page, capacity))
+    lines.append(register_line(OP_END, 0, 0))
+    write_case(folder, "concatenation_regs", lines, "concatenation: refused STS-3c and STS-12c pages, then a good page", capacity)
+    write_case(folder, "concatenation_table", table_lines(page, vt_page, table), "concatenation: expected source of each egress (port, slot, column class)", capacity)
+
+
+def vt_reset_page():
+    """(5,7) VT-groomed with index 3, whose only VT entry is position 0, and a few STS-1s."""
+    page, vt_page = gm.StsPage(), gm.VtPage()
+    page[(5, 7)] = gm.StsEntry(gm.VT_GROOMED, 2, 9, 3)
+    vt_page[(3, 0)] = vt_from(6, 4, 9)
+    for (port, slot), (source_port, source_slot) in {(0, 0): (3, 3), (1, 4): (7, 11), (5, 3): (4, 8), (7, 11): (0, 0)}.items():
+        page[(port, slot)] = gm.StsEntry(gm.STS1, source_port, source_slot)
+    return page, vt_page
+
+
+def vt_reset_case(folder, rng, capacity):
+    """The page pair loaded after a core reset on stale VT pages, first into page 1 and then into page 0."""
+    page, vt_page = vt_reset_page()
+    stale = [{word: rng.getrandbits(32) | 0x80008000 for word in range(256)} for _ in range(2)]
+    state = gm.MapState(capacity, stale)
+    state.core_reset()
+    tables = []
+    for name, page_number in (("vt_reset", 1), ("vt_reset_again", 0)):
+        writes = [(gm.sts_address(page_number, port, slot), page[(port, slot)].word())
+                  for port in range(gm.PORTS) for slot in range(gm.SLOTS) if page[(port, slot)].word()]
+        writes += [(gm.vt_address(page_number, word), data) for word, data in vt_page.set_words(capacity).items()]
+        assert all(state.write(address, data) for address, data in writes)
+        assert state.swap() == (gm.CHECK_PASS, 0) and state.active == page_number
+        tables.append(state.source_table())
+        lines = [register_line(OP_CAPACITY, 0, capacity)]
+        lines += [register_line(OP_WRITE, address, data) for address, data in writes]
+        lines.append(swap_line(page, capacity))
+        lines.append(register_line(OP_END, 0, 0))
+        write_case(folder, f"{name}_regs", lines, f"{name}: the map of the VT reset run on page {page_number}, VT position 0 alone", capacity)
+    assert tables[0] == tables[1] == gm.source_table(page, vt_page)
+    assert all(tables[0][(5, 7, 1 + pos)] is None for pos in range(1, gm.VT_POSITIONS))
+    write_case(folder, "vt_reset_table", table_lines(page, vt_page, tables[0]), "vt_reset: expected source of each egress (port, slot, column class)", capacity)
+
+
+def silent_port_config(rng, capacity):
+    """Connections of every kind from port 3, which carries no markers, and some from port 0."""
+    page, vt_page = gm.StsPage(), gm.VtPage()
+    page[(0, 0)] = gm.StsEntry(gm.STS12C, 3)
+    page[(1, 2)] = gm.StsEntry(gm.STS3C_HEAD, 3, 1)
+    page[(1, 0)] = gm.StsEntry(gm.STS3C_HEAD, 0, 2)
+    page[(5, 4)] = gm.StsEntry(gm.VT_GROOMED, 3, 7, 0)
+    page[(6, 10)] = gm.StsEntry(gm.VT_GROOMED, 0, 5, 1)
+    for pos in range(gm.VT_POSITIONS):
+        vt_page[(0, pos)] = gm.VtEntry(True, 3, rng.randrange(gm.SLOTS), pos // 7, pos % 7)
+        vt_page[(1, pos)] = random_vt(rng)
+    for port in (2, 3, 4, 7):
+        for slot in range(gm.SLOTS):
+            page[(port, slot)] = gm.StsEntry(gm.STS1, rng.choice((0, 3, 3, rng.randrange(gm.PORTS))), rng.randrange(gm.SLOTS))
+    return page, vt_page
+
+
 def rtl_capacity():
     """The default VT_CAPACITY of the top level, which the testbench finds in ID."""
     top = Path(__file__).resolve().parent.parent / "rtl" / "grooming_switch.sv"
@@ -384,6 +483,9 @@ def main():
     config_case(folder, "traffic", *traffic_config(rng, capacity), capacity)
     register_cases(folder, rng, capacity)
     rotation_cases(folder, rng, capacity)
+    concatenation_case(folder, random.Random(20261220), capacity)
+    vt_reset_case(folder, random.Random(20261221), capacity)
+    config_case(folder, "silent_port", *silent_port_config(random.Random(20261222), capacity), capacity)
     print("done")
 
 

@@ -99,6 +99,31 @@ class HandWorked(unittest.TestCase):
         ignored[(0, 5)] = gm.StsEntry(7, 1, 14)
         self.assertEqual(gm.check_page(ignored, capacity), (gm.CHECK_PASS, 0))
 
+    def test_core_reset_clears_vt_pages(self):
+        # Every word of both pages holds entries 0x8B0A: valid, port 0, slot 11, member 1, group 2.
+        stale = {word: 0x8B0A8B0A for word in range(256)}
+        state = gm.MapState(8, [stale, stale])
+        state.core_reset()
+        self.assertEqual([state.read_vt(page, word) for page in (0, 1) for word in (0, 1, 255)], [0] * 6)
+        # (5,7) VT-groomed, index 3, fixed columns from (2,9): 4 | 2 << 4 | 9 << 8 | 3 << 16 at 0x600 + 4 * 87
+        self.assertTrue(state.write(0x75C, 0x00030924))
+        # Index 3 position 0 is the high half of word 0 * 4 + 3 // 2 = 1 (0xC04): valid, port 6, slot 4,
+        # member 1, group 2, so 0x8000 | 6 << 12 | 4 << 8 | 1 << 3 | 2 = 0xE40A, source position 2 + 7 = 9
+        self.assertTrue(state.write(0xC04, 0xE40A0000))
+        self.assertEqual(state.swap(), (gm.CHECK_PASS, 0))
+        table = state.source_table()
+        self.assertEqual(table[(5, 7, 0)], gm.Source(2, 9, -1, gm.KIND_VT_FIXED))
+        self.assertEqual(table[(5, 7, 1)], gm.Source(6, 4, 9, gm.KIND_VT15))
+        self.assertEqual([table[(5, 7, 1 + pos)] for pos in range(1, 28)], [None] * 27)
+
+    def test_stale_vt_entries_without_reset(self):
+        # Without the reset, position 1 of index 3 (word 4 * 1 + 1 = 5) still sends port 0 slot 11 position 9
+        stale = {word: 0x8B0A8B0A for word in range(256)}
+        state = gm.MapState(8, [stale, stale])
+        self.assertTrue(state.write(0x75C, 0x00030924))
+        self.assertEqual(state.swap(), (gm.CHECK_PASS, 0))
+        self.assertEqual(state.source_table()[(5, 7, 2)], gm.Source(0, 11, 9, gm.KIND_VT15))
+
 
 if __name__ == "__main__":
     unittest.main(verbosity=2)

@@ -14,6 +14,13 @@ module grooming_switch_tb;
   localparam int HISTORY = 4096;
   localparam int REPORTED_ERRORS = 20;
   localparam int ROTATION_STEPS = 12;
+  localparam int VT_WORDS = 256;
+  localparam int PHASE_BINS = 13;
+
+  // The core clears both VT pages after its reset and is ready on core_clk edge C259 after the release. The APB
+  // side carries out no access whose setup phase ends before apb_clk edge B15 after its own release.
+  localparam int READY_EDGE = 259;
+  localparam int SETTLE_EDGE = 15;
 
   localparam logic [11:0] ID_ADDRESS = 12'h000;
   localparam logic [11:0] CONTROL_ADDRESS = 12'h004;
@@ -92,6 +99,7 @@ module grooming_switch_tb;
   // clocks
   real period_ns = 12.86;
   string test = "workload";
+  string run_name = "workload";
 
   initial begin
     if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 12.86;
@@ -99,14 +107,28 @@ module grooming_switch_tb;
   end
 
   // The odd start puts apb_clk edges on 1 ps steps that core_clk edges at 6.43 ns never hit. Rising edges are at
-  // 17.313 ns + 20k ns.
+  // apb_origin + 20k ns. A shift lengthens one low phase by whole nanoseconds, which keeps that property.
   localparam real APB_FIRST_RISE = 17.313;
   localparam real APB_PERIOD = 20.0;
 
+  real     apb_shift_ns = 0.0;
+  realtime apb_origin = APB_FIRST_RISE;
+  realtime core_rise = 0;
+
   initial begin
     #(APB_FIRST_RISE - APB_PERIOD / 2.0);
-    forever #(APB_PERIOD / 2.0) apb_clk = ~apb_clk;
+    forever begin
+      #(APB_PERIOD / 2.0) apb_clk = 1'b1;
+      #(APB_PERIOD / 2.0) apb_clk = 1'b0;
+      if (apb_shift_ns > 0.0) begin
+        #(apb_shift_ns);
+        apb_origin += apb_shift_ns;
+        apb_shift_ns = 0.0;
+      end
+    end
   end
+
+  always @(posedge core_clk) core_rise = $realtime;
 
   // bench state
   longint cycle = 0;
@@ -133,6 +155,7 @@ module grooming_switch_tb;
   bit     start_request = 1'b0;
   int     jump_request = -1;
   logic [7:0] spe_glitch_mask = '0;
+  logic [7:0] silent_ports = '0;
   bit     drop_row0_request = 1'b0;
   longint dropped_row0_cycle = -1;
   longint jump_cycle = -1;
@@ -156,6 +179,9 @@ module grooming_switch_tb;
 
   // register images
   logic [31:0] sts_image [0:2*PORTS*SLOTS-1];
+
+  // fixed-seed word source, so that a run repeats exactly on any simulator
+  logic [31:0] random_state = 32'h2545F491;
 
   // page swap timing
   bit     swap_armed = 1'b0;
@@ -184,6 +210,13 @@ module grooming_switch_tb;
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL");
     $finish;
+  endfunction
+
+  function automatic logic [31:0] random_word();
+    random_state ^= random_state << 13;
+    random_state ^= random_state >> 17;
+    random_state ^= random_state << 5;
+    return random_state;
   endfunction
 
   // frame arithmetic
@@ -265,6 +298,9 @@ module grooming_switch_tb;
         drop_row0_request = 1'b0;
         dropped_row0_cycle = cycle;
       end
+      row &= ~silent_ports;
+      spe &= ~silent_ports;
+      mfr &= ~silent_ports;
     end
 
     ing_data = data;
@@ -450,8 +486,9 @@ module grooming_switch_tb;
     apb_pwdata = write ? data : 32'h0;
   endtask
 
-  // waits is -1 for an access that was never answered
-  task automatic apb_complete(output logic [31:0] read_data, output bit error, output int waits);
+  // Return on the falling edge after the completing edge. waits is -1 for an access that was never answered. With
+  // hold_select, apb_psel stays high so that the next setup phase can follow at once.
+  task automatic apb_complete(output logic [31:0] read_data, output bit error, output int waits, input bit hold_select = 1'b0);
     @(negedge apb_clk);
     apb_penable = 1'b1;
     waits = 0;
@@ -468,6 +505,7 @@ module grooming_switch_tb;
     read_data = apb_prdata;
     error = apb_pslverr;
     @(negedge apb_clk);
+    if (hold_select) return;
     apb_psel = 1'b0;
     apb_penable = 1'b0;
   endtask
@@ -660,21 +698,63 @@ module grooming_switch_tb;
     #3 apb_rst_n = 1'b1;
     repeat (10) @(posedge core_clk);
     #2 core_rst_n = 1'b1;
-    repeat (6) @(posedge apb_clk);
+    wait_core_ready();
   endtask
 
-  // Release core_rst_n 4 ns after a core_clk edge, at a phase where edge A1 follows C3 by gap_min to gap_max ns,
+  // Call in the cycle of the core reset release. Returns after edge A1, so that the next setup phase ends on A2.
+  task automatic wait_core_ready();
+    repeat (READY_EDGE) @(posedge core_clk);
+    @(posedge apb_clk);
+  endtask
+
+  // core reset of a few cycles, released 4 ns after a core_clk edge
+  task automatic pulse_core_reset();
+    @(posedge core_clk);
+    #3 core_rst_n = 1'b0;
+    repeat (20) @(posedge core_clk);
+    #4 core_rst_n = 1'b1;
+    core_released = $realtime;
+    wait_core_ready();
+  endtask
+
+  // Take both sides through reset with the stream stopped, so that the next test of a run starts as from power-on.
+  // The core reset goes first, so that no egress byte is judged against the stopped stream.
+  task automatic restart_bench();
+    $display("%s: done in cycle %0d", test, cycle);
+    @(posedge core_clk);
+    #3 core_rst_n = 1'b0;
+    stream_on = 1'b0;
+    tag_payload = 1'b0;
+    silent_ports = '0;
+    jump_cycle = -1;
+    dropped_row0_cycle = -1;
+    active_table = 0;
+    swap_armed = 1'b0;
+    power_on_reset();
+  endtask
+
+  // Release core_rst_n 4 ns after a core_clk edge, at a phase where edge A1 follows C259 by gap_min to gap_max ns,
   // and return the time of A1. Keeping the gap away from 0 and 20 ns avoids coincident edges at the boundary.
   task automatic release_core_reset(input real gap_min, input real gap_max, output realtime edge_a1);
-    realtime third;
+    realtime ready;
     forever begin
       @(posedge core_clk);
-      third = $realtime + 3.0 * period_ns;
-      edge_a1 = APB_FIRST_RISE + APB_PERIOD * $ceil((third - APB_FIRST_RISE) / APB_PERIOD);
-      if (edge_a1 - third > gap_min && edge_a1 - third < gap_max) break;
+      ready = $realtime + real'(READY_EDGE) * period_ns;
+      edge_a1 = apb_origin + APB_PERIOD * $ceil((ready - apb_origin) / APB_PERIOD);
+      if (edge_a1 - ready > gap_min && edge_a1 - ready < gap_max) break;
     end
     #4 core_rst_n = 1'b1;
     core_released = $realtime;
+    $display("%s: core reset released in cycle %0d, A1 follows C259 by %0.2f ns", test, cycle, edge_a1 - ready);
+  endtask
+
+  // Assert apb_rst_n for a few cycles, release it 5 ns after an apb_clk edge and return the time of edge B0.
+  task automatic pulse_apb_reset(output realtime edge_b0);
+    @(posedge apb_clk);
+    #5 apb_rst_n = 1'b0;
+    repeat (3) @(posedge apb_clk);
+    #5 apb_rst_n = 1'b1;
+    edge_b0 = $realtime - 5.0 + 2.0 * APB_PERIOD;
   endtask
 
   // assert core_rst_n 3 ns after an apb_clk edge and return the time of the next edge (E1)
@@ -999,13 +1079,35 @@ module grooming_switch_tb;
     follow_swap(boundary, new_page);
   endtask
 
+  // read every step-th word of both VT pages and expect 0
+  task automatic check_vt_clear(input int step);
+    int wrong = 0;
+    int read = 0;
+    for (int page = 0; page < 2; page++) begin
+      for (int word = 0; word < VT_WORDS; word += step) begin
+        logic [11:0] address = (page == 1 ? VT_PAGE1 : VT_PAGE0) + 12'(4 * word);
+        logic [31:0] data;
+        apb_read(address, data);
+        read++;
+        if (data != 0) begin
+          wrong++;
+          fail($sformatf("VT page %0d word %0d reads %h after the core reset, expected 0", page, word, data));
+        end
+      end
+    end
+    $display("%s: %0d VT words of both pages read back in cycle %0d, %0d not clear", test, read, cycle, wrong);
+  endtask
+
   task automatic run_core_reset();
     logic [11:0] free_address;
     logic [11:0] entry_address = STS_PAGE1 + 12'h004;
     logic [11:0] other_address = STS_PAGE1 + 12'h008;
     logic [11:0] vt_address = VT_PAGE1 + 12'h020;
+    logic [11:0] vt_flight_address = VT_PAGE1 + 12'h3F0;
     logic [11:0] taken_address;
     logic [31:0] taken_data;
+    logic [11:0] vt_taken_address;
+    logic [31:0] vt_taken_data;
     logic [31:0] data;
     logic [31:0] read_data;
     bit error;
@@ -1017,6 +1119,7 @@ module grooming_switch_tb;
     start_stream(1'b0);
     wait_cycle(lock_cycle + LATENCY + 600);
     first_write("traffic", STS_PAGE1, taken_address, taken_data);
+    first_write("traffic", VT_PAGE1, vt_taken_address, vt_taken_data);
 
     // find an unequipped entry of the active page
     free_address = STS_PAGE1 + 12'h1EC;
@@ -1041,18 +1144,35 @@ module grooming_switch_tb;
       end
     join
     judge_access(1'b1, free_address, read_data, error, waits, 1'b0);
-    if (answered_at < core_released + 2 * period_ns) fail("the access in flight was answered before the core left reset");
+    if (answered_at < core_released + real'(READY_EDGE) * period_ns) fail("the access in flight was answered before the core was ready");
     expect_status(1'b0, 1'b0, 1'b0);
     expect_register(free_address, 32'h00000201);
     expect_register(taken_address, 32'h0);
     note_sts_write(free_address, 32'h00000201);
     check_sts_pages();
 
-    // The VT map is not reset, so this word shows whether a refused write had any effect.
-    apb_write(vt_address, 32'hA5A50F0F);
+    // the reset clears the VT words that the map had loaded, and all others
+    expect_register(vt_taken_address, 32'h0);
+    check_vt_clear(17);
 
-    // a setup phase that ends on E1 is launched and waits for the core
+    // a setup phase that ends on E1 is launched, waits for the core and writes after the clear
+    apb_write(vt_address, 32'hA5A50F0F);
     $display("%s: core reset with a setup phase on its first edge in cycle %0d", test, cycle);
+    assert_core_reset(reset_edge);
+    fork
+      access_with_setup_at(reset_edge, 1'b1, vt_flight_address, 32'h5A5AF0F0, read_data, error, waits);
+      begin
+        repeat (30) @(posedge core_clk);
+        #4 core_rst_n = 1'b1;
+        core_released = $realtime;
+      end
+    join
+    judge_access(1'b1, vt_flight_address, read_data, error, waits, 1'b0);
+    if (answered_at < core_released + real'(READY_EDGE) * period_ns) fail("the access launched on E1 was answered before the core was ready");
+    expect_register(vt_flight_address, 32'h5A5AF0F0);
+    expect_register(vt_address, 32'h0);
+
+    // the same for an STS write
     assert_core_reset(reset_edge);
     fork
       access_with_setup_at(reset_edge, 1'b1, entry_address, 32'h00000302, read_data, error, waits);
@@ -1063,12 +1183,12 @@ module grooming_switch_tb;
       end
     join
     judge_access(1'b1, entry_address, read_data, error, waits, 1'b0);
-    if (answered_at < core_released + 2 * period_ns) fail("the access launched on E1 was answered before the core left reset");
+    if (answered_at < core_released + real'(READY_EDGE) * period_ns) fail("the access launched on E1 was answered before the core was ready");
     expect_register(entry_address, 32'h00000302);
     expect_register(free_address, 32'h0);
-    expect_register(vt_address, 32'hA5A50F0F);
+    expect_register(vt_flight_address, 32'h0);
 
-    // refuse a read ending its setup on E2, then a write ending it on A1 with A1 late after C3
+    // refuse a read ending its setup on E2, then a write ending it on A1 with A1 late after C259
     $display("%s: core reset with refused accesses on E2 and on a late A1 in cycle %0d", test, cycle);
     assert_core_reset(reset_edge);
     access_with_setup_at(reset_edge + APB_PERIOD, 1'b0, ID_ADDRESS, 32'h0, read_data, error, waits);
@@ -1077,10 +1197,10 @@ module grooming_switch_tb;
     release_core_reset(13.5, 19.5, reset_edge);
     access_with_setup_at(reset_edge, 1'b1, vt_address, 32'h0F0FA5A5, read_data, error, waits);
     judge_access(1'b1, vt_address, read_data, error, waits, 1'b1, 1'b1);
-    expect_register(vt_address, 32'hA5A50F0F);
+    expect_register(vt_address, 32'h0);
     expect_register(entry_address, 32'h0);
 
-    // refuse a write ending its setup on A1 just after C3
+    // refuse a write ending its setup on A1 just after C259
     $display("%s: core reset with a refused access on an early A1 in cycle %0d", test, cycle);
     assert_core_reset(reset_edge);
     repeat (20) @(posedge core_clk);
@@ -1089,7 +1209,7 @@ module grooming_switch_tb;
     judge_access(1'b1, entry_address, read_data, error, waits, 1'b1, 1'b1);
     expect_register(entry_address, 32'h0);
 
-    // carry out writes ending their setup on A2, with A1 just after C3 and late after it
+    // carry out writes ending their setup on A2, with A1 just after C259 and late after it
     $display("%s: core reset with an access on A2 after an early A1 in cycle %0d", test, cycle);
     assert_core_reset(reset_edge);
     repeat (20) @(posedge core_clk);
@@ -1120,9 +1240,11 @@ module grooming_switch_tb;
 
   task automatic run_apb_reset();
     logic [11:0] address = STS_PAGE0 + 4 * (16 * 3 + 5);
+    int probes [3] = '{1, SETTLE_EDGE - 1, SETTLE_EDGE};
     logic [31:0] read_data;
     bit error;
     int waits;
+    realtime edge_b0;
 
     load_table("traffic", 0);
     run_registers("traffic");
@@ -1144,24 +1266,23 @@ module grooming_switch_tb;
       if (apb_pready || apb_pslverr || apb_prdata != 0) fail("APB outputs must be 0 during the APB reset");
     end
 
-    // A read presented in the first cycle after the release, while the synchronizer still holds, must be answered.
+    // A read presented in the first cycle after the release is first seen in its access phase, inside the settle
+    // window, so it is refused.
     #2 apb_rst_n = 1'b1;
     apb_setup(1'b0, address, 32'h0);
     apb_complete(read_data, error, waits);
-    if (waits >= 0 && waits < 2) fail($sformatf("the read presented during the APB reset was answered after %0d wait states", waits));
-    if (waits >= 0 && !error && read_data != 32'h00000A31) fail($sformatf("the write in flight across the APB reset left %h", read_data));
+    judge_access(1'b0, address, read_data, error, waits, 1'b1);
+    $display("%s: read presented in the first cycle after the release: %s after %0d wait states", test, error ? "PSLVERR" : "OKAY", waits);
 
-    // another reset, then a read in the first cycle after the synchronizer releases
-    @(posedge apb_clk);
-    #5 apb_rst_n = 1'b0;
-    repeat (6) @(posedge apb_clk);
-    #5 apb_rst_n = 1'b1;
-    repeat (2) @(posedge apb_clk);
-    @(negedge apb_clk);
-    apb_setup(1'b0, address, 32'h0);
-    apb_complete(read_data, error, waits);
-    judge_access(1'b0, address, read_data, error, waits, 1'b0);
-    if (waits >= 0 && !error && read_data != 32'h00000A31) fail($sformatf("the write in flight across the APB reset left %h", read_data));
+    // one reset for each probed edge at the end of the settle window
+    foreach (probes[index]) begin
+      pulse_apb_reset(edge_b0);
+      access_with_setup_at(edge_b0 + APB_PERIOD * real'(probes[index]), 1'b0, address, 32'h0, read_data, error, waits);
+      judge_access(1'b0, address, read_data, error, waits, probes[index] < SETTLE_EDGE, 1'b1);
+      if (waits >= 0 && !error && read_data != 32'h00000A31) fail($sformatf("the write in flight across the APB reset left %h", read_data));
+      $display("%s: setup phase on B%0d: %s", test, probes[index], error ? "PSLVERR" : "OKAY");
+    end
+
     expect_status(1'b1, 1'b1, 1'b1);
     apb_write(address, 32'h0);
     wait_cycle(cycle + ROW_CYCLES);
@@ -1234,6 +1355,327 @@ module grooming_switch_tb;
     expect_register(MISSED_COUNT_ADDRESS, 32'h0);
   endtask
 
+  // phase of an apb_clk rising edge after the last core_clk rising edge, in 1 ns bins
+  function automatic int phase_bin();
+    return int'($floor($realtime - core_rise)) % PHASE_BINS;
+  endfunction
+
+  function automatic int bins_hit(int hits [PHASE_BINS]);
+    int count = 0;
+    foreach (hits[bin]) count += hits[bin] > 0;
+    return count;
+  endfunction
+
+  // Accesses chained with no idle cycle, so that every setup phase follows the previous apb_pready at once. The
+  // apb_clk phase moves by 0 to 19 ns between groups, on top of the drift between the two clocks.
+  task automatic run_back_to_back();
+    localparam int GROUPS = 20;
+    localparam int GROUP_ACCESSES = 12;
+    logic [31:0] vt_image [VT_WORDS];
+    int written_words [VT_WORDS];
+    int written_count = 0;
+    int phase_hits [PHASE_BINS];
+    int shortest = 1000;
+    int longest = 0;
+    int accesses = 0;
+    logic [31:0] identity;
+
+    foreach (phase_hits[bin]) phase_hits[bin] = 0;
+    random_state = 32'h6C8E9CF5;
+    apb_read(ID_ADDRESS, identity);
+    if (identity[31:8] != 24'h475301) fail($sformatf("ID reads %h", identity));
+    @(negedge apb_clk);
+    for (int group = 0; group < GROUPS; group++) begin
+      apb_shift_ns = real'(group);
+      for (int step = 0; step < GROUP_ACCESSES; step++) begin
+        logic [31:0] choice = random_word();
+        logic [31:0] value = random_word();
+        bit write = 1'b0;
+        logic [11:0] address;
+        logic [31:0] expected = '0;
+        logic [31:0] read_data;
+        bit error;
+        int waits;
+        int word;
+        int entry;
+
+        // pick a write or a read of a standby page, or a register read
+        if (choice[7:0] < 56) begin
+          entry = int'(choice[15:8]) % (PORTS * SLOTS);
+          write = 1'b1;
+          address = STS_PAGE1 + 12'(4 * (16 * (entry / SLOTS) + entry % SLOTS));
+        end else if (choice[7:0] < 112 || written_count == 0) begin
+          word = int'(choice[15:8]);
+          write = 1'b1;
+          address = VT_PAGE1 + 12'(4 * word);
+        end else if (choice[7:0] < 160) begin
+          entry = int'(choice[15:8]) % (PORTS * SLOTS);
+          address = STS_PAGE1 + 12'(4 * (16 * (entry / SLOTS) + entry % SLOTS));
+          expected = sts_image[PORTS * SLOTS + entry];
+        end else if (choice[7:0] < 216) begin
+          word = written_words[int'(choice[15:8]) % written_count];
+          address = VT_PAGE1 + 12'(4 * word);
+          expected = vt_image[word];
+        end else begin
+          case (choice[9:8])
+            2'd0: begin
+              address = ID_ADDRESS;
+              expected = identity;
+            end
+            2'd1: address = CONTROL_ADDRESS;
+            2'd2: address = STATUS_ADDRESS;
+            default: address = MISSED_COUNT_ADDRESS;
+          endcase
+        end
+
+        apb_setup(write, address, value);
+        @(posedge apb_clk);
+        phase_hits[phase_bin()]++;
+        apb_complete(read_data, error, waits, 1'b1);
+        accesses++;
+        judge_access(write, address, read_data, error, waits, 1'b0);
+        if (waits >= 0) begin
+          shortest = waits + 2 < shortest ? waits + 2 : shortest;
+          longest = waits + 2 > longest ? waits + 2 : longest;
+        end
+        if (write && !error && address[11]) begin
+          vt_image[int'(address[9:2])] = value;
+          if (written_count < VT_WORDS) written_words[written_count++] = int'(address[9:2]);
+        end else if (write && !error) begin
+          note_sts_write(address, value);
+        end else if (!write && read_data != expected) begin
+          fail($sformatf("back-to-back read of %h returned %h, expected %h", address, read_data, expected));
+        end
+      end
+    end
+    apb_psel = 1'b0;
+    apb_penable = 1'b0;
+
+    $display("%s: %0d accesses with no idle cycle, %0d to %0d apb_clk cycles each", test, accesses, shortest, longest);
+    $display("%s: setup phases ended in %0d of %0d 1 ns phase bins after a core_clk edge", test, bins_hit(phase_hits), PHASE_BINS);
+    if (bins_hit(phase_hits) != PHASE_BINS) fail("the setup phases did not meet every phase of core_clk");
+    expect_status(1'b0, 1'b0, 1'b0);
+    expect_register(MISSED_COUNT_ADDRESS, 32'h0);
+  endtask
+
+  // fill a whole VT page with stale words whose entries are all valid
+  task automatic fill_vt_page(input int page);
+    for (int word = 0; word < VT_WORDS; word++) begin
+      apb_write((page == 1 ? VT_PAGE1 : VT_PAGE0) + 12'(4 * word), random_word() | 32'h80008000);
+    end
+    $display("%s: VT page %0d filled with stale entries in cycle %0d", test, page, cycle);
+  endtask
+
+  // Stale VT entries before a core reset, at start-up without traffic and again in mid run. Only position 0 of the
+  // VT-groomed STS-1 is written after each reset, so any other VT byte that is not 0 comes from a stale entry.
+  task automatic run_vt_reset();
+    random_state = 32'h3C6EF372;
+    fill_vt_page(1);
+    swap_and_check(0, 0);
+    fill_vt_page(0);
+    pulse_core_reset();
+    expect_status(1'b0, 1'b0, 1'b0);
+    check_vt_clear(1);
+
+    load_table("vt_reset", 0);
+    run_registers("vt_reset");
+    start_stream(1'b0);
+    wait_cycle(lock_cycle + LATENCY + ROW_CYCLES + 24);
+    expect_status(1'b1, 1'b1, 1'b1);
+    $display("%s: %0d egress bytes checked after the start-up reset, %0d wrong", test, bytes_checked, bytes_wrong);
+
+    // stale entries on standby page 0, which is active after the reset
+    fill_vt_page(0);
+    $display("%s: core reset in mid run in cycle %0d", test, cycle);
+    @(posedge core_clk);
+    #3 core_rst_n = 1'b0;
+    jump_request = 1000;
+    repeat (20) @(posedge core_clk);
+    #4 core_rst_n = 1'b1;
+    wait_core_ready();
+    expect_status(1'b0, 1'b0, 1'b0);
+    check_vt_clear(1);
+
+    // the same connections through page 1 and then page 0
+    run_registers("vt_reset");
+    run_registers("vt_reset_again");
+    jump_request = 0;
+    while (lock_cycle < 0) @(posedge core_clk);
+    $display("%s: locked again in cycle %0d", test, lock_cycle);
+    wait_cycle(lock_cycle + LATENCY + ROW_CYCLES + 24);
+    $display("%s: %0d egress bytes checked in all, %0d wrong", test, bytes_checked, bytes_wrong);
+    final_checks(1'b0);
+  endtask
+
+  // An APB reset under a VT map read, then one access at each edge from B0 to B20 after the release. The sweep
+  // runs four times, with the reset asserted 10.5 to 38 ns after the launch edge and held for 5.75 to 15.75 ns, and
+  // with apb_clk moved against core_clk before each iteration. Assertion and release stay at least 0.5 ns and
+  // 1.25 ns away from apb_clk edges, so that the bench and the synchronizer agree on B0.
+  task automatic run_apb_reset_race();
+    localparam int LAST_EDGE = 20;
+    localparam int ROUNDS = 4;
+    logic [11:0] withdrawn_address = VT_PAGE1 + 12'h044;
+    logic [11:0] asked_address = VT_PAGE1 + 12'h320;
+    logic [11:0] written_address = VT_PAGE1 + 12'h168;
+    logic [31:0] withdrawn_value = 32'hC3A50F11;
+    logic [31:0] asked_value = 32'h3C5AF022;
+    logic [31:0] written_value = 32'h0;
+    int refused_at [LAST_EDGE + 1];
+    int carried_at [LAST_EDGE + 1];
+    int phase_hits [PHASE_BINS];
+    int stale = 0;
+    int lost = 0;
+    int changed = 0;
+    int window = 0;
+    int iterations = 0;
+
+    foreach (refused_at[setup_edge]) begin
+      refused_at[setup_edge] = 0;
+      carried_at[setup_edge] = 0;
+    end
+    foreach (phase_hits[bin]) phase_hits[bin] = 0;
+    apb_write(withdrawn_address, withdrawn_value);
+    apb_write(asked_address, asked_value);
+    apb_write(written_address, written_value);
+
+    for (int round = 0; round < ROUNDS; round++) begin
+      for (int setup_edge = 0; setup_edge <= LAST_EDGE; setup_edge++) begin
+        real delay = 10.5 + 7.5 * real'(round) + 2.5 * real'(setup_edge % 3);
+        real hold = 5.75 + 5.0 * real'((setup_edge / 3) % 3);
+        int shift = (7 * iterations) % 20;
+        bit write = (setup_edge + round) % 2 == 1;
+        logic [31:0] value = 32'hA0000000 | 32'(iterations);
+        logic [11:0] address = write ? written_address : asked_address;
+        string where = $sformatf("iteration %0d (B%0d, reset %0.2f ns after the launch edge for %0.2f ns, apb_clk moved %0d ns)",
+                                 iterations, setup_edge, delay, hold, shift);
+        logic [31:0] read_data;
+        logic [31:0] data;
+        bit error;
+        int waits;
+        realtime edge_b0;
+
+        // move apb_clk against core_clk while the bus is idle
+        apb_shift_ns = real'(shift);
+        repeat (2) @(posedge apb_clk);
+
+        // launch a read of the withdrawn word and reset the APB side under it
+        @(negedge apb_clk);
+        apb_setup(1'b0, withdrawn_address, 32'h0);
+        @(negedge apb_clk);
+        apb_penable = 1'b1;
+        @(posedge apb_clk);
+        phase_hits[phase_bin()]++;
+        #(delay) apb_rst_n = 1'b0;
+        apb_psel = 1'b0;
+        apb_penable = 1'b0;
+        #(hold) apb_rst_n = 1'b1;
+        @(posedge apb_clk);
+        edge_b0 = $realtime + APB_PERIOD;
+
+        access_with_setup_at(edge_b0 + APB_PERIOD * real'(setup_edge), write, address, value, read_data, error, waits);
+        if (waits < 0) continue;
+        if (error) refused_at[setup_edge]++;
+        else carried_at[setup_edge]++;
+
+        // rules that any correct design meets
+        if (!write && !error && read_data == withdrawn_value) begin
+          stale++;
+          $display("%s: %s: the read of %h returned the withdrawn read's data %h", test, where, asked_address, read_data);
+          fail($sformatf("%s: OKAY read returned the withdrawn read's data", where));
+        end else if (!write && !error && read_data != asked_value) begin
+          fail($sformatf("%s: OKAY read of %h returned %h, expected %h", where, asked_address, read_data, asked_value));
+        end
+        if (!write && error && read_data != 0) fail($sformatf("%s: refused read returned %h", where, read_data));
+
+        // the settle window
+        if (error != (setup_edge < SETTLE_EDGE)) begin
+          window++;
+          fail($sformatf("%s: PSLVERR %0d, expected %0d for a setup phase on B%0d", where, error, setup_edge < SETTLE_EDGE, setup_edge));
+        end
+
+        // read the written word back after the window
+        while ($realtime < edge_b0 + APB_PERIOD * real'(SETTLE_EDGE)) @(posedge apb_clk);
+        apb_read(written_address, data);
+        if (write && !error && data != value) begin
+          lost++;
+          $display("%s: %s: the OKAY write left %h, expected %h", test, where, data, value);
+          fail($sformatf("%s: OKAY write has no effect", where));
+        end else if (!(write && !error) && data != written_value) begin
+          changed++;
+          $display("%s: %s: the word changed to %h with no write carried out", test, where, data);
+          fail($sformatf("%s: word changed to %h without an OKAY write", where, data));
+        end
+        written_value = data;
+        iterations++;
+      end
+    end
+
+    for (int setup_edge = 0; setup_edge <= LAST_EDGE; setup_edge++) begin
+      $display("%s: setup phase on B%0d: %0d refused, %0d carried out", test, setup_edge, refused_at[setup_edge], carried_at[setup_edge]);
+    end
+    $display("%s: launch edges met %0d of %0d 1 ns phase bins after a core_clk edge", test, bins_hit(phase_hits), PHASE_BINS);
+    $display("%s: %0d iterations: %0d stale answers, %0d lost writes, %0d changes without a write, %0d outside the settle window",
+             test, iterations, stale, lost, changed, window);
+    if (iterations != ROUNDS * (LAST_EDGE + 1)) fail($sformatf("only %0d of %0d iterations were answered", iterations, ROUNDS * (LAST_EDGE + 1)));
+    if (bins_hit(phase_hits) != PHASE_BINS) fail("the launch edges did not meet every phase of core_clk");
+    expect_register(withdrawn_address, withdrawn_value);
+    expect_register(asked_address, asked_value);
+    expect_status(1'b0, 1'b0, 1'b0);
+    expect_register(MISSED_COUNT_ADDRESS, 32'h0);
+  endtask
+
+  // Refused STS-3c and STS-12c pages, then a page whose STS-12c has a source slot field and whose ignored member
+  // entries reuse live VT indices, with traffic.
+  task automatic run_concatenation();
+    load_table("concatenation", 0);
+    run_registers("concatenation");
+    start_stream(1'b0);
+    wait_cycle(lock_cycle + LATENCY + ROW_CYCLES + 24);
+    final_checks(1'b1);
+  endtask
+
+  // Port 3 without markers through a core reset, then port 0 without markers for three rows.
+  task automatic run_silent_port();
+    load_table("silent_port", 0);
+    run_registers("silent_port");
+    silent_ports = 8'h08;
+    start_stream(1'b0);
+    wait_cycle(lock_cycle + LATENCY + 200);
+    if (expected_misaligned != 8'h08) fail("bench did not misalign port 3");
+    expect_status(1'b1, 1'b1, 1'b1);
+
+    // core reset with port 3 silent; the stream moves away from its multiframe marker until the map is loaded
+    $display("%s: core reset with port 3 silent in cycle %0d", test, cycle);
+    @(posedge core_clk);
+    #3 core_rst_n = 1'b0;
+    jump_request = 1000;
+    repeat (20) @(posedge core_clk);
+    #4 core_rst_n = 1'b1;
+    wait_core_ready();
+    expect_status(1'b0, 1'b0, 1'b0);
+    run_registers("silent_port");
+    jump_request = 0;
+    while (lock_cycle < 0) @(posedge core_clk);
+    $display("%s: locked again in cycle %0d", test, lock_cycle);
+    wait_cycle(lock_cycle + LATENCY + ROW_CYCLES + 24);
+    if (expected_misaligned != 8'h08 || expected_realigned) fail("bench expects another status than port 3 alone");
+    expect_status(1'b1, 1'b1, 1'b1);
+
+    // all ports back, sticky bits cleared, then port 0 silent
+    silent_ports = '0;
+    wait_cycle(cycle + 20);
+    clear_sticky(32'h0002FF00);
+    expect_status(1'b1, 1'b1, 1'b1);
+    $display("%s: port 0 silent from cycle %0d", test, cycle);
+    silent_ports = 8'h01;
+    wait_cycle(cycle + 3 * ROW_CYCLES);
+    silent_ports = '0;
+    $display("%s: port 0 markers back in cycle %0d", test, cycle);
+    wait_cycle(cycle + ROW_CYCLES);
+    if (expected_misaligned != 8'h01 || expected_realigned || !tb_locked) fail("bench expects another status than port 0 alone");
+    final_checks(1'b1);
+  endtask
+
   // watchdog, in cycles of the planned run
   task automatic watchdog(input longint cycles);
     fork
@@ -1245,7 +1687,24 @@ module grooming_switch_tb;
     join_none
   endtask
 
+  function automatic longint budget(string name);
+    case (name)
+      "latency": return 60000;
+      "swap": return 32000;
+      "registers": return 80000;
+      "rotation": return 160000;
+      "vt_reset": return 60000;
+      "apb_reset_race": return 30000;
+      "silent_port": return 24000;
+      default: return 16000;
+    endcase
+  endfunction
+
   // main
+  string tests [$];
+  int name_start = 0;
+  longint planned = 0;
+
   initial begin
     for (int index = 0; index < HISTORY; index++) begin
       history_data[index] = '0;
@@ -1258,30 +1717,43 @@ module grooming_switch_tb;
       latency_max[kind] = 0;
       latency_count[kind] = 0;
     end
-    void'($value$plusargs("test=%s", test));
-    $display("%s: starting, core_clk period %0.3f ns", test, period_ns);
+    void'($value$plusargs("test=%s", run_name));
+    $display("%s: starting, core_clk period %0.3f ns", run_name, period_ns);
 
-    case (test)
-      "latency": watchdog(60000);
-      "swap": watchdog(32000);
-      "registers": watchdog(80000);
-      "rotation": watchdog(160000);
-      default: watchdog(16000);
-    endcase
+    // A run holds one test or several, separated by commas, each started as from power-on.
+    for (int position = 0; position <= run_name.len(); position++) begin
+      if (position == run_name.len() || run_name[position] == ",") begin
+        tests.push_back(run_name.substr(name_start, position - 1));
+        name_start = position + 1;
+      end
+    end
+    foreach (tests[index]) planned += budget(tests[index]);
+    watchdog(planned);
+
     power_on_reset();
-    case (test)
-      "workload": run_workload();
-      "latency": run_latency();
-      "same_bank": run_same_bank();
-      "swap": run_swap();
-      "refused": run_refused();
-      "core_reset": run_core_reset();
-      "apb_reset": run_apb_reset();
-      "markers": run_markers();
-      "registers": run_register_map();
-      "rotation": run_rotation();
-      default: fail($sformatf("unknown test %s", test));
-    endcase
+    foreach (tests[index]) begin
+      if (index > 0) restart_bench();
+      test = tests[index];
+      case (test)
+        "workload": run_workload();
+        "latency": run_latency();
+        "same_bank": run_same_bank();
+        "swap": run_swap();
+        "refused": run_refused();
+        "core_reset": run_core_reset();
+        "apb_reset": run_apb_reset();
+        "markers": run_markers();
+        "registers": run_register_map();
+        "rotation": run_rotation();
+        "back_to_back": run_back_to_back();
+        "vt_reset": run_vt_reset();
+        "apb_reset_race": run_apb_reset_race();
+        "concatenation": run_concatenation();
+        "silent_port": run_silent_port();
+        default: fail($sformatf("unknown test %s", test));
+      endcase
+    end
+    test = run_name;
     finish_run();
   end
 

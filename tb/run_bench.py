@@ -52,6 +52,20 @@ def build(design, jobs):
     print(f"built in {time.time() - start:.0f} s", flush=True)
 
 
+def pick(entries, names):
+    """The plusargs entries that hold one of the named tests; a test picked out of a list runs alone."""
+    picked = []
+    for entry in entries:
+        found = re.search(r"\+test=(\S+)", entry)
+        tests = found[1].split(",") if found else []
+        wanted = [name for name in tests if name in names]
+        if wanted == tests and wanted:
+            picked.append(entry)
+        else:
+            picked += [entry.replace(found[0], f"+test={name}") for name in wanted]
+    return picked
+
+
 def run(plusargs, period):
     name = plusargs.lstrip("+").replace(" +", ",")
     log = BUILD / f"run.{name}.log"
@@ -72,16 +86,21 @@ def run(plusargs, period):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--no-build", action="store_true", help="reuse the last build")
-    parser.add_argument("--only", action="append", help="run only these tests (test=NAME)")
+    parser.add_argument("--only", action="append", metavar="NAME", help="run only the test NAME, alone")
     parser.add_argument("--jobs", type=int, default=4)
+    parser.add_argument("--build", default="build/tb", help="build and log folder, default build/tb")
     arguments = parser.parse_args()
 
+    global BUILD
+    BUILD = ROOT / arguments.build
     design = json.loads((ROOT / "design.json").read_text())
     BUILD.mkdir(parents=True, exist_ok=True)
     if not arguments.no_build:
         build(design, arguments.jobs)
-    runs = [entry for entry in design["bench"]["plusargs"]
-            if not arguments.only or any(entry.lstrip("+").startswith(f"test={only}") for only in arguments.only)]
+    runs = pick(design["bench"]["plusargs"], arguments.only) if arguments.only else design["bench"]["plusargs"]
+    if not runs:
+        print(f"no run holds {', '.join(arguments.only)}")
+        sys.exit(1)
     period = design["clocks"][0]["period_ns"]
 
     print(f"running {len(runs)} runs, {arguments.jobs} at a time", flush=True)
@@ -89,11 +108,11 @@ def main():
     with concurrent.futures.ThreadPoolExecutor(arguments.jobs) as pool:
         for name, passed, cpu, wall, figures, first_error, log in pool.map(lambda entry: run(entry, period), runs):
             verdict = "PASS" if passed else "FAIL"
-            print(f"{name:24s} {verdict}  cpu {cpu:6.2f} s  wall {wall:6.2f} s  {log.relative_to(ROOT)}", flush=True)
+            print(f"{name:32s} {verdict}  cpu {cpu:6.2f} s  wall {wall:6.2f} s  {os.path.relpath(log, ROOT)}", flush=True)
             for figure, value in figures:
-                print(f"{'':24s} {figure} {value}")
+                print(f"{'':32s} {figure} {value}")
             if first_error:
-                print(f"{'':24s} {first_error}")
+                print(f"{'':32s} {first_error}")
             results.append((passed, cpu))
     total = sum(cpu for _, cpu in results)
     failed = sum(not passed for passed, _ in results)
