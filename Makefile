@@ -90,10 +90,14 @@ early_place: $(BUILD)/layout/3_place.def
 ci: model_test bench mutants coverage place check_floorplan check_floorplan_mutants check_supplies_bad equivalence_place early_place checks
 
 # Whole sign-off from a clean checkout: layout to GDS, the sign-off command, and
-# the project's own checks on the routed netlist
+# the project's own checks on the routed netlist. After a change that moves the
+# recorded figures, run it as make signoff SIGNOFF_FLAGS=--record and commit
+# runs/signoff.csv.
+SIGNOFF_FLAGS :=
+
 signoff: layout
 	$(MAKE) check_floorplan checks SCAN_STAGE=6_final XCHECK_NETLIST=$(LAYOUT_DIR)/6_final.v
-	signoff run $(CONFIG) --out $(SIGNOFF_OUT)/$(TOP)
+	signoff run $(CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(TOP)
 
 clean:
 	rm -rf $(KIT) $(STAMPS) $(CLEAN_DIRS) $(FLOW)/early
