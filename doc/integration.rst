@@ -51,13 +51,25 @@ Test
 
 ``scan_en`` and ``scan_mode`` are 0 in functional mode. In shift mode both
 are 1, both clocks run at 25 MHz, and eight chains are open from
-``scan_in[k]`` to ``scan_out[k]``: chains 0 to 6 on core_clk (1,165 or 1,166
-flip-flops each) and chain 7 on apb_clk (134). Every chain ends on a flip-flop
+``scan_in[k]`` to ``scan_out[k]``: chains 0 to 6 on core_clk (1,167 or 1,168
+flip-flops each) and chain 7 on apb_clk (138). Every chain ends on a flip-flop
 with a reset, so ``scan_out`` is known from reset on in functional mode.
 
 Resets
 ======
 
 Both resets are asserted asynchronously and released through synchronizers
-inside the block. Their outcomes at the ports are given in the Grooming
-Switch Interface Specification, section Resets.
+inside the block. After ``core_rst_n`` is released, the block clears both VT
+map pages and refuses APB accesses with PSLVERR for about 3.4 us, and after
+``apb_rst_n`` it refuses them for 15 apb_clk cycles. Boot software must
+allow for both, or retry a refused access. The exact windows are given in the
+Grooming Switch Interface Specification, section Resets.
+
+Frame reference
+===============
+
+The block locks to the row and multiframe markers of ingress port 0 alone.
+The framer of port 0 must deliver markers whenever the block is to carry
+traffic, also while its line is down, because after a core reset the block
+stays silent until port 0 shows a multiframe marker. The markers of the
+other ports are only compared with it.

@@ -98,3 +98,25 @@ ran on, and the record that explains it.
      - 39,664 synthesized, 67,214 placed
      - 5,626,510 die
      - Sign-off pass
+   * - layout-3
+     - a761857
+     - detailed route, GDS
+     - +1.498 (flow, extracted)
+     - 0
+     - +0.081 at ff
+     - 765 (derated, routable)
+     - 0 router violations
+     - 39,909 synthesized, 63,971 placed without taps
+     - 47% of core
+     - Second review cases
+   * - place-trial
+     - a761857
+     - placement, without the placer's buffering
+     - +0.727 (placement)
+     - 0
+     - --
+     - 8,810 (derated)
+     - --
+     - 52,213 placed without taps
+     - 45% of core
+     - Placement buffers
