@@ -27,6 +27,18 @@ check_placement -verbose
 # Route in detail
 detailed_route -output_drc $report_dir/route_drc.rpt \
   -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
+
+# Repair on the extracted routes
+# The cut resistances are set ahead of the tool's hook, which extracts.
+foreach {layer ohms} $::env(CUT_RESISTANCES) {
+  [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+}
+if {[info exists ::env(POST_DETAIL_ROUTE_TCL)]} {
+  source $::env(POST_DETAIL_ROUTE_TCL)
+  drt::check_drc -output_file $report_dir/route_drc.rpt
+}
+
+# Count what the router left
 set drc_report [open $report_dir/route_drc.rpt]
 set violations [regexp -all -line {^\s*violation type} [read $drc_report]]
 close $drc_report
@@ -42,7 +54,7 @@ write_verilog -remove_cells [concat $::env(FILL_CELLS) $::env(TAP_CELL_NAME)] \
   $::env(LAYOUT_DIR)/6_final.v
 
 # Time the extracted layout
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+extract_parasitics -ext_model_file $::env(EXTRACTION_RULES)
 write_spef $::env(LAYOUT_DIR)/6_final.spef
 read_spef $::env(LAYOUT_DIR)/6_final.spef
 report_scenes "detailed route"

@@ -36,6 +36,13 @@ if {!$::env(GPL_ROUTABILITY_DRIVEN)} {
 global_placement {*}$placement_options
 write_db $::env(LAYOUT_DIR)/2_global_place.odb
 
+# Give every constant load a tie cell of its own
+# Synthesis leaves one tie cell for each constant, and its wire crossed up to
+# 2 mm of the die, where sign-off read up to 0.74 ns of slew. The separation
+# also stops later repairs from merging the tie cells again.
+repair_tie_fanout -separation 1 sky130_fd_sc_hd__conb_1/LO
+repair_tie_fanout -separation 1 sky130_fd_sc_hd__conb_1/HI
+
 # Repair slew, load and fanout
 # scan_en is held by case analysis in the functional SDC, and it still needs
 # its buffer tree for shift mode.

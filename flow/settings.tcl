@@ -72,6 +72,16 @@ set ::env(ANTENNA_RATIO_MARGIN) 30
 
 # Detailed route and fill
 set ::env(DETAILED_ROUTE_END_ITERATION) 64
+
+# Extraction
+# The kit's OpenRCX rules for the maximum corner and the cut resistances of
+# the sky130A PDK, as sign-off extracts. The platform's rules read up to 16%
+# less slew on long routed nets, which hid two violations of the 0.5 ns limit.
+if {![info exists ::env(PDK_ROOT)]} {
+  set ::env(PDK_ROOT) /opt/pdk
+}
+set ::env(EXTRACTION_RULES) $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
+set ::env(CUT_RESISTANCES) {mcon 9.3 via 4.5 via2 3.41 via3 3.41 via4 0.38}
 set ::env(FILL_CELLS) {
   sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_6
   sky130_fd_sc_hd__decap_4 sky130_fd_sc_hd__decap_3
