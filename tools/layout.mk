@@ -10,7 +10,8 @@ LAYOUT_FAST_LIB_FILES := $(FAST_LIB) $(MACRO_LIB)
 LAYOUT_SDC := constraints/func.sdc
 LAYOUT_ENV = PLATFORM_DIR=$(KIT)/platform LEF_FILES="$(LAYOUT_LEF_FILES)" LIB_FILES="$(LAYOUT_LIB_FILES)" \
 	FAST_LIB_FILES="$(LAYOUT_FAST_LIB_FILES)" NETLIST=$(NETLIST) SDC_FILE=$(LAYOUT_SDC) \
-	FUNC_SDC_FILE=constraints/func.sdc SHIFT_SDC_FILE=constraints/shift.sdc LAYOUT_DIR=$(LAYOUT_DIR)
+	FUNC_SDC_FILE=constraints/func.sdc SHIFT_SDC_FILE=constraints/shift.sdc LAYOUT_DIR=$(LAYOUT_DIR) \
+	POST_DETAIL_ROUTE_TCL=tools/post_route.tcl
 FLOORPLAN_SCRIPTS := flow/settings.tcl flow/floorplan.tcl flow/scan_replace.tcl flow/pdn.tcl
 PLACE_SCRIPTS := flow/settings.tcl flow/place.tcl flow/scan_stitch.tcl
 
@@ -73,7 +74,7 @@ $(LAYOUT_DIR)/5_1_grt.def: $(STAMPS)/route.sha256
 	$(LAYOUT_ENV) laypnr -exit flow/route.tcl 2>&1 | tee $(LAYOUT_DIR)/route.log
 
 # Detailed route, fill, final database, DEF and netlist
-FINISH_SCRIPTS := flow/settings.tcl flow/scenes.tcl flow/finish.tcl
+FINISH_SCRIPTS := flow/settings.tcl flow/scenes.tcl flow/finish.tcl tools/post_route.tcl
 
 $(STAMPS)/finish.sha256: $(LAYOUT_DIR)/5_1_grt.def FORCE
 	$(call write_digest,$(LAYOUT_DIR)/5_1_grt.def $(FINISH_SCRIPTS) $(TIMING_INPUTS),laypnr -version)
