@@ -120,3 +120,37 @@ ran on, and the record that explains it.
      - 52,213 placed without taps
      - 45% of core
      - Placement buffers
+   * - signoff-4
+     - 33b1eaa
+     - whole sign-off from a clean clone, FAIL on electrical (and lvs, run
+       without HOME)
+     - +1.555
+     - 0
+     - +0.077
+     - --
+     - 0
+     - 39,899 synthesized
+     - 5,626,500 die
+     - Sign-off electrical
+   * - margin-20, margin-30
+     - working tree on a761857
+     - detailed route, sign-off electrical and slack
+     - --
+     - 0
+     - --
+     - --
+     - 0 router violations
+     - --
+     - --
+     - Sign-off electrical
+   * - layout-6
+     - 46e00d9
+     - detailed route with post-route repair, sign-off electrical and slack
+     - +1.553
+     - 0
+     - +0.062
+     - --
+     - 0 router violations
+     - --
+     - --
+     - Sign-off electrical
