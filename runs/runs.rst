@@ -154,3 +154,14 @@ ran on, and the record that explains it.
      - --
      - --
      - Sign-off electrical
+   * - signoff-5
+     - 46e00d9
+     - make signoff from a clean clone, SIGNOFF PASS
+     - +1.553
+     - 0
+     - +0.062
+     - --
+     - 0
+     - 39,899 synthesized, 67,252 placed
+     - 5,626,510 die
+     - Sign-off from a clean clone
