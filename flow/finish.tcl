@@ -46,6 +46,13 @@ set antennas [check_antennas -report_file $report_dir/final_antennas.rpt]
 set wiring [check_wiring]
 puts "Router violations $violations, antenna violations $antennas, wiring faults $wiring"
 
+# Stop on what sign-off would refuse
+# The stage stops here, before anything is saved, so that no later stage
+# and no extraction runs on a faulty layout.
+if {$violations > 0 || $antennas > 0 || $wiring > 0} {
+  error "detailed route left $violations router and $antennas antenna violations, $wiring wiring faults"
+}
+
 # Save the final database, DEF and netlist
 # The DEF is written ahead of extraction, which drops the router's patches.
 write_db $::env(LAYOUT_DIR)/6_final.odb
@@ -74,7 +81,3 @@ foreach mode {func shift} {
 }
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/final_limits.rpt
 
-# Fail on what sign-off would refuse
-if {$violations > 0 || $antennas > 0} {
-  error "detailed route left $violations router and $antennas antenna violations"
-}
