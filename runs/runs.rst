@@ -165,3 +165,14 @@ ran on, and the record that explains it.
      - 39,899 synthesized, 67,252 placed
      - 5,626,510 die
      - Sign-off from a clean clone
+   * - gates
+     - 46e00d9 (scratch copies)
+     - finishing and routing stages on bad inputs
+     - --
+     - --
+     - --
+     - 423,966 (derated, 0.9 on every layer)
+     - 1,849 router violations (one iteration)
+     - --
+     - --
+     - Layout gates
