@@ -192,19 +192,21 @@ stood before the fix.
        leaves open what an STS-12c source slot or an old entry behind a
        concatenation does.
      - moderate
-     - A head with a source slot above 3 is refused (result 2). The source
-       slot of an STS-12c is not used, and entries behind a concatenation
-       are ignored by the check and the lookups. Both are stated in the
-       specification.
+     - None needed in the design, which already refuses a head with a
+       source slot above 3 (result 2), takes an STS-12c from slots 0 to 11
+       whatever its source slot field holds, and ignores entries behind a
+       concatenation in the check and the lookups. The specification now
+       states the last two.
      - ``concatenation``, ``refused``
    * - S5
      - One time base serves all eight ports, but the plan does not say whose
        markers it follows. With port 3's markers missing, a rule that needs
        every port to agree would never lock.
      - moderate
-     - The time base follows port 0 alone. Other ports are only compared and
-       flagged in MISALIGNED, and their bytes are switched as they arrive.
-       The specification states it.
+     - None needed in the design, whose time base already follows port 0
+       alone. Other ports are only compared and flagged in MISALIGNED, and
+       their bytes are switched as they arrive. The specification and the
+       integration notes state it.
      - ``silent_port``, ``markers``
 
 Changes after the review
