@@ -89,6 +89,24 @@ early_place: $(BUILD)/layout/3_place.def
 
 ci: model_test bench mutants coverage place check_floorplan check_floorplan_mutants check_supplies_bad equivalence_place early_place checks
 
+# RTL runs at VT_CAPACITY 12 and 16
+# Each capacity is built in its own folder, with its own cases and the bank port monitor
+# bound into the scheduler. The monitor fails the same-bank run unless one bank gets a
+# full window of requests, and at 16 unless both ports of a bank take fine reads in one clock.
+REBANK := $(BUILD)/rebank
+REBANK_FIGURES := $(foreach kind,sts1 sts3c sts12c vt15,--expect latency_$(kind)_clocks=432) --expect same_bank_lost_bytes=0
+
+define rebank_run
+$(PYTHON) model/make_cases.py --vt-capacity $(1) --out $(REBANK)/vt$(1)/cases
+$(PYTHON) tb/run_bench.py --build $(REBANK)/vt$(1) --param VT_CAPACITY=$(1) --cases $(REBANK)/vt$(1)/cases \
+	--add tb/bank_port_monitor.sv --run +test=latency --run '$(strip +test=same_bank +bank_requests=$(1) $(2))' $(REBANK_FIGURES)
+endef
+
+.PHONY: rebank
+rebank:
+	$(call rebank_run,12)
+	$(call rebank_run,16,+dual_grants)
+
 # Whole sign-off from a clean checkout: layout to GDS, the sign-off command, and
 # the project's own checks on the routed netlist. After a change that moves the
 # recorded figures, run it as make signoff SIGNOFF_FLAGS=--record and commit

@@ -151,6 +151,11 @@ def swap_configs(rng, capacity):
 
 def refused_steps(capacity):
     """Bad pages, each loaded into an empty standby page 1 and cleared after its check."""
+    # The VT index field has 4 bits, so at VT_CAPACITY 16 no index is out of range.
+    out_of_range = [
+        ("VT index out of range", [((7, 11), gm.StsEntry(gm.VT_GROOMED, 0, 0, capacity))]),
+        ("VT index 15", [((0, 4), gm.StsEntry(gm.VT_GROOMED, 0, 0, 15))]),
+    ] if capacity < 16 else []
     return [
         ("illegal type 5", [((2, 3), gm.StsEntry(5, 1, 1))]),
         ("illegal type 7", [((0, 0), gm.StsEntry(7, 0, 0))]),
@@ -159,8 +164,7 @@ def refused_steps(capacity):
         ("STS-3c head from slot 6", [((3, 1), gm.StsEntry(gm.STS3C_HEAD, 0, 6))]),
         ("STS-1 from slot 12", [((5, 7), gm.StsEntry(gm.STS1, 2, 12))]),
         ("VT-groomed from slot 15", [((1, 2), gm.StsEntry(gm.VT_GROOMED, 3, 15, 0))]),
-        ("VT index out of range", [((7, 11), gm.StsEntry(gm.VT_GROOMED, 0, 0, capacity))]),
-        ("VT index 15", [((0, 4), gm.StsEntry(gm.VT_GROOMED, 0, 0, 15))]),
+        *out_of_range,
         ("VT index twice", [((2, 0), gm.StsEntry(gm.VT_GROOMED, 1, 1, 3)), ((6, 9), gm.StsEntry(gm.VT_GROOMED, 2, 2, 3))]),
         ("first failure wins", [((3, 2), gm.StsEntry(6, 0, 0)), ((1, 5), gm.StsEntry(gm.STS1, 0, 13))]),
     ]

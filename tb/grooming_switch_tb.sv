@@ -100,6 +100,7 @@ module grooming_switch_tb;
   real period_ns = 12.86;
   string test = "workload";
   string run_name = "workload";
+  string case_folder = "tests/cases";
 
   initial begin
     if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 12.86;
@@ -592,15 +593,28 @@ module grooming_switch_tb;
   endfunction
 
   // cases
+  // The simulator only warns about a missing memory file, so check for it first.
+  task automatic require_file(input string file);
+    int handle = $fopen(file, "r");
+    if (handle == 0) begin
+      fail($sformatf("case file %s is missing", file));
+      finish_run();
+    end else begin
+      $fclose(handle);
+    end
+  endtask
+
   task automatic load_table(input string name, input int slot);
-    string file = {"tests/cases/", name, "_table.hex"};
+    string file = {case_folder, "/", name, "_table.hex"};
+    require_file(file);
     for (int index = 0; index < TABLE_SIZE; index++) source_table[slot * TABLE_SIZE + index] = '0;
     $readmemh(file, source_table, slot * TABLE_SIZE, slot * TABLE_SIZE + TABLE_SIZE - 1);
     $display("%s: loaded %s into table %0d", test, file, slot);
   endtask
 
   task automatic load_registers(input string name);
-    string file = {"tests/cases/", name, "_regs.hex"};
+    string file = {case_folder, "/", name, "_regs.hex"};
+    require_file(file);
     for (int index = 0; index < 1024; index++) register_ops[index] = '0;
     $readmemh(file, register_ops);
     $display("%s: loaded %s", test, file);
@@ -1718,6 +1732,7 @@ module grooming_switch_tb;
       latency_count[kind] = 0;
     end
     void'($value$plusargs("test=%s", run_name));
+    void'($value$plusargs("cases=%s", case_folder));
     $display("%s: starting, core_clk period %0.3f ns", run_name, period_ns);
 
     // A run holds one test or several, separated by commas, each started as from power-on.
