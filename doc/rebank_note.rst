@@ -45,7 +45,12 @@ Results
 
 Both results of the requirements are met by the testbench on the RTL and, in
 the whole sign-off run, on the synthesized and routed netlists (sign-off
-check gatesim, three random starts and one of all ones).
+check gatesim, three random starts and one of all ones). These rows are at
+the laid-out VT_CAPACITY of 8.
+
+The rows at VT_CAPACITY 12 and 16 are RTL runs at that capacity, made by
+``make rebank`` on commit 3ceca2d. Neither capacity was laid out, and no
+netlist at either was simulated.
 
 .. list-table::
    :header-rows: 1
@@ -78,6 +83,27 @@ check gatesim, three random starts and one of all ones).
      - 8 bytes in and 8 out a clock
      - 8.000 and 8.000
      - ``workload``
+   * - latency of STS-1, STS-3c, STS-12c and VT1.5 connections,
+       VT_CAPACITY 12, RTL only, not laid out
+     - 432 clocks
+     - 432, 432, 432, 432
+     - ``latency`` of ``make rebank`` on 3ceca2d
+   * - full load, every VT source in one bank, VT_CAPACITY 12, RTL only,
+       not laid out
+     - no byte lost
+     - 12 requests in one bank a window, 0 bytes lost, MISSED_COUNT reads 0
+     - ``same_bank`` of ``make rebank`` on 3ceca2d
+   * - latency of STS-1, STS-3c, STS-12c and VT1.5 connections,
+       VT_CAPACITY 16, RTL only, not laid out
+     - 432 clocks
+     - 432, 432, 432, 432
+     - ``latency`` of ``make rebank`` on 3ceca2d
+   * - full load, every VT source in one bank, VT_CAPACITY 16, RTL only,
+       not laid out
+     - no byte lost
+     - 16 requests in one bank a window, 0 bytes lost, MISSED_COUNT reads
+       0, both ports of one bank granted fine reads in 855 clocks
+     - ``same_bank`` of ``make rebank`` on 3ceca2d
 
 Latency is measured on tagged payload bytes as egress pin cycle less ingress
 pin cycle less the difference of their offsets from the row marker, and a
@@ -85,10 +111,16 @@ run prints a figure only when every connection of its type agrees. The
 latency run crosses row, frame and multiframe boundaries, uses a slot-reversing
 STS map and has VT sources in every bank and every VT position. The same-bank
 run puts every VT source in time slots 0, 4 and 8 at the full VT_CAPACITY of
-8 and maps the last request of a window to egress time slot 0.
+its build and maps the last request of a window to egress time slot 0.
 
 At VT_CAPACITY 8 a bank sees at most 8 fine requests a byte cycle against its
-18 fine port slots, so no request can miss. The design also serves the
-worst case of the plan, 16 requests in one bank, by granting both ports of a
-bank whenever both are free. That case has not been run, because the
-testbench cannot override the parameter and at 8 no map reaches it.
+18 fine port slots, so no request can miss. The worst case of the plan, 16
+requests in one bank, is served by granting both ports of a bank whenever
+both are free. ``make rebank`` runs that case on the RTL at VT_CAPACITY 16,
+with a monitor bound into the read scheduler. In the same-bank run one bank
+received 16 requests in a window, both of its ports carried fine reads in
+the same clock, and no request was missed. A copy of the scheduler that
+grants no fine read on port 0 missed 676 requests and lost 673 bytes in the
+same run, as the 12 slots of port 1 predict (run record Rebank capacities).
+At 8 the same-bank map does not reach this case, and the laid-out design
+has not been simulated with it.
