@@ -102,3 +102,8 @@ max = 432
 [[goal]]
 figure = "bench_max_same_bank_lost_bytes"
 max = 0
+
+# Outline of the RTL freeze at 46% utilization (die 2,901.22 x 1,939.36 um), which never grows
+[[goal]]
+figure = "die_area_um2"
+max = 5626511
