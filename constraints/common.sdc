@@ -19,10 +19,11 @@ set_timing_derate -early 0.90 -cell_delay [get_lib_cells */sky130_sram_1kbyte_1r
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */sky130_sram_1kbyte_1rw1r_32x256_8]
 
 # Transition limit
-# The macro's Liberty holds its address and mask pins to 0.04 ns, which no cell meets on a
-# real net. Every net, those pins included, is held to 0.5 ns instead, the limit that the same
-# Liberty sets on the macro's other inputs.
-set_max_transition 0.5 [current_design]
+# Every net is held to 1.5 ns, the limit of the standard cells' own Liberty.
+# The macro's inputs keep the 0.5 ns of its view: its data and control pins
+# carry that limit, and the flow's run-time copy of the view gives it to the
+# address and mask pins too, in place of the 0.04 ns that no cell meets.
+set_max_transition 1.5 [current_design]
 
 # APB to core crossing
 # The request enters a two-stage synchronizer, and the held address, data and direction are read

@@ -60,14 +60,24 @@ def check_kit(folder):
 
 def relax_liberty(path):
     text = path.read_text()
-    pattern = re.compile(r"(\n\s*bus\((addr0|addr1|wmask0)\)\{.*?)\n\s*max_transition\s*:\s*0\.04\s*;", re.S)
-    text, count = pattern.subn(r"\1", text)
+
+    # Raise the address and mask limits to the macro's default
+    pattern = re.compile(r"(\n\s*bus\((addr0|addr1|wmask0)\)\{.*?\n\s*max_transition\s*:\s*)0\.04(\s*;)", re.S)
+    text, count = pattern.subn(r"\g<1>0.5\3", text)
     if count != 3:
-        fail(f"expected 3 address and mask limits of 0.04 ns in {path}, removed {count}")
+        fail(f"expected 3 address and mask limits of 0.04 ns in {path}, raised {count}")
     if re.search(r"max_transition\s*:\s*0\.04", text):
         fail(f"a 0.04 ns limit is left in {path}")
+
+    # Write the default limit onto every other data and control input
+    # The timer applies default_max_transition to no input pin, so the
+    # macro's 0.5 ns would otherwise give way to the constraints' limit.
+    pattern = re.compile(r"(\n(\s*)(?:bus|pin)\((din0|csb0|web0|csb1)\)\{\s*\n(?:\s*bus_type[^\n]*\n)?\s*direction\s*:\s*input\s*;[^\n]*)")
+    text, count = pattern.subn(r"\1\n\2    max_transition : 0.5 ;", text)
+    if count != 4:
+        fail(f"expected 4 inputs without a limit in {path}, found {count}")
     path.write_text(text)
-    log(f"removed the 0.04 ns limit on addr0, addr1 and wmask0 in {path.name}")
+    log(f"held every data and control input of {path.name} to 0.5 ns")
 
 
 def add_antenna_area(path):

@@ -36,7 +36,7 @@ model = ["tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.v"]
 
 [[timing.macro_pin]]
 name = ["*.u_sram/addr0", "*.u_sram/addr1", "*.u_sram/wmask0"]
-reason = "The macro's Liberty limits address and mask pins to 0.04 ns, which no sky130hd cell meets on a net of real length (clkinv_16 gives about 0.07 ns at ss). Each macro has its own registers and a strong driver beside each pin, and the pins are held to the SDC's max transition of 0.5 ns."
+reason = "The macro's Liberty limits address and mask pins to 0.04 ns, which no sky130hd cell meets on a net of real length (clkinv_16 gives about 0.07 ns at ss). Each macro has its own registers and a strong driver beside each pin. Sign-off holds these pins to the SDC's 1.5 ns, and the layout flow holds every data and control input of the macro to the 0.5 ns of its view, through the run-time copy of the view, and stops on a miss in its final timing report."
 
 # Power
 [power]
