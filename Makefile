@@ -62,6 +62,29 @@ floorplan place:
 	@echo "make: $@ is defined in tools/layout.mk, which is not there yet" >&2; exit 1
 endif
 
+# Extraction of the routed layout (OpenROAD)
+# Each corner is extracted in a session of its own, side by side, with the
+# kit's rules for that corner, as sign-off extracts.
+EXTRACT_INPUTS := flow/settings.tcl flow/extract.tcl $(KIT)/MANIFEST.sha256
+
+define extraction
+$$(STAMPS)/extract_$(1).sha256: $$(LAYOUT_DIR)/$(1).def FORCE
+	$$(call write_digest,$$(LAYOUT_DIR)/$(1).def $$(EXTRACT_INPUTS),openroad -version; echo $(2))
+
+$(foreach corner,$(2),$$(LAYOUT_DIR)/$(1)_$(corner).spef) &: $$(STAMPS)/extract_$(1).sha256
+	for corner in $(2); do \
+		LEF_FILES="$$(LAYOUT_LEF_FILES)" ROUTED_DEF=$$(LAYOUT_DIR)/$(1).def EXTRACTION_CORNER=$$$$corner \
+			SPEF_FILE=$$(LAYOUT_DIR)/$(1)_$$$$corner.spef openroad -no_splash -exit flow/extract.tcl \
+			> $$(LAYOUT_DIR)/extract_$(1)_$$$$corner.log 2>&1 & \
+	done; \
+	failed=0; for job in $$$$(jobs -p); do wait $$$$job || failed=1; done; \
+	for corner in $(2); do tail -2 $$(LAYOUT_DIR)/extract_$(1)_$$$$corner.log; done; \
+	test $$$$failed = 0
+endef
+
+$(eval $(call extraction,6_1_route,ss ff))
+$(eval $(call extraction,6_final,ss tt ff))
+
 # Four-state and scan shift simulations
 include tools/checks.mk
 

@@ -578,20 +578,36 @@ macros of 479.78 x 397.5 um), 2.41 mm\ :sup:`2` in all.
 
 The outline is long along the data flow, which runs west to east. The notch
 is a keep-out on all layers for the clock-synthesis PLL of the line interface,
-with no cells, wires or grid in it.
+with no cells, wires or grid in it. The rows also stop 40 um short of its west
+and south edges. The keep-out cuts the routing capacity of the gcells along
+its edges, and cells placed against it overflowed them with wires that turn
+round its inner corner.
 
 ::
 
   north +--------------------------------------------+---------+
         | port 1 read registers and lane selects     |   PLL   |
-        | [lo2] [hi2]   [lo3] [hi3]   port 0 south   |  notch  |
+        | [lo2] [hi2]   [lo3] [hi3]   reorder buffers|  notch  |
         |                                            +---------+
-  west  | VT map 0  VT map 1   address generator,    | STS map |  east
-        | write bus            scheduler, coarse bus | reorder |
-        | [lo0] [hi0]   [lo1] [hi1]   port 0 north   | buffers |
-        | port 1 read registers and lane selects, APB|         |
-  south +--------------------------------------------+---------+
+  west  | VT map 0  VT map 1   address generator,    reorder  |  east
+        | write bus   scheduler, STS map, crossbar   and egress|
+        | [lo0] [hi0]   [lo1] [hi1]   port 0 north   | paths    |
+        | port 1 read registers and lane selects, APB|          |
+  south +--------------------------------------------+----------+
           APB and test pins
+
+The logic takes the middle band and the channels. The reorder buffers stand
+in the north part of the band beside the crossbar, whose two broadcast buses
+(the coarse word and the fine bytes, about 200 wires) and the STS map's 864
+source fields they read, and they reach east under the notch toward their
+pins. They are not held in the east region below the notch. Their inputs are
+hundreds of wires wide and their outputs eight bits a port, so region
+constraints that held them there (with or without the STS map) drew all of
+those wires across the band: wire length rose by a third and global routing
+overflowed many times more (run record Floorplan and placement). The egress
+output registers therefore stand with the reorder buffers, and their outputs
+cross the east region to the pins. The egress budget of 6.4 ns leaves about
+6 ns for that path after the clock insertion delay.
 
 Macros
 ------
@@ -604,13 +620,18 @@ port 1 on its north edge, so the north row is placed unflipped and the south
 row is mirrored about the x axis. Port 1 of each row faces an outer channel, where
 its read registers and lane selects are placed. The two VT map macros stand in
 the middle band at the west side, 20 um from the edge of the core, beside the
-address generator. The 20 um channel takes the wires to the nine port-0 pins
-that the west column of macros has on its west side. Placed in the middle of the band they split the write and
-coarse-read channel in two, and global routing overflowed by 6,921 tracks
-against about 330 with them at the west edge. Macros keep at least 40 um
-between one another for pin access and routing. The layout uses 60 um inside
-a bank and 120 um between banks, and places each macro's top edge 0.8 um above
-a multiple of 6.9 um, where the router reaches the macro pins.
+address generator. Both are unflipped, so that the side pins of the lookup
+port face east toward the address generator and the nine side pins of the
+register port (csb0, web0, addr0[7:1]) face west. The 20 um channel takes the
+wires to the nine pins of the west macro. Placed in the middle of the band the
+map macros split the write and coarse-read channel in two, and global routing
+overflowed by 6,921 tracks against about 330 with them at the west edge.
+Macros keep at least 40 um between one another for pin access and routing.
+The layout uses 60 um inside a bank and 120 um between banks, and places each
+macro's top edge 0.8 um above a multiple of 6.9 um, where the router reaches
+the macro pins. A ring of soft placement blockage 20 um wide surrounds every
+macro. The macros block met1 to met3, so the gcells along their edges keep few
+tracks, and these carry the wires to the macro pins.
 
 A row of four macros with 40 um gaps is 2,039 um long. The north row must end
 at least 100 um west of the notch, that is at x = 2,220 um or less, which
@@ -618,8 +639,21 @@ leaves about 180 um for the west column and for wider gaps between banks. The
 fine bytes of the north channel reach the middle band through those gaps.
 Three macro heights take 1,193 um of the 1,933 um core height, and the
 remaining 740 um is shared by the four channels, with the larger share going
-to the outer ones. The east region below the notch holds the egress logic,
-the reorder buffers and the STS map.
+to the outer ones.
+
+Placement
+---------
+
+The logic takes about 0.5 mm\ :sup:`2` of cells and about 6 m of routed wire,
+and the derated met1 to met4 tracks carry about 4 um of wire per um\ :sup:`2`
+of the band. Placement therefore aims at a density of 0.32, which spreads the
+logic over about 1.6 mm\ :sup:`2`, and its routability pass keeps the demand
+at 0.8 of the derated capacity, because the clock tree and the repairs add
+wires after placement. The STS map registers carry two sites of padding on
+either side. They hold the densest horizontal wiring of the die, and at the
+common density they overflowed the gcells at the met4 straps among them.
+Global routing must end with no overflow against the derated capacity, or
+the routing stage stops.
 
 Pins
 ----
@@ -632,9 +666,13 @@ Pins
    * - west
      - ``ing_*``, ``core_clk``, ``core_rst_n``
    * - east, below the notch
-     - ``egr_*``
+     - ``egr_*``, each egress port in its own eighth of the edge, port 0
+       lowest, 40 um clear of the core's south edge and of the notch
    * - south
      - ``apb_*``, ``scan_en``, ``scan_mode``, ``scan_in``, ``scan_out``
+
+Left to the pin placer, the 88 egress pins packed against the notch, and
+their wires overflowed the gcells at its corner.
 
 Layers
 ------

@@ -29,21 +29,23 @@ detailed_route -output_drc $report_dir/route_drc.rpt \
   -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
 
 # Repair on the extracted routes
-# The cut resistances are set ahead of the tool's hook, which extracts.
+# The cut resistances are set ahead of the router's hook, which extracts,
+# repairs and counts the wiring faults.
 foreach {layer ohms} $::env(CUT_RESISTANCES) {
   [[ord::get_db_tech] findLayer $layer] setResistance $ohms
 }
-if {[info exists ::env(POST_DETAIL_ROUTE_TCL)]} {
-  source $::env(POST_DETAIL_ROUTE_TCL)
-  drt::check_drc -output_file $report_dir/route_drc.rpt
-}
+source $::env(POST_DETAIL_ROUTE_TCL)
+drt::check_drc -output_file $report_dir/route_drc.rpt
 
 # Count what the router left
 set drc_report [open $report_dir/route_drc.rpt]
 set violations [regexp -all -line {^\s*violation type} [read $drc_report]]
 close $drc_report
 set antennas [check_antennas -report_file $report_dir/final_antennas.rpt]
-set wiring [check_wiring]
+if {![info exists ::wiring_faults]} {
+  error "the wiring check did not run"
+}
+set wiring $::wiring_faults
 puts "Router violations $violations, antenna violations $antennas, wiring faults $wiring"
 
 # Stop on what sign-off would refuse
@@ -53,31 +55,8 @@ if {$violations > 0 || $antennas > 0 || $wiring > 0} {
   error "detailed route left $violations router and $antennas antenna violations, $wiring wiring faults"
 }
 
-# Save the final database, DEF and netlist
-# The DEF is written ahead of extraction, which drops the router's patches.
-write_db $::env(LAYOUT_DIR)/6_final.odb
-write_def $::env(LAYOUT_DIR)/6_final.def
-write_verilog -remove_cells [concat $::env(FILL_CELLS) $::env(TAP_CELL_NAME)] \
-  $::env(LAYOUT_DIR)/6_final.v
-
-# Time the extracted layout
-extract_parasitics -ext_model_file $::env(EXTRACTION_RULES)
-write_spef $::env(LAYOUT_DIR)/6_final.spef
-read_spef $::env(LAYOUT_DIR)/6_final.spef
-report_scenes "detailed route"
-report_design_area
-report_clock_skew
-report_checks -path_delay max -group_path_count 10 -sort_by_slack -format full_clock_expanded \
-  > $report_dir/final_setup.rpt
-report_checks -path_delay min -group_path_count 10 -sort_by_slack -format full_clock_expanded \
-  > $report_dir/final_hold.rpt
-
-# Report the limits on every net
-# The case analysis on scan_en and scan_mode is lifted for this report, so
-# that their trees are held to the slew limit as sign-off holds them.
-foreach mode {func shift} {
-  set_mode $mode
-  unset_case_analysis [get_ports {scan_en scan_mode}]
-}
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/final_limits.rpt
-
+# Save the routed database and DEF
+# The DEF is written ahead of any extraction, which drops the router's
+# patches. OpenROAD extracts it at each corner for the hold check.
+write_db $::env(LAYOUT_DIR)/6_1_route.odb
+write_def $::env(LAYOUT_DIR)/6_1_route.def

@@ -100,20 +100,22 @@ set notch_y0 [expr {$core_y0 + floor(($die_height * (1.0 - 1.0 / $::env(NOTCH_HE
 set notch [list $notch_x0 $notch_y0 $die_width $die_height]
 puts [format "Notch %.2f x %.2f um at (%.2f, %.2f)" [expr {$die_width - $notch_x0}] [expr {$die_height - $notch_y0}] $notch_x0 $notch_y0]
 
-# Shorten the rows under the notch
-# Rows end one halo short of the notch, because the rails run slightly past
-# the last site and would otherwise enter the keep-out.
-set halo [lindex $::env(MACRO_PLACE_HALO) 0]
+# Shorten the rows beside the notch
+# The rows stop short of the notch by a clearance, because the keep-out cuts
+# the routing capacity of the gcells along its edges, and cells placed
+# against it overflowed them with the wires that turn round its inner corner.
+# The clearance also keeps the rails out of the keep-out.
+set clearance $::env(NOTCH_CELL_CLEARANCE)
 foreach row [$block getRows] {
   set row_box [$row getBBox]
-  if {[$row_box yMax] < round($notch_y0 * $dbu)} {
+  if {[$row_box yMax] <= round(($notch_y0 - $clearance) * $dbu)} {
     continue
   }
   set origin [$row getOrigin]
   set name [$row getName]
   set orient [$row getOrient]
   set row_site [$row getSite]
-  set sites [expr {(round(($notch_x0 - $halo) * $dbu) - [lindex $origin 0]) / [$row_site getWidth]}]
+  set sites [expr {(round(($notch_x0 - $clearance) * $dbu) - [lindex $origin 0]) / [$row_site getWidth]}]
   odb::dbRow_destroy $row
   odb::dbRow_create $block $name $row_site [lindex $origin 0] [lindex $origin 1] $orient HORIZONTAL $sites [$row_site getWidth]
 }
@@ -127,6 +129,7 @@ foreach layer [$tech getLayers] {
 }
 
 # Find the macros
+set halo [lindex $::env(MACRO_PLACE_HALO) 0]
 set sram_master sky130_sram_1kbyte_1rw1r_32x256_8
 set bank_macros [dict create]
 set vt_macros [dict create]
@@ -198,13 +201,23 @@ if {$clearance < $::env(MACRO_NOTCH_CLEARANCE)} {
 # Place the map macros at the west edge
 # The map macros stand at the west end of the middle band, in line with the
 # west macros of the banks. Further east they split the write bus and coarse
-# read channel in two, and global routing overflowed many times more.
+# read channel in two, and global routing overflowed many times more. Both
+# stand unflipped, so that the side pins of the lookup port, which is read
+# every clock, face east toward the address generator.
 set band_y0 [expr {$south_y + $macro_height}]
 set band_y1 $north_y
 set vt_y [snap_macro_y [expr {($band_y0 + $band_y1 - $macro_height) / 2.0}] $macro_height]
 dict for {page inst} $vt_macros {
   set x [snap_x [expr {$macro_west + $page * ($macro_width + $::env(MACRO_PLACE_CHANNEL))}] $core_x0 $site_width]
-  place_macro -macro_name [$inst getName] -location [list $x $vt_y] -orientation [expr {$page ? "MY" : "R0"}] -exact
+
+  # Put the east edge on a gcell boundary
+  # Every wire between the logic above and below the map macros passes their
+  # east end, and a gcell that the macro half covered there overflowed.
+  if {$page == 1} {
+    set east [expr {floor(($x + $macro_width) / $::env(GCELL_SIZE)) * $::env(GCELL_SIZE)}]
+    set x [expr {$core_x0 + floor(($east - $macro_width - $core_x0) / $site_width + 1e-6) * $site_width}]
+  }
+  place_macro -macro_name [$inst getName] -location [list $x $vt_y] -orientation R0 -exact
 }
 foreach inst $macros {
   $inst setPlacementStatus LOCKED
@@ -224,6 +237,29 @@ foreach pair $pairs {
   create_blockage -soft -region [list \
     [expr {double([$west_box xMax]) / $dbu}] [expr {double([$west_box yMin]) / $dbu}] \
     [expr {double([$east_box xMin]) / $dbu}] [expr {double([$east_box yMax]) / $dbu}]]
+}
+
+# Keep the placer back from the macro edges
+# The macros block met1 to met3, so the gcells along their edges have few
+# tracks left, and these must carry the wires to the macro pins. A ring of
+# soft blockage keeps global placement from adding the pin wires of cells
+# there, and legalization and repair may still use it.
+set ring $::env(MACRO_CELL_HALO)
+foreach inst $macros {
+  set box [$inst getBBox]
+  set x0 [expr {double([$box xMin]) / $dbu}]
+  set y0 [expr {double([$box yMin]) / $dbu}]
+  set x1 [expr {double([$box xMax]) / $dbu}]
+  set y1 [expr {double([$box yMax]) / $dbu}]
+  foreach region [list \
+    [list [expr {$x0 - $ring}] [expr {$y0 - $ring}] [expr {$x1 + $ring}] $y0] \
+    [list [expr {$x0 - $ring}] $y1 [expr {$x1 + $ring}] [expr {$y1 + $ring}]] \
+    [list [expr {$x0 - $ring}] $y0 $x0 $y1] \
+    [list $x1 $y0 [expr {$x1 + $ring}] $y1]] {
+    lassign $region rx0 ry0 rx1 ry1
+    create_blockage -soft -region [list [expr {max($rx0, $core_x0)}] [expr {max($ry0, $core_y0)}] \
+      [expr {min($rx1, $core_x1)}] [expr {min($ry1, $core_y1)}]]
+  }
 }
 
 # Place the pins
@@ -251,8 +287,34 @@ foreach name [port_names {ing_*}] {
 }
 set_io_pin_constraint -region [format "left:%.2f-%.2f" $band_y0 [expr {$vt_y - $halo}]] -pin_names $lower_pins
 set_io_pin_constraint -region [format "left:%.2f-%.2f" [expr {$vt_y + $macro_height + $halo}] $band_y1] -pin_names $upper_pins
-set_io_pin_constraint -region [format "right:%.2f-%.2f" $core_y0 [expr {$notch_y0 - $halo}]] \
-  -pin_names [port_names {egr_*}]
+
+# Give each egress port its own stretch of the east edge
+# Placed for wire length alone, the 88 egress pins packed against the notch,
+# and their wires overflowed the gcells that the keep-out cuts at its
+# corner. Port 0 takes the lowest stretch, as on the ingress side.
+set egress_y0 [expr {$core_y0 + $::env(EGRESS_PIN_CLEARANCE)}]
+set egress_y1 [expr {$notch_y0 - $::env(EGRESS_PIN_CLEARANCE)}]
+set stretch [expr {($egress_y1 - $egress_y0) / 8.0}]
+for {set port 0} {$port < 8} {incr port} {
+  set names [port_names [list egr_row\[$port\] egr_spe\[$port\] egr_mfr\[$port\]]]
+  for {set bit [expr {$port * 8}]} {$bit < $port * 8 + 8} {incr bit} {
+    lappend names [get_full_name [get_ports egr_data\[$bit\]]]
+  }
+  set_io_pin_constraint -region [format "right:%.2f-%.2f" [expr {$egress_y0 + $port * $stretch}] \
+    [expr {$egress_y0 + ($port + 1) * $stretch}]] -pin_names $names
+}
+
+# Hold each egress port's output registers beside its pins
+# The reorder buffers stand beside the crossbar, whose wide buses they read,
+# and their eight output bits a port travel a full cycle to these registers.
+set depth $::env(EGRESS_REGISTER_DEPTH)
+for {set port 0} {$port < 8} {incr port} {
+  set region [odb::dbRegion_create $block egress_$port]
+  odb::dbBox_create $region [expr {round(($core_x1 - $depth) * $dbu)}] \
+    [expr {round(($egress_y0 + $port * $stretch) * $dbu)}] [expr {round($core_x1 * $dbu)}] \
+    [expr {round(($egress_y0 + ($port + 1) * $stretch) * $dbu)}]
+  odb::dbGroup_create $region egress_$port
+}
 set_io_pin_constraint -region bottom:* \
   -pin_names [port_names {apb_* scan_*}]
 exclude_io_pin_region -region [format "top:%.2f-%.2f" $notch_x0 $die_width]
@@ -261,6 +323,23 @@ place_pins -hor_layers $::env(IO_PLACER_H) -ver_layers $::env(IO_PLACER_V) -corn
 
 # Swap in the scan flops
 source $flow_dir/scan_replace.tcl
+
+# Put the egress output registers into their ports' regions
+# The scan swap makes new instances, so the groups are filled after it.
+for {set port 0} {$port < 8} {incr port} {
+  set group [$block findGroup egress_$port]
+  set members 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[regexp "^(egr_(row|spe|mfr)\\\\?\\\[$port\\\\?\\\]|g_port\\\\?\\\[$port\\\\?\\\]\\.u_reorder\\.egress_byte)" $name]} {
+      $group addInst $inst
+      incr members
+    }
+  }
+  if {$members != 11} {
+    error "egress port $port has $members output registers, expected 11"
+  }
+}
 
 # Insert the taps
 tapcell -distance $::env(TAPCELL_DISTANCE) -tapcell_master $::env(TAP_CELL_NAME) \

@@ -21,6 +21,12 @@ foreach {layer adjustment} $::env(ROUTING_LAYER_ADJUSTMENT) {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
+# Pad the STS map registers
+# The STS map is read by every egress port every clock, so its registers
+# carry the densest horizontal wiring of the die, and packed at the common
+# density they overflowed the gcells at the met4 straps among them.
+set_placement_padding -instances [get_cells u_sts_map.*] -left $::env(STS_MAP_PADDING) -right $::env(STS_MAP_PADDING)
+
 # Place once for the scan order
 global_placement -density $::env(PLACE_DENSITY) -skip_routability
 source $flow_dir/scan_stitch.tcl
@@ -30,11 +36,29 @@ set placement_options [list -density $::env(PLACE_DENSITY)]
 if {$::env(GPL_TIMING_DRIVEN)} {
   lappend placement_options -timing_driven
 }
-if {!$::env(GPL_ROUTABILITY_DRIVEN)} {
+if {$::env(GPL_ROUTABILITY_DRIVEN)} {
+  lappend placement_options -routability_target_rc_metric $::env(GPL_ROUTABILITY_TARGET)
+} else {
   lappend placement_options -skip_routability
 }
 global_placement {*}$placement_options
 write_db $::env(LAYOUT_DIR)/2_global_place.odb
+
+# Take out the placer's buffers
+# The timing-driven placement buffers nets while the cells are still
+# spreading, at overflows of 0.3 and 0.18, and most of its buffers break no
+# limit at the final places. They are taken out, and the repair below buffers
+# again what the final places need.
+set placer_buffers {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match "rebuffer*" [$inst getName]] && [regexp {__(buf|clkbuf)_\d+$} [[$inst getMaster] getName]]} {
+    lappend placer_buffers [$inst getName]
+  }
+}
+puts "Taking out [llength $placer_buffers] buffers of the placer"
+if {[llength $placer_buffers] > 0} {
+  remove_buffers [get_cells $placer_buffers]
+}
 
 # Give every constant load a tie cell of its own
 # Synthesis leaves one tie cell for each constant, and its wire crossed up to
@@ -44,10 +68,13 @@ repair_tie_fanout -separation 1 sky130_fd_sc_hd__conb_1/LO
 repair_tie_fanout -separation 1 sky130_fd_sc_hd__conb_1/HI
 
 # Repair slew, load and fanout
-# scan_en is held by case analysis in the functional SDC, and it still needs
-# its buffer tree for shift mode.
+# scan_en and scan_mode are held by case analysis in the functional SDC, and
+# they still need their buffer trees for shift mode, so the case analysis is
+# lifted for this repair and set again after it.
 estimate_parasitics -placement
-repair_design -case_ports
+unset_case_analysis [get_ports {scan_en scan_mode}]
+repair_design
+set_case_analysis 0 [get_ports {scan_en scan_mode}]
 
 # Legalize
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1

@@ -21,7 +21,9 @@ set ::env(CORE_SITES) 6285
 set ::env(CORE_ROWS) 709
 set ::env(NOTCH_WIDTH_DIVISOR) 5
 set ::env(NOTCH_HEIGHT_DIVISOR) 3
+set ::env(NOTCH_CELL_CLEARANCE) 40
 set ::env(MACRO_PLACE_HALO) {2 2}
+set ::env(MACRO_CELL_HALO) 20
 set ::env(MACRO_PLACE_CHANNEL) 60
 set ::env(MACRO_BANK_CHANNEL) 120
 set ::env(MACRO_OUTER_CHANNEL) 80
@@ -31,8 +33,11 @@ set ::env(MACRO_NOTCH_CLEARANCE) 100
 # the edge, the wires to them shared the 5 um margin and overflowed there.
 set ::env(MACRO_WEST_CHANNEL) 20
 set ::env(MACRO_TOP_EDGE_PITCH) 6.9
+set ::env(GCELL_SIZE) 6.9
 set ::env(MACRO_TOP_EDGE_OFFSET) 0.8
 set ::env(TAPCELL_DISTANCE) 14
+set ::env(EGRESS_PIN_CLEARANCE) 40
+set ::env(EGRESS_REGISTER_DEPTH) 60
 set ::env(IO_PLACER_H) met3
 set ::env(IO_PLACER_V) met2
 
@@ -48,13 +53,24 @@ set ::env(PDN_MET5_PITCH) 54.4
 set ::env(PDN_MET5_OFFSET) 27.2
 
 # Placement
-# Lower densities spread the logic over the free core, which lengthened the
-# wires and raised both the overflow and the setup slack misses.
-set ::env(PLACE_DENSITY) 0.6
+# The logic takes about 0.5 mm2 of cells and about 6.3 m of routed wire, and
+# the derated met1 to met4 tracks carry about 4 um of wire per um2. At a
+# density of 0.32 the logic spreads over about 1.6 mm2 of the middle band and
+# the channels. The routability pass aims below the full capacity because
+# the clock tree and the repairs add wires after placement.
+set ::env(PLACE_DENSITY) 0.32
+set ::env(GPL_ROUTABILITY_TARGET) 0.8
+set ::env(STS_MAP_PADDING) 2
 set ::env(GPL_TIMING_DRIVEN) 1
 set ::env(GPL_ROUTABILITY_DRIVEN) 1
 set ::env(SCAN_CHAINS_CORE) 7
-set ::env(ROUTING_LAYER_ADJUSTMENT) {met1 0.45 met2 0.35 met3 0.1 met4 0.1}
+# The router keeps this share of each layer's tracks free, and the placer
+# reads the same values. On met1 and met2 it stands for pin access: in the
+# routed layout of commit 46e00d9, segments of 2 um or less took at most 18%
+# of the met1 and 19% of the met2 tracks in 999 of 1,000 gcells
+# (scripts/pin_access.py). On met3 and met4 it stands for the via stacks of
+# the grid, which the router also sees as blockages.
+set ::env(ROUTING_LAYER_ADJUSTMENT) {met1 0.2 met2 0.2 met3 0.1 met4 0.1}
 
 # Clock tree and its repair
 # The skew bound keeps the port registers near the mean clock arrival, which
@@ -66,7 +82,9 @@ set ::env(SETUP_SLACK_MARGIN) 0.1
 set ::env(HOLD_SLACK_MARGIN) 0.05
 
 # Global route
-set ::env(GRT_LAYER_ADJUSTMENT) {met1 0.45 met2 0.35 met3 0.1 met4 0.1}
+set ::env(GRT_LAYER_ADJUSTMENT) $::env(ROUTING_LAYER_ADJUSTMENT)
+set ::env(SPREAD_ROUNDS) 5
+set ::env(SPREAD_REACH) 7
 set ::env(DIODE_CELL) sky130_fd_sc_hd__diode_2
 set ::env(ANTENNA_RATIO_MARGIN) 30
 
@@ -74,13 +92,18 @@ set ::env(ANTENNA_RATIO_MARGIN) 30
 set ::env(DETAILED_ROUTE_END_ITERATION) 64
 
 # Extraction
-# The kit's OpenRCX rules for the maximum corner and the cut resistances of
-# the sky130A PDK, as sign-off extracts. The platform's rules read up to 16%
-# less slew on long routed nets, which hid two violations of the 0.5 ns limit.
+# The kit's OpenRCX rules for each corner and the cut resistances of the
+# sky130A PDK, as sign-off extracts. The flow's own extractor read up to 13%
+# less setup slack than sign-off on the same routes, so the routed layout is
+# extracted with OpenROAD and the maximum rules serve the repairs on the
+# routes alone.
 if {![info exists ::env(PDK_ROOT)]} {
   set ::env(PDK_ROOT) /opt/pdk
 }
-set ::env(EXTRACTION_RULES) $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
+set extraction_rules $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A
+set ::env(EXTRACTION_RULES) $extraction_rules.max.calibre
+set ::env(EXTRACTION_CORNERS) [list ss $extraction_rules.max.calibre tt $extraction_rules.nom.calibre \
+  ff $extraction_rules.min.calibre]
 set ::env(CUT_RESISTANCES) {mcon 9.3 via 4.5 via2 3.41 via3 3.41 via4 0.38}
 set ::env(FILL_CELLS) {
   sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_6

@@ -205,8 +205,10 @@ def main():
     check.expect(not missing, "routing blockages on every layer in the notch" + (f" (missing {sorted(missing)})" if missing else ""))
     inside = [name for name in components if overlaps(component_box(design, masters, name), notch)]
     check.expect(not inside, f"no cell in the notch ({len(inside)} found{', e.g. ' + inside[0] if inside else ''})")
-    rows = [row for row in design["rows"] if overlaps((row[0], row[1], row[2], row[1] + 2.72), notch)]
-    check.expect(not rows, f"no row in the notch ({len(rows)} found)")
+    clearance = float(settings["NOTCH_CELL_CLEARANCE"])
+    keep_back = (notch[0] - clearance, notch[1] - clearance, notch[2], notch[3])
+    rows = [row for row in design["rows"] if overlaps((row[0], row[1], row[2], row[1] + 2.72), keep_back)]
+    check.expect(not rows, f"no row in the notch or within {clearance:.0f} um of it ({len(rows)} found)")
     grid = [box for layer, shape, box in wire_boxes(design["special"]) if overlaps(box, notch)]
     grid += [rect for pin in ("VPWR", "VGND") for layer, rect in design["pins"].get(pin, []) if overlaps(rect, notch)]
     check.expect(not grid, f"no grid shape in the notch ({len(grid)} found)")
@@ -254,6 +256,40 @@ def main():
             check.expect(False, f"pin {name} is on a layer outside {SIGNAL_LAYERS}")
     check.expect(check.failures == misplaced, f"{len(design['pins']) - 2} signal pins on their edges, egress below the notch")
 
+    # Egress stretches
+    pin_clearance = float(settings["EGRESS_PIN_CLEARANCE"])
+    low, high = core[1] + pin_clearance, notch[1] - pin_clearance
+    stretch = (high - low) / 8
+    outside = []
+    egress = 0
+    for name, shapes in sorted(design["pins"].items()):
+        match = re.match(r"egr_(data|row|spe|mfr)\[(\d+)\]$", name)
+        if not match:
+            continue
+        egress += 1
+        port = int(match.group(2)) // 8 if match.group(1) == "data" else int(match.group(2))
+        centre = sum((rect[1] + rect[3]) / 2 for layer, rect in shapes) / len(shapes)
+        if not low + port * stretch - 0.5 <= centre <= low + (port + 1) * stretch + 0.5:
+            outside.append(name)
+    check.expect(egress == 88 and not outside,
+                 f"{egress} egress pins, each in its port's eighth of the east edge below the notch"
+                 + (f" ({len(outside)} outside, e.g. {outside[0]})" if outside else ""))
+    depth = float(settings["EGRESS_REGISTER_DEPTH"])
+    registers = 0
+    far = []
+    for name, (master, x, y, orient) in components.items():
+        match = re.match(r"(?:egr_(?:row|spe|mfr)\[(\d+)\]|g_port\[(\d+)\]\.u_reorder\.egress_byte\[\d+\])\$", name)
+        if not match:
+            continue
+        registers += 1
+        port = int(match.group(1) or match.group(2))
+        box = component_box(design, masters, name)
+        if box[0] < core[2] - depth - 0.5 or not low + port * stretch - 0.5 <= box[1] <= low + (port + 1) * stretch + 0.5:
+            far.append(name)
+    check.expect(registers == 88 and not far,
+                 f"{registers} egress output registers, each within {depth:.0f} um of the east edge beside its port's pins"
+                 + (f" ({len(far)} away, e.g. {far[0]})" if far else ""))
+
     # Macros
     macros = {name: value for name, value in components.items() if value[0] == SRAM}
     check.expect(len(macros) == 10, f"{len(macros)} macros of {SRAM}")
@@ -275,6 +311,7 @@ def main():
     north_bottom = min((boxes[name][1] for name in data if boxes[name][1] > middle), default=core[3])
     for name in maps:
         check.expect(south_top < boxes[name][1] and boxes[name][3] < north_bottom, f"{name} stands in the middle band")
+        check.expect(components[name][3] == "N", f"{name} ({components[name][3]}) is unflipped")
     names = sorted(macros)
     for index, name in enumerate(names):
         for other in names[index + 1:]:

@@ -55,6 +55,29 @@ def smaller_target(text, settings):
     return text, settings.replace("set ::env(CORE_UTILIZATION) 46", "set ::env(CORE_UTILIZATION) 40")
 
 
+def swap_egress_pins(text, settings):
+    first = re.search(r"- egr_data\[0\] \+ NET.*?\+ PLACED \( (-?\d+) (-?\d+) \)", text, re.S)
+    last = re.search(r"- egr_data\[63\] \+ NET.*?\+ PLACED \( (-?\d+) (-?\d+) \)", text, re.S)
+    low, high = first.group(2), last.group(2)
+    text = text[:last.start(2)] + low + text[last.end(2):]
+    first = re.search(r"- egr_data\[0\] \+ NET.*?\+ PLACED \( (-?\d+) (-?\d+) \)", text, re.S)
+    return text[:first.start(2)] + high + text[first.end(2):], settings
+
+
+def row_against_notch(text, settings):
+    return text, settings.replace("set ::env(NOTCH_CELL_CLEARANCE) 40", "set ::env(NOTCH_CELL_CLEARANCE) 60")
+
+
+def flip_map_macro(text, settings):
+    pattern = r"(u_vt_map\.g_page\\\[1\\\]\.u_page\.u_sram \S+ \+ FIXED \( \d+ \d+ \) )N"
+    return re.sub(pattern, r"\1FN", text, count=1), settings
+
+
+def egress_register_inland(text, settings):
+    entry = re.search(r"- g_port\\\[3\\\]\.u_reorder\.egress_byte\\\[0\\\]\S* \S+ \+ (?:SOURCE \S+ \+ )?PLACED \( (\d+) (\d+) \)", text)
+    return text[:entry.start(1)] + str(int(entry.group(1)) - 400000) + text[entry.end(1):], settings
+
+
 MUTANTS = [
     ("ingress pin on the north edge", move_pin_north, "FAIL  pin ing_data[0] on ['north']"),
     ("cell in the notch", cell_into_notch, "FAIL  no cell in the notch"),
@@ -64,6 +87,10 @@ MUTANTS = [
     ("grid strap in the notch", grid_into_notch, "FAIL  no grid shape in the notch"),
     ("signals up to met5", signal_on_met5, "FAIL  signal layers met1 to met5"),
     ("utilization target of 40%", smaller_target, "FAIL  utilization at freeze"),
+    ("egress ports 0 and 7 swapped on one pin", swap_egress_pins, "each in its port's eighth"),
+    ("rows nearer the notch than the clearance", row_against_notch, "within 60 um of it"),
+    ("map macro mirrored", flip_map_macro, "is unflipped"),
+    ("egress register 400 um inland", egress_register_inland, "egress output registers"),
 ]
 
 

@@ -1,0 +1,93 @@
+# Hold repair on the extracted routes of grooming_switch
+
+set flow_dir [file dirname [info script]]
+source $flow_dir/settings.tcl
+source $flow_dir/scenes.tcl
+
+# Read the routed layout
+read_db $::env(LAYOUT_DIR)/6_1_route.odb
+read_corners
+set ::clock_tree_built 1
+read_modes
+propagate_clocks
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_dont_use $::env(DONT_USE_CELLS)
+set report_dir $::env(LAYOUT_DIR)/reports
+file mkdir $report_dir
+
+# Read the hold slack of each mode and corner
+# Each was timed on its own extraction in a session of its own, as sign-off
+# times it, and the worst decides the repair.
+set worst_hold 1e9
+foreach mode {func shift} {
+  foreach corner {ss ff} {
+    set figures [open $::env(LAYOUT_DIR)/reports/6_1_route_slack_${mode}_$corner.txt]
+    if {![regexp {hold (\S+)} [read $figures] -> hold]} {
+      error "no hold slack of $mode at $corner"
+    }
+    close $figures
+    puts [format "Hold slack of %s at %s: %.3f ns" $mode $corner $hold]
+    set worst_hold [expr {min($worst_hold, $hold)}]
+  }
+}
+puts [format "Worst hold slack %.3f ns against a margin of %.3f ns" $worst_hold $::env(HOLD_SLACK_MARGIN)]
+
+# Repair hold where a mode and corner miss the margin
+# The repair times all four scenes together, with each corner's extraction.
+if {$worst_hold < $::env(HOLD_SLACK_MARGIN)} {
+  foreach {scene corner} {func_ss ss shift_ss ss func_ff ff shift_ff ff} {
+    read_spef -corner $scene $::env(LAYOUT_DIR)/6_1_route_$corner.spef
+  }
+  read_modes
+  propagate_clocks
+  report_scenes "extraction of the routes"
+
+  # Take out the fill and decap cells
+  # remove_fillers leaves the decap cells, which fill the rows as well, and
+  # no new cell could then be legalized. The rows are filled again below.
+  set fillers 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match "FILLER_*" [$inst getName]]} {
+      odb::dbInst_destroy $inst
+      incr fillers
+    }
+  }
+  puts "Took out $fillers fill and decap cells"
+  set ::routed_edit {
+    repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+    set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+  }
+  source $::env(ECO_ROUTE_TCL)
+
+  # Fill the gaps that the new cells left
+  # The tie cells' padding only keeps logic cells away, so it is dropped
+  # ahead of the fill, as in the finishing stage.
+  set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 0 -right 0
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+  check_placement -verbose
+
+  # Count what the router left
+  drt::check_drc -output_file $report_dir/eco_drc.rpt
+  set drc_report [open $report_dir/eco_drc.rpt]
+  set violations [regexp -all -line {^\s*violation type} [read $drc_report]]
+  close $drc_report
+  set antennas [check_antennas -report_file $report_dir/eco_antennas.rpt]
+  if {![info exists ::wiring_faults]} {
+    error "the wiring check did not run"
+  }
+  set wiring $::wiring_faults
+  puts "After the hold repair: router violations $violations, antenna violations $antennas, wiring faults $wiring"
+  if {$violations > 0 || $antennas > 0 || $wiring > 0} {
+    error "hold repair left $violations router and $antennas antenna violations, $wiring wiring faults"
+  }
+} else {
+  puts "No hold repair needed"
+}
+
+# Save the final database, DEF and netlist
+write_db $::env(LAYOUT_DIR)/6_final.odb
+write_def $::env(LAYOUT_DIR)/6_final.def
+write_verilog -remove_cells [concat $::env(FILL_CELLS) $::env(TAP_CELL_NAME)] \
+  $::env(LAYOUT_DIR)/6_final.v
