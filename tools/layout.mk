@@ -11,11 +11,12 @@ LAYOUT_SDC := constraints/func.sdc
 LAYOUT_ENV = PLATFORM_DIR=$(KIT)/platform LEF_FILES="$(LAYOUT_LEF_FILES)" LIB_FILES="$(LAYOUT_LIB_FILES)" \
 	FAST_LIB_FILES="$(LAYOUT_FAST_LIB_FILES)" NETLIST=$(NETLIST) SDC_FILE=$(LAYOUT_SDC) \
 	FUNC_SDC_FILE=constraints/func.sdc SHIFT_SDC_FILE=constraints/shift.sdc LAYOUT_DIR=$(LAYOUT_DIR) \
-	POST_DETAIL_ROUTE_TCL=tools/post_route.tcl
+	POST_DETAIL_ROUTE_TCL=tools/post_route.tcl ROUTE_CHECKS_TCL=tools/route_checks.tcl \
+	ECO_ROUTE_TCL=tools/eco_route.tcl
 FLOORPLAN_SCRIPTS := flow/settings.tcl flow/floorplan.tcl flow/scan_replace.tcl flow/pdn.tcl
 PLACE_SCRIPTS := flow/settings.tcl flow/place.tcl flow/scan_stitch.tcl
 
-.PHONY: floorplan place cts route finish gds layout check_floorplan check_floorplan_mutants layout_picture \
+.PHONY: floorplan place cts route finish final_report gds layout check_floorplan check_floorplan_mutants layout_picture \
 	routed_picture signoff_partial
 
 # Floorplan, scan swap, taps and power grid
@@ -65,7 +66,7 @@ $(LAYOUT_DIR)/4_cts.def: $(STAMPS)/cts.sha256
 cts: $(LAYOUT_DIR)/4_cts.def
 
 # Global route, repair on the routes and antenna repair
-ROUTE_SCRIPTS := flow/settings.tcl flow/scenes.tcl flow/route.tcl
+ROUTE_SCRIPTS := flow/settings.tcl flow/scenes.tcl flow/route.tcl tools/route_checks.tcl
 
 $(STAMPS)/route.sha256: $(LAYOUT_DIR)/4_cts.def FORCE
 	$(call write_digest,$(LAYOUT_DIR)/4_cts.def $(ROUTE_SCRIPTS) $(TIMING_INPUTS),laypnr -version)
@@ -73,17 +74,57 @@ $(STAMPS)/route.sha256: $(LAYOUT_DIR)/4_cts.def FORCE
 $(LAYOUT_DIR)/5_1_grt.def: $(STAMPS)/route.sha256
 	$(LAYOUT_ENV) laypnr -exit flow/route.tcl 2>&1 | tee $(LAYOUT_DIR)/route.log
 
-# Detailed route, fill, final database, DEF and netlist
+# Detailed route, fill and repair on the routes
 FINISH_SCRIPTS := flow/settings.tcl flow/scenes.tcl flow/finish.tcl tools/post_route.tcl
 
 $(STAMPS)/finish.sha256: $(LAYOUT_DIR)/5_1_grt.def FORCE
 	$(call write_digest,$(LAYOUT_DIR)/5_1_grt.def $(FINISH_SCRIPTS) $(TIMING_INPUTS),laypnr -version)
 
-$(LAYOUT_DIR)/6_final.def: $(STAMPS)/finish.sha256
+$(LAYOUT_DIR)/6_1_route.def: $(STAMPS)/finish.sha256
 	$(LAYOUT_ENV) laypnr -exit flow/finish.tcl 2>&1 | tee $(LAYOUT_DIR)/finish.log
+
+# Timing on each corner's extraction, one session a mode and corner
+# A stage's sessions run side by side, and the report stops on a miss of the
+# final layout.
+REPORT_SCRIPTS := flow/settings.tcl flow/report.tcl
+TT_LIB := $(KIT)/lib/sky130_fd_sc_hd__tt_025C_1v80.lib
+
+define timing_reports
+$$(STAMPS)/report_$(1).sha256: $(foreach corner,$(2),$$(LAYOUT_DIR)/$(1)_$(corner).spef) FORCE
+	$$(call write_digest,$$(LAYOUT_DIR)/$(1).def $(foreach corner,$(2),$$(LAYOUT_DIR)/$(1)_$(corner).spef) \
+		$$(REPORT_SCRIPTS) $$(TIMING_INPUTS) $$(TT_LIB),laypnr -version)
+
+$(foreach mode,func shift,$(foreach corner,$(2),$$(LAYOUT_DIR)/reports/$(1)_slack_$(mode)_$(corner).txt)) &: \
+		$$(STAMPS)/report_$(1).sha256
+	mkdir -p $$(LAYOUT_DIR)/reports
+	for mode in func shift; do for corner in $(2); do \
+		lib=$$$$(case $$$$corner in ss) echo $$(SLOW_LIB);; tt) echo $$(TT_LIB);; ff) echo $$(FAST_LIB);; esac); \
+		$$(LAYOUT_ENV) REPORT_STAGE=$(1) REPORT_MODE=$$$$mode REPORT_CORNER=$$$$corner \
+			REPORT_LIB_FILES="$$$$lib $$(MACRO_LIB)" laypnr -exit flow/report.tcl \
+			> $$(LAYOUT_DIR)/report_$(1)_$$$${mode}_$$$${corner}.log 2>&1 & \
+	done; done; \
+	failed=0; for job in $$$$(jobs -p); do wait $$$$job || failed=1; done; \
+	grep -h "^Slack of\|^Misses of\|^Error" $$(LAYOUT_DIR)/report_$(1)_*.log; \
+	test $$$$failed = 0
+endef
+
+$(eval $(call timing_reports,6_1_route,ss ff))
+$(eval $(call timing_reports,6_final,ss tt ff))
+
+# Hold repair on the extracted routes, final database, DEF and netlist
+ECO_SCRIPTS := flow/settings.tcl flow/scenes.tcl flow/eco.tcl tools/eco_route.tcl
+ROUTE_FIGURES := $(foreach mode,func shift,$(foreach corner,ss ff,$(LAYOUT_DIR)/reports/6_1_route_slack_$(mode)_$(corner).txt))
+
+$(STAMPS)/eco.sha256: $(ROUTE_FIGURES) FORCE
+	$(call write_digest,$(LAYOUT_DIR)/6_1_route.def $(LAYOUT_DIR)/6_1_route_ss.spef \
+		$(LAYOUT_DIR)/6_1_route_ff.spef $(ROUTE_FIGURES) $(ECO_SCRIPTS) $(TIMING_INPUTS),laypnr -version)
+
+$(LAYOUT_DIR)/6_final.def: $(STAMPS)/eco.sha256
+	$(LAYOUT_ENV) laypnr -exit flow/eco.tcl 2>&1 | tee $(LAYOUT_DIR)/eco.log
 
 route: $(LAYOUT_DIR)/5_1_grt.def
 finish: $(LAYOUT_DIR)/6_final.def
+final_report: $(LAYOUT_DIR)/reports/6_final_slack_func_ss.txt
 
 # GDS merged from the DEF and the kit's cell and macro layouts
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
@@ -98,7 +139,7 @@ $(LAYOUT_DIR)/6_final.gds: $(STAMPS)/gds.sha256
 		--top $(TOP) --out $@ 2>&1 | tee $(LAYOUT_DIR)/gds.log
 
 gds: $(LAYOUT_DIR)/6_final.gds
-layout: gds routed_picture
+layout: gds routed_picture final_report
 
 # Picture of the routed layout
 routed_picture: $(LAYOUT_DIR)/6_final.def
@@ -110,25 +151,100 @@ signoff_partial: $(LAYOUT_DIR)/6_final.def
 	signoff run $(CONFIG) --only slack,electrical,clocks,placement,macros,grid,routing,antenna \
 		--out $(BUILD)/signoff_partial
 
-# Hand-off views: abstract LEF and a timing view at each corner, one session a corner
+# Hand-off views
+# Every view is built from the routed database in LAYOUT_DIR and the layout's
+# extraction of each corner. The abstract and the netlists take one session,
+# and each corner's timing view another.
 VIEW_DIR := $(BUILD)/views
-TT_LIB := $(KIT)/lib/sky130_fd_sc_hd__tt_025C_1v80.lib
-VIEW_CORNERS := ss_100C_1v60:$(SLOW_LIB) tt_025C_1v80:$(TT_LIB) ff_n40C_1v95:$(FAST_LIB)
+VIEW_WORK := $(VIEW_DIR)/work
+VIEW_THREADS ?= 4
+VIEW_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+VIEW_MODES := func shift
+CLEAN_DIRS += $(VIEW_DIR)
 
-$(VIEW_DIR)/grooming_switch.lef: $(LAYOUT_DIR)/6_final.def flow/views.tcl $(FUNC_SDC)
-	mkdir -p $(VIEW_DIR)
-	set -e; for pair in $(VIEW_CORNERS); do \
-		corner=$${pair%%:*}; lib=$${pair#*:}; \
-		$(LAYOUT_ENV) VIEW_DIR=$(VIEW_DIR) VIEW_CORNER=$$corner VIEW_LIB_FILES="$$lib $(MACRO_LIB)" \
-			laypnr -exit flow/views.tcl 2>&1 | tee $(VIEW_DIR)/views_$$corner.log; \
-	done
+# Cell library and extraction of each corner
+VIEW_LIB_ss_100C_1v60 := $(SLOW_LIB)
+VIEW_LIB_tt_025C_1v80 := $(TT_LIB)
+VIEW_LIB_ff_n40C_1v95 := $(FAST_LIB)
+VIEW_EXTRACTION_ss_100C_1v60 := ss
+VIEW_EXTRACTION_tt_025C_1v80 := tt
+VIEW_EXTRACTION_ff_n40C_1v95 := ff
 
-# Views that chip integration takes: GDS, LEF, Liberty, netlist, SPEF and SDC
-views: $(LAYOUT_DIR)/6_final.gds $(VIEW_DIR)/grooming_switch.lef
-	cp $(LAYOUT_DIR)/6_final.gds $(VIEW_DIR)/grooming_switch.gds
-	cp $(LAYOUT_DIR)/6_final.v $(VIEW_DIR)/grooming_switch.v
-	cp $(LAYOUT_DIR)/6_final.spef $(VIEW_DIR)/grooming_switch.spef
-	cp constraints/func.sdc constraints/shift.sdc constraints/common.sdc $(VIEW_DIR)/
-	ls -l $(VIEW_DIR)
+VIEW_ENV = $(LAYOUT_ENV) VIEW_DIR=$(VIEW_DIR) VIEW_THREADS=$(VIEW_THREADS)
+VIEW_STAMP := $(STAMPS)/views.sha256
+VIEW_LIBS := $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/grooming_switch_$(corner).lib)
+VIEW_SPEFS := $(VIEW_LIBS:.lib=.spef)
+VIEW_SDCS := $(foreach mode,$(VIEW_MODES),$(VIEW_DIR)/grooming_switch_$(mode).sdc)
+VIEW_NETLISTS := $(VIEW_DIR)/grooming_switch.v $(VIEW_DIR)/grooming_switch_pg.v
+VIEW_FILES := $(VIEW_DIR)/grooming_switch.gds $(VIEW_DIR)/grooming_switch.lef $(VIEW_NETLISTS) \
+	$(VIEW_LIBS) $(VIEW_SPEFS) $(VIEW_SDCS)
 
-.PHONY: views
+$(VIEW_STAMP): $(LAYOUT_DIR)/6_final.def FORCE
+	$(call write_digest,$(LAYOUT_DIR)/6_final.odb $(LAYOUT_DIR)/6_final.def flow/settings.tcl flow/views.tcl,laypnr -version)
+
+# Abstract and netlists
+$(VIEW_WORK)/abstract.lef $(VIEW_NETLISTS) &: $(VIEW_STAMP)
+	mkdir -p $(VIEW_WORK)
+	$(VIEW_ENV) VIEW_PART=abstract VIEW_RAW_LEF=$(VIEW_WORK)/abstract.lef \
+		laypnr -exit flow/views.tcl 2>&1 | tee $(VIEW_WORK)/abstract.log
+
+$(VIEW_DIR)/grooming_switch.lef: $(VIEW_WORK)/abstract.lef scripts/cut_abstract.py
+	$(PYTHON) scripts/cut_abstract.py --lef $< --def $(LAYOUT_DIR)/6_final.def --out $@
+
+# Functional constraints without driving cells, for the timing views
+$(VIEW_WORK)/model/func.sdc: $(FUNC_SDC)
+	mkdir -p $(@D)
+	cp constraints/func.sdc $@
+	grep -v '^set_driving_cell' constraints/common.sdc > $(@D)/common.sdc
+	! grep -n 'set_driving_cell' $(@D)/*.sdc
+
+# SPEF and timing view of each corner
+define view_corner
+$(VIEW_DIR)/grooming_switch_$(1).spef: $(LAYOUT_DIR)/6_final_$(VIEW_EXTRACTION_$(1)).spef
+	mkdir -p $$(@D)
+	cp $$< $$@
+
+$(VIEW_DIR)/grooming_switch_$(1).lib: $(VIEW_DIR)/grooming_switch_$(1).spef $(VIEW_STAMP) $(VIEW_WORK)/model/func.sdc
+	mkdir -p $(VIEW_WORK)
+	$$(VIEW_ENV) VIEW_PART=timing VIEW_CORNER=$(1) VIEW_LIB_FILES="$(VIEW_LIB_$(1)) $(MACRO_LIB)" \
+		VIEW_SPEF=$$< VIEW_MODEL_SDC=$(VIEW_WORK)/model/func.sdc \
+		laypnr -exit flow/views.tcl 2>&1 | tee $(VIEW_WORK)/timing_$(1).log
+endef
+
+$(foreach corner,$(VIEW_CORNERS),$(eval $(call view_corner,$(corner))))
+
+# Constraints of each mode, with the clock arrival resolved on the routed layout
+$(VIEW_DIR)/grooming_switch_%.sdc: constraints/%.sdc constraints/common.sdc scripts/view_sdc.tcl \
+		$(VIEW_SPEFS) $(VIEW_DIR)/grooming_switch.v
+	VIEW_MODE=$* VIEW_SDC_SOURCE=$< VIEW_SDC=$@ VIEW_CLOCK_REPORT=$(VIEW_DIR)/clock_arrival_$*.rpt \
+		VIEW_NETLIST=$(VIEW_DIR)/grooming_switch.v MACRO_LIB=$(MACRO_LIB) \
+		VIEW_CORNER_FILES="$(foreach corner,$(VIEW_CORNERS),$(corner) $(VIEW_LIB_$(corner)) $(VIEW_DIR)/grooming_switch_$(corner).spef)" \
+		sta -no_splash -exit scripts/view_sdc.tcl 2>&1 | tee $(VIEW_WORK)/sdc_$*.log
+	test -s $@
+
+$(VIEW_DIR)/grooming_switch.gds: $(LAYOUT_DIR)/6_final.gds
+	mkdir -p $(@D)
+	cp $< $@
+
+# Views that chip integration takes, checked
+VIEW_CHECK = $(PYTHON) scripts/check_views.py --def $(LAYOUT_DIR)/6_final.def \
+	--tech-lef $(KIT)/platform/lef/sky130_fd_sc_hd.tlef --macro-lib $(MACRO_LIB) \
+	$(foreach corner,$(VIEW_CORNERS),--corner $(corner) $(VIEW_LIB_$(corner)))
+
+views: $(VIEW_FILES)
+	$(VIEW_CHECK) --lef $(VIEW_DIR)/grooming_switch.lef --netlist $(VIEW_DIR)/grooming_switch.v \
+		--pg-netlist $(VIEW_DIR)/grooming_switch_pg.v $(addprefix --sdc ,$(VIEW_SDCS)) \
+		$(addprefix --lib ,$(VIEW_LIBS)) $(addprefix --spef ,$(VIEW_SPEFS)) 2>&1 | tee $(VIEW_WORK)/check.log
+	ls -l $(VIEW_FILES) $(VIEW_DIR)/clock_arrival_*.rpt
+
+# The same check on the abstract before its notch is cut and on the source constraints
+check_views_bad: $(VIEW_WORK)/abstract.lef $(VIEW_DIR)/grooming_switch.v
+	if $(VIEW_CHECK) --lef $(VIEW_WORK)/abstract.lef > $(VIEW_WORK)/bad_abstract.log 2>&1; then \
+		echo "make: the view check passed the abstract with obstructions in the notch" >&2; exit 1; fi
+	grep -n "FAIL .*notch" $(VIEW_WORK)/bad_abstract.log
+	if $(VIEW_CHECK) --netlist $(VIEW_DIR)/grooming_switch.v --sdc constraints/func.sdc \
+		> $(VIEW_WORK)/bad_sdc.log 2>&1; then \
+		echo "make: the view check passed constraints that source an installed file" >&2; exit 1; fi
+	grep -n "FAIL .*installed" $(VIEW_WORK)/bad_sdc.log
+
+.PHONY: views check_views_bad
