@@ -42,7 +42,7 @@
       "+test=same_bank",
       "+test=swap",
       "+test=refused,concatenation",
-      "+test=core_reset",
+      "+test=core_reset,core_reset_race",
       "+test=apb_reset",
       "+test=markers,silent_port",
       "+test=registers,back_to_back",

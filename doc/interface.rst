@@ -514,10 +514,17 @@ the time base is in SEARCH and page 0 is active. The APB side is not reset.
      - PSLVERR, no effect
    * - setup phase that ends on edge A2 or later (the first allowed cycle)
      - carried out on the reset state
-   * - launched before the assertion (in flight)
-     - ``apb_pready`` stays low during the reset and the clear of the VT
-       pages, about 3.4 us after the release. The core then carries out the
-       access on the reset state and answers it.
+   * - launched before the assertion (in flight), its acknowledge seen by
+       the APB side before the core shows itself not ready
+     - answered as usual (OKAY, or PSLVERR if refused before the reset).
+       A write that the core carried out is undone by the reset.
+   * - launched before the assertion (in flight), any other
+     - PSLVERR, at the latest on the fifth apb_clk rising edge after the
+       assertion (the sixth in silicon, where the synchronizer can take one
+       cycle more). The request is withdrawn while the core is in reset or
+       clearing the VT pages, so the core never carries it out on the reset
+       state. A write that it carried out just before the reset is undone by
+       the reset.
 
 Edges A1 and A2 are counted from the release. The core leaves reset on the
 second core_clk rising edge after ``core_rst_n`` rises (C2). It then writes 0
@@ -526,12 +533,10 @@ C259. A1 is the first apb_clk rising edge after C259 and A2 the next one. These 
 silicon the synchronizers can add one apb_clk cycle to the start and the end of
 the refusal window.
 
-An in-flight access is judged by the access rules on the reset state, so a
-write to page 0, which is active after the reset, gets PSLVERR and any other
-legal access is answered OKAY. It is carried out after C259, so a VT map word
-that it writes keeps the written value. If the core had already carried out an
-in-flight write just before the reset, the reset clears its effect on the core
-registers and on both maps. The access is still answered OKAY.
+An access in flight at a core reset therefore has no effect after the reset,
+whichever answer it gets. Which of the two rows applies depends on the phase
+of the reset against the acknowledge, and the order is free: you must treat
+either answer as "not done" and repeat the access once the core is ready.
 
 APB reset
 ---------

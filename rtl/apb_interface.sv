@@ -135,11 +135,19 @@ module apb_interface (
             state <= APB_DONE;
           end
         end
+        // End a waiting access with PSLVERR once a core reset shows. Its
+        // acknowledge may have been lost to the reset, and a request left
+        // high would be served again on the reset state.
         APB_WAIT_ACKNOWLEDGE: begin
           if (acknowledge_sync) begin
             request <= 1'b0;
             prdata <= answer_rdata;
             error_held <= answer_error;
+            state <= APB_WAIT_RELEASE;
+          end else if (!ready_sync) begin
+            request <= 1'b0;
+            prdata <= '0;
+            error_held <= 1'b1;
             state <= APB_WAIT_RELEASE;
           end
         end

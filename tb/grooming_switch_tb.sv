@@ -130,6 +130,7 @@ module grooming_switch_tb;
   end
 
   always @(posedge core_clk) core_rise = $realtime;
+  always @(posedge apb_clk) apb_edges++;
 
   // bench state
   longint cycle = 0;
@@ -177,6 +178,11 @@ module grooming_switch_tb;
   // reset timing
   realtime core_released = 0;
   realtime answered_at = 0;
+  longint  apb_edges = 0;
+  longint  answered_edge = 0;
+  longint  asserted_edge = 0;
+  bit      watch_answers = 1'b0;
+  int      stray_answers = 0;
 
   // register images
   logic [31:0] sts_image [0:2*PORTS*SLOTS-1];
@@ -503,6 +509,7 @@ module grooming_switch_tb;
       end
     end
     answered_at = $realtime;
+    answered_edge = apb_edges + 1;
     read_data = apb_prdata;
     error = apb_pslverr;
     @(negedge apb_clk);
@@ -510,6 +517,14 @@ module grooming_switch_tb;
     apb_psel = 1'b0;
     apb_penable = 1'b0;
   endtask
+
+  // flag apb_pready outside an access phase
+  always @(negedge apb_clk) begin
+    if (watch_answers && apb_pready && !(apb_psel && apb_penable)) begin
+      stray_answers++;
+      fail("apb_pready high with no access in its access phase");
+    end
+  end
 
   task automatic apb_transfer(input bit write, input logic [11:0] address, input logic [31:0] data,
                               output logic [31:0] read_data, output bit error, output int waits);
@@ -731,6 +746,37 @@ module grooming_switch_tb;
     wait_core_ready();
   endtask
 
+  // Release core_rst_n 4 ns after the given number of core_clk edges, wait for A1 and return the apb_clk edge count
+  // there.
+  task automatic hold_core_reset(input int cycles, output longint ready_edge);
+    repeat (cycles) @(posedge core_clk);
+    #4 core_rst_n = 1'b1;
+    core_released = $realtime;
+    wait_core_ready();
+    ready_edge = apb_edges;
+  endtask
+
+  // An access in flight at a core reset is either answered as usual, before the core is ready again, or refused by
+  // the fifth apb_clk rising edge after the assertion. usual_error is the answer that the access gets without a reset.
+  function automatic bit judge_in_flight(string what, bit error, int waits, bit usual_error, longint ready_edge);
+    longint edge_number = answered_edge - asserted_edge;
+    if (waits < 0) return 1'b0;
+    if (edge_number <= 0) begin
+      fail($sformatf("%s was answered before the core reset, so it was not in flight", what));
+      return 1'b0;
+    end
+    if (error && !usual_error && edge_number > 5) begin
+      fail($sformatf("%s: PSLVERR on apb_clk edge %0d after the core reset, expected by edge 5", what, edge_number));
+      return 1'b0;
+    end
+    if (answered_edge > ready_edge) begin
+      if (error) fail($sformatf("%s: PSLVERR on apb_clk edge %0d after the core reset, after the core was ready again", what, edge_number));
+      else fail($sformatf("%s: OKAY on apb_clk edge %0d after the core reset, after the core was ready again", what, edge_number));
+      return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
   // Take both sides through reset with the stream stopped, so that the next test of a run starts as from power-on.
   // The core reset goes first, so that no egress byte is judged against the stopped stream.
   task automatic restart_bench();
@@ -775,6 +821,7 @@ module grooming_switch_tb;
   task automatic assert_core_reset(output realtime edge_e1);
     @(posedge apb_clk);
     #3 core_rst_n = 1'b0;
+    asserted_edge = apb_edges;
     edge_e1 = $realtime + APB_PERIOD - 3.0;
   endtask
 
@@ -1127,6 +1174,7 @@ module grooming_switch_tb;
     bit error;
     int waits;
     realtime reset_edge;
+    longint ready_edge;
 
     load_table("traffic", 0);
     run_registers("traffic");
@@ -1143,7 +1191,8 @@ module grooming_switch_tb;
       free_address -= 12'h004;
     end
 
-    // reset just after a write to the active page was presented, which then lands on the reset state
+    // Reset just after a write to the active page was launched. Page 1 is standby after the reset, so a write
+    // carried out on the reset state would be taken there.
     $display("%s: core reset with an access in flight in cycle %0d", test, cycle);
     @(negedge apb_clk);
     apb_setup(1'b1, free_address, 32'h00000201);
@@ -1152,53 +1201,43 @@ module grooming_switch_tb;
       begin
         @(posedge apb_clk);
         #5 core_rst_n = 1'b0;
-        repeat (30) @(posedge core_clk);
-        #4 core_rst_n = 1'b1;
-        core_released = $realtime;
+        asserted_edge = apb_edges;
+        hold_core_reset(30, ready_edge);
       end
     join
-    judge_access(1'b1, free_address, read_data, error, waits, 1'b0);
-    if (answered_at < core_released + real'(READY_EDGE) * period_ns) fail("the access in flight was answered before the core was ready");
+    judge_access(1'b1, free_address, read_data, error, waits, 1'b1);
+    void'(judge_in_flight("the write in flight", error, waits, 1'b1, ready_edge));
+    $display("%s: write in flight answered on apb_clk edge %0d after the core reset, PSLVERR %0d", test, answered_edge - asserted_edge,
+             error);
     expect_status(1'b0, 1'b0, 1'b0);
-    expect_register(free_address, 32'h00000201);
+    expect_register(free_address, 32'h0);
     expect_register(taken_address, 32'h0);
-    note_sts_write(free_address, 32'h00000201);
     check_sts_pages();
 
     // the reset clears the VT words that the map had loaded, and all others
     expect_register(vt_taken_address, 32'h0);
     check_vt_clear(17);
 
-    // a setup phase that ends on E1 is launched, waits for the core and writes after the clear
+    // a setup phase that ends on E1 is launched, so it is in flight and writes nothing after the clear
     apb_write(vt_address, 32'hA5A50F0F);
     $display("%s: core reset with a setup phase on its first edge in cycle %0d", test, cycle);
     assert_core_reset(reset_edge);
     fork
       access_with_setup_at(reset_edge, 1'b1, vt_flight_address, 32'h5A5AF0F0, read_data, error, waits);
-      begin
-        repeat (30) @(posedge core_clk);
-        #4 core_rst_n = 1'b1;
-        core_released = $realtime;
-      end
+      hold_core_reset(30, ready_edge);
     join
-    judge_access(1'b1, vt_flight_address, read_data, error, waits, 1'b0);
-    if (answered_at < core_released + real'(READY_EDGE) * period_ns) fail("the access launched on E1 was answered before the core was ready");
-    expect_register(vt_flight_address, 32'h5A5AF0F0);
+    void'(judge_in_flight("the VT write launched on E1", error, waits, 1'b0, ready_edge));
+    expect_register(vt_flight_address, 32'h0);
     expect_register(vt_address, 32'h0);
 
     // the same for an STS write
     assert_core_reset(reset_edge);
     fork
       access_with_setup_at(reset_edge, 1'b1, entry_address, 32'h00000302, read_data, error, waits);
-      begin
-        repeat (30) @(posedge core_clk);
-        #4 core_rst_n = 1'b1;
-        core_released = $realtime;
-      end
+      hold_core_reset(30, ready_edge);
     join
-    judge_access(1'b1, entry_address, read_data, error, waits, 1'b0);
-    if (answered_at < core_released + real'(READY_EDGE) * period_ns) fail("the access launched on E1 was answered before the core was ready");
-    expect_register(entry_address, 32'h00000302);
+    void'(judge_in_flight("the STS write launched on E1", error, waits, 1'b0, ready_edge));
+    expect_register(entry_address, 32'h0);
     expect_register(free_address, 32'h0);
     expect_register(vt_flight_address, 32'h0);
 
@@ -1638,6 +1677,169 @@ module grooming_switch_tb;
     expect_register(MISSED_COUNT_ADDRESS, 32'h0);
   endtask
 
+  // Return on the apb_clk falling edge before a rising edge that comes phase - 0.75 to phase + 0.75 ns after a core_clk
+  // rising edge. The two clocks drift by 7.14 ns an apb_clk cycle, so no window is more than nine edges away.
+  task automatic wait_apb_phase(input real phase);
+    forever begin
+      real offset;
+      @(negedge apb_clk);
+      offset = $realtime + APB_PERIOD / 2.0 - core_rise;
+      offset -= period_ns * $floor(offset / period_ns);
+      if (offset >= phase - 0.75 && offset < phase + 0.75) return;
+    end
+  endtask
+
+  // read a word after a core reset and count a wrong value or a refusal
+  task automatic expect_after_reset(input string where, input logic [11:0] address, input logic [31:0] expected, inout int faults);
+    logic [31:0] data;
+    bit error;
+    int waits;
+    apb_transfer(1'b0, address, 32'h0, data, error, waits);
+    if (waits >= 0 && !error && data == expected) return;
+    faults++;
+    if (error) fail($sformatf("%s: %h refused after the core reset, expected to read %h", where, address, expected));
+    else fail($sformatf("%s: %h reads %h after the core reset, expected %h", where, address, data, expected));
+  endtask
+
+  // Core resets under a write in flight, asserted 0.5 to 149.5 ns after its setup phase ended, in 1 ns steps, and
+  // held for 1 to 4 core_clk cycles. The writes take turns: a standby STS entry, a page 0 entry after a swap to
+  // page 1, and SWAP. The setup phase ends at one of three phases of core_clk, which moves on after every turn.
+  // A reset that comes after the core has carried out the write, but before the APB side has seen the
+  // acknowledge, gets the write refused, and the reset must undo it. That window ends where the answers change
+  // from refused to OKAY, so a second round repeats 50.5 to 109.5 ns with the turns moved on by one and three
+  // other phases, and the change must fall inside it.
+  task automatic run_core_reset_race();
+    localparam int STEPS = 150;
+    localparam int DENSE_FIRST = 50;
+    localparam int DENSE_STEPS = 60;
+    localparam int KINDS = 3;
+    localparam int PHASES = 3;
+    real phases [2][PHASES] = '{'{1.5, 5.5, 9.5}, '{3.5, 7.5, 11.5}};
+    string names [KINDS] = '{"standby write", "page 0 write", "SWAP"};
+    logic [11:0] standby_address = STS_PAGE1 + 12'(4 * (16 * 5 + 7));
+    logic [11:0] page0_address = STS_PAGE0 + 12'(4 * (16 * 2 + 9));
+    logic [11:0] probe_address = STS_PAGE1 + 12'(4 * (16 * 6 + 3));
+    int answered [KINDS];
+    int refused [KINDS];
+    int latest_edge [KINDS];
+    real last_refused [KINDS];
+    real first_answered [KINDS];
+    int wrong_answers = 0;
+    int effects = 0;
+
+    foreach (answered[kind]) begin
+      answered[kind] = 0;
+      refused[kind] = 0;
+      latest_edge[kind] = 0;
+      last_refused[kind] = -1.0;
+      first_answered[kind] = 1000.0;
+    end
+    watch_answers = 1'b1;
+
+    for (int iteration = 0; iteration < STEPS + DENSE_STEPS; iteration++) begin
+      int round = iteration < STEPS ? 0 : 1;
+      int step = round == 0 ? iteration : DENSE_FIRST + iteration - STEPS;
+      int kind = (step + round) % KINDS;
+      real phase = phases[round][(step / KINDS) % PHASES];
+      real delay = 0.5 + real'(step);
+      int hold = 1 + iteration % 4;
+      logic [31:0] value = {12'h000, 4'(step), 4'h0, 4'(step % SLOTS), 1'b0, 3'(step / KINDS), 1'b0, 3'd1};
+      logic [11:0] address = kind == 0 ? standby_address : kind == 1 ? page0_address : CONTROL_ADDRESS;
+      logic [31:0] data = kind == 2 ? 32'h1 : value;
+      string where = $sformatf("%s, core reset %0.1f ns after the setup phase for %0d cycles, phase %0.1f ns", names[kind], delay,
+                               hold, phase);
+      logic [31:0] read_data;
+      logic [31:0] status;
+      bit error;
+      int waits;
+      int polls = 0;
+      longint ready_edge;
+      longint edge_number;
+
+      // make page 0 standby
+      if (kind == 1) begin
+        apb_write(CONTROL_ADDRESS, 32'h1);
+        do begin
+          apb_read(STATUS_ADDRESS, status);
+          polls++;
+        end while (status[1] && polls < 20);
+        if (status[6:0] != 7'h01) fail($sformatf("%s: STATUS %h after the swap to page 1", where, status));
+      end
+
+      // launch the write and reset the core under it
+      wait_apb_phase(phase);
+      apb_setup(1'b1, address, data);
+      fork
+        apb_complete(read_data, error, waits);
+        begin
+          @(posedge apb_clk);
+          #(delay) core_rst_n = 1'b0;
+          asserted_edge = apb_edges;
+          hold_core_reset(hold, ready_edge);
+        end
+      join
+
+      // count the row that the answer took
+      edge_number = answered_edge - asserted_edge;
+      if (!judge_in_flight(where, error, waits, 1'b0, ready_edge)) begin
+        wrong_answers++;
+      end else if (error) begin
+        refused[kind]++;
+        last_refused[kind] = delay > last_refused[kind] ? delay : last_refused[kind];
+        if (edge_number > latest_edge[kind]) latest_edge[kind] = int'(edge_number);
+      end else begin
+        answered[kind]++;
+        first_answered[kind] = delay < first_answered[kind] ? delay : first_answered[kind];
+      end
+
+      // nothing of the write is left, and nothing follows it
+      case (kind)
+        0: begin
+          expect_after_reset(where, standby_address, 32'h0, effects);
+          expect_after_reset(where, standby_address, 32'h0, effects);
+        end
+        1: begin
+          expect_after_reset(where, STATUS_ADDRESS, 32'h0, effects);
+          expect_after_reset(where, page0_address, 32'h0, effects);
+        end
+        default: begin
+          expect_after_reset(where, STATUS_ADDRESS, 32'h0, effects);
+          apb_transfer(1'b1, probe_address, value, read_data, error, waits);
+          if (waits < 0 || error) begin
+            effects++;
+            fail($sformatf("%s: write to standby page 1 refused after the core reset", where));
+          end
+
+          // a swap taken on the reset state would have passed its page check by now
+          wait_cycle(cycle + 100);
+          expect_after_reset(where, STATUS_ADDRESS, 32'h0, effects);
+        end
+      endcase
+      if (iteration % 30 == 29) begin
+        $display("%s: round %0d up to %0.1f ns after the setup phase done in cycle %0d, %0d wrong answers, %0d effects after the reset",
+                 test, round, delay, cycle, wrong_answers, effects);
+      end
+    end
+    watch_answers = 1'b0;
+
+    // the change from refused to OKAY must lie inside the second round
+    for (int kind = 0; kind < KINDS; kind++) begin
+      $display("%s: %s: %0d answered as usual from %0.1f ns, %0d refused by apb_clk edge %0d up to %0.1f ns", test, names[kind],
+               answered[kind], first_answered[kind], refused[kind], latest_edge[kind], last_refused[kind]);
+      if (answered[kind] == 0 || refused[kind] == 0) begin
+        fail($sformatf("the %s sweep did not see both answers", names[kind]));
+      end else if (first_answered[kind] < real'(DENSE_FIRST) || last_refused[kind] > real'(DENSE_FIRST + DENSE_STEPS)) begin
+        fail($sformatf("the %s answers change outside the second round", names[kind]));
+      end
+    end
+    $display("%s: %0d resets: %0d writes answered as usual, %0d refused by the reset", test, STEPS + DENSE_STEPS,
+             answered[0] + answered[1] + answered[2], refused[0] + refused[1] + refused[2]);
+    $display("%s: %0d wrong answers, %0d effects after the reset, %0d answers with no access", test, wrong_answers, effects,
+             stray_answers);
+    expect_status(1'b0, 1'b0, 1'b0);
+    expect_register(MISSED_COUNT_ADDRESS, 32'h0);
+  endtask
+
   // Refused STS-3c and STS-12c pages, then a page whose STS-12c has a source slot field and whose ignored member
   // entries reuse live VT indices, with traffic.
   task automatic run_concatenation();
@@ -1709,6 +1911,7 @@ module grooming_switch_tb;
       "rotation": return 160000;
       "vt_reset": return 60000;
       "apb_reset_race": return 30000;
+      "core_reset_race": return 110000;
       "silent_port": return 24000;
       default: return 16000;
     endcase
@@ -1763,6 +1966,7 @@ module grooming_switch_tb;
         "back_to_back": run_back_to_back();
         "vt_reset": run_vt_reset();
         "apb_reset_race": run_apb_reset_race();
+        "core_reset_race": run_core_reset_race();
         "concatenation": run_concatenation();
         "silent_port": run_silent_port();
         default: fail($sformatf("unknown test %s", test));

@@ -52,9 +52,16 @@ def bench_files(design, parameters):
     sys.exit(1)
 
 
-def build(design, jobs, parameters, added):
+def design_files(design, rtl):
+    """The design's files, those under rtl/ taken from the folder rtl when it is given."""
+    if not rtl:
+        return [ROOT / name for name in design["files"]]
+    return [ROOT / rtl / Path(name).relative_to("rtl") if name.startswith("rtl/") else ROOT / name for name in design["files"]]
+
+
+def build(design, jobs, parameters, added, rtl):
     bench = design["bench"]
-    sources = [ROOT / name for name in design["files"]] + [ROOT / MACRO_MODEL] + bench_files(design, parameters) + [ROOT / name for name in added]
+    sources = design_files(design, rtl) + [ROOT / MACRO_MODEL] + bench_files(design, parameters) + [ROOT / name for name in added]
     command = ["verilator", "--binary", "--timing", "--timescale", bench.get("timescale", "1ns/1ps"),
                "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-UNOPTFLAT", "-Wno-MODDUP", "-Wno-TIMESCALEMOD", "-Wno-ZERODLY",
                "-DFUNCTIONAL", "-DUNIT_DELAY=", "--x-initial", "unique", "--x-assign", "unique",
@@ -114,6 +121,7 @@ def main():
     parser.add_argument("--param", action="append", default=[], metavar="NAME=VALUE", help="parameter of the design instance")
     parser.add_argument("--add", action="append", default=[], metavar="FILE", help="one more source file for this build")
     parser.add_argument("--cases", metavar="DIR", help="case folder, default tests/cases")
+    parser.add_argument("--rtl", metavar="DIR", help="folder that replaces rtl/ for the design's files")
     parser.add_argument("--run", action="append", metavar="PLUSARGS", help="run these plusargs instead of the design's entries")
     parser.add_argument("--expect", action="append", default=[], metavar="NAME=VALUE",
                         help="figure that some run must print with exactly this value")
@@ -124,7 +132,7 @@ def main():
     design = json.loads((ROOT / "design.json").read_text())
     BUILD.mkdir(parents=True, exist_ok=True)
     if not arguments.no_build:
-        build(design, arguments.jobs, arguments.param, arguments.add)
+        build(design, arguments.jobs, arguments.param, arguments.add, arguments.rtl)
     entries = arguments.run or design["bench"]["plusargs"]
     runs = pick(entries, arguments.only) if arguments.only else entries
     cases = (ROOT / arguments.cases).resolve() if arguments.cases else None
