@@ -2,33 +2,39 @@
 
 set flow_dir [file dirname [info script]]
 source $flow_dir/settings.tcl
+set_thread_count $::env(VIEW_THREADS)
+set view_dir $::env(VIEW_DIR)
+file mkdir $view_dir
 
-# Read the routed layout at one corner
-# Each corner's timing view is written in a session of its own, because with
-# several corners loaded the fast view takes the slow corner's delays.
-set corner $::env(VIEW_CORNER)
-foreach lib $::env(VIEW_LIB_FILES) {
-  read_liberty $lib
-}
-read_db $::env(LAYOUT_DIR)/6_final.odb
-read_sdc $::env(FUNC_SDC_FILE)
-source $::env(PLATFORM_DIR)/setRC.tcl
-set_propagated_clock [all_clocks]
-read_spef $::env(LAYOUT_DIR)/6_final.spef
+if {$::env(VIEW_PART) eq "abstract"} {
+  # Write the abstract and both netlists
+  read_db $::env(LAYOUT_DIR)/6_final.odb
+  write_abstract_lef -bloat_occupied_layers $::env(VIEW_RAW_LEF)
+  puts "Wrote $::env(VIEW_RAW_LEF)"
+  set removed [concat $::env(FILL_CELLS) $::env(TAP_CELL_NAME)]
+  write_verilog -remove_cells $removed $view_dir/grooming_switch.v
+  write_verilog -include_pwr_gnd -remove_cells $removed $view_dir/grooming_switch_pg.v
+  puts "Wrote $view_dir/grooming_switch.v and $view_dir/grooming_switch_pg.v"
+} else {
+  # Read the routed layout and its extraction at one corner
+  # Each corner's timing view is written in a session of its own, because with
+  # several corners loaded the fast view takes the slow corner's delays.
+  set corner $::env(VIEW_CORNER)
+  foreach lib $::env(VIEW_LIB_FILES) {
+    read_liberty $lib
+  }
+  read_db $::env(LAYOUT_DIR)/6_final.odb
+  read_spef $::env(VIEW_SPEF)
 
-# Drive the clock ports ideally
-# The driving cell of the constraints would otherwise count into every arc of
-# the view, and the chip's clock tree drives these ports.
-set_drive 0 [get_ports {core_clk apb_clk}]
+  # Time the functional mode on the built tree
+  # The constraints are read without their set_driving_cell lines, because a
+  # driving cell counts into every arc of the view, those of the clock ports too.
+  set ::clock_tree_built 1
+  read_sdc $::env(VIEW_MODEL_SDC)
+  set_propagated_clock [all_clocks]
 
-# Write the timing view
-file mkdir $::env(VIEW_DIR)
-write_timing_model -library_name grooming_switch_$corner -cell_name grooming_switch \
-  $::env(VIEW_DIR)/grooming_switch_$corner.lib
-puts "Wrote $::env(VIEW_DIR)/grooming_switch_$corner.lib"
-
-# Write the abstract once, with the slow corner
-if {$corner eq "ss_100C_1v60"} {
-  write_abstract_lef $::env(VIEW_DIR)/grooming_switch.lef
-  puts "Wrote $::env(VIEW_DIR)/grooming_switch.lef"
+  # Write the timing view
+  write_timing_model -library_name grooming_switch_$corner -cell_name grooming_switch \
+    $view_dir/grooming_switch_$corner.lib
+  puts "Wrote $view_dir/grooming_switch_$corner.lib"
 }
