@@ -10,8 +10,10 @@ from pathlib import Path
 CHAINS = 8
 BUFFER = re.compile(r"sky130_fd_sc_hd__(buf|clkbuf|dlygate|dlymetal|clkdlybuf|bufbuf)\w*$")
 INVERTER = re.compile(r"sky130_fd_sc_hd__(inv|clkinv|bufinv)\w*$")
-# The layout gates each scan_out with scan_mode, which is 1 while shifting
+# The layout gates each scan_out with scan_mode, which is 1 while shifting.
+# Timing repair may rebuild that gate as an AND or as a NAND and an inverter.
 SCAN_OUT_GATE = re.compile(r"sky130_fd_sc_hd__and2_\w+$")
+SCAN_OUT_NAND = re.compile(r"sky130_fd_sc_hd__nand2_\w+$")
 SCAN_FLOP = re.compile(r"sky130_fd_sc_hd__s\w*df\w*$")
 PLAIN_FLOP = re.compile(r"sky130_fd_sc_hd__e?df\w*$")
 INSTANCE = re.compile(r"^\s*(sky130_\w+)\s+(\\\S+|\w+)\s*\((.*?)\);", re.S | re.M)
@@ -48,6 +50,24 @@ class Netlist:
     def of_master(self, pattern):
         return [name for name, master in self.masters.items() if pattern.match(master)]
 
+    def drives_scan_out(self, net, seen=None):
+        """Whether a net reaches a scan_out port through buffers, inverters and assigns alone."""
+        # Timing repair may rebuild and rename the scan_out gate, so the gate is
+        # known by the port that it drives rather than by its name.
+        seen = set() if seen is None else seen
+        if net in seen:
+            return False
+        seen.add(net)
+        if re.fullmatch(r"scan_out\[\d+\]", net):
+            return True
+        for name, pin in self.loads.get(net, []):
+            master = self.masters[name]
+            if pin == "A" and (BUFFER.match(master) or INVERTER.match(master)):
+                output = self.pins[name].get("X", self.pins[name].get("Y"))
+                if output and self.drives_scan_out(output, seen):
+                    return True
+        return any(self.drives_scan_out(alias, seen) for alias in self.aliases.get(net, []))
+
     def successors(self, net, inverted=False, seen=None):
         """Scan inputs and scan outputs that a net reaches through buffers, inverters, scan_out gates and assigns."""
         seen = set() if seen is None else seen
@@ -66,8 +86,12 @@ class Netlist:
                 found += self.successors(self.pins[name]["X"], inverted, seen)
             elif pin == "A" and INVERTER.match(master) and "Y" in self.pins[name]:
                 found += self.successors(self.pins[name]["Y"], not inverted, seen)
-            elif pin == "A" and SCAN_OUT_GATE.match(master) and name.startswith("scan_out_gate_") and "X" in self.pins[name]:
+            elif pin in ("A", "B") and SCAN_OUT_GATE.match(master) and "X" in self.pins[name] \
+                    and self.drives_scan_out(self.pins[name]["X"]):
                 found += self.successors(self.pins[name]["X"], inverted, seen)
+            elif pin in ("A", "B") and SCAN_OUT_NAND.match(master) and "Y" in self.pins[name] \
+                    and self.drives_scan_out(self.pins[name]["Y"]):
+                found += self.successors(self.pins[name]["Y"], not inverted, seen)
         for alias in self.aliases.get(net, []):
             found += self.successors(alias, inverted, seen)
         return found
