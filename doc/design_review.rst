@@ -209,27 +209,104 @@ stood before the fix.
        integration notes state it.
      - ``silent_port``, ``markers``
 
-Changes after the review
-========================
+Review of the later changes
+==========================
 
-Two later changes touch the plan. They were made from run results and have
-not had a review of their own.
+Four changes made after the review, and the floorplan changes that came with
+the layout's closure, were reviewed together from the requirements and the
+specification: VT_CAPACITY 8, the VT map macros at the west edge (now both
+unflipped), the clear of the VT pages after a core reset, the 15-cycle
+refusal window after an APB reset, and the placement, pin, constraint and
+extraction changes of the closure (run record Floorplan and placement). The
+review worked cases through them and found the faults below. The reset
+windows of the two reset changes, the area taken by the new clearances and
+the port budgets held.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 40 30
+   :widths: 4 34 8 34 20
 
-   * - Change
-     - Reason
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
      - Covered by
-   * - VT_CAPACITY is 8, not the planned 12
-     - the rule of the plan: every value from 8 to 16 synthesized above
-       37,000 cells, and 8 is nearest (run record VT capacity)
-     - every testbench run, which reads VT_CAPACITY from ID. At 8 the
-       same-bank run can no longer tell a scheduler that grants one request
-       a bank a cycle from one that grants two, since port 1 alone gives 12
-       slots a window
-   * - the VT map macros stand at the west edge of the middle band
-     - placed mid-band they split the write and coarse-read channel, and
-       global routing overflowed by 6,921 tracks
-     - global-route overflow of every layout run
+   * - L1
+     - The routing stage now stops on any overflow of the derated capacity,
+       and every trial of the new floorplan then stopped there, with 16 to 174
+       tracks of overflow at the notch corner and in the STS map.
+     - serious
+     - Fixed at the causes that the trials found: the egress pins spread
+       along the east edge, rows clear of the notch, a soft ring round the
+       macros, the STS map registers padded, the placer's buffers taken out,
+       crowded cells spread after the antenna repair, the map macro's east
+       edge on a gcell boundary, and met1 and met2 derated by the pin access
+       that the routed layout measured (0.2) in place of 0.45 and 0.35. With
+       the earlier derating the best of seven placements kept 4 tracks.
+     - the routing stage's overflow check, run records Floorplan and
+       placement and Layout gates
+   * - L2
+     - A core reset that asserts after the core has carried out an access but
+       before the APB side has seen its acknowledge (a window of up to one
+       apb_clk cycle) left the request high, and the core served it again on
+       the reset state: a standby write came back after the reset, a legal
+       write got PSLVERR and a SWAP left page 1 active.
+     - serious
+     - The APB side ends a waiting access with PSLVERR once its synchronized
+       core-ready flag falls, and withdraws the request while the core is in
+       reset. An access in flight at a core reset has no effect after the
+       reset, and the interface specification gives its two answers.
+     - ``core_reset_race`` (run record Core reset race)
+   * - L3
+     - With the constraints' slew limit at 1.5 ns, sign-off holds the SRAM
+       inputs to 1.5 ns only, three times the 0.5 ns of the macro's view, and
+       the written reason of the macro-pin exception still said 0.5 ns.
+     - moderate
+     - The flow's run-time copy of the macro view holds every data and
+       control input to 0.5 ns, and the final timing report of the layout
+       stops on any limit violation, those pins included. The reason is
+       rewritten. The clock pins are held by sign-off's clock-slew check.
+     - final timing report of the layout (limits at every mode and corner)
+   * - L4
+     - The egress output registers stood up to 1.8 mm from their pins,
+       against the rule that every data port has a register beside its pin,
+       and the specification still placed the reorder buffers and the STS
+       map in the east region, which the layout no longer does.
+     - moderate
+     - Each egress port's eleven output registers are held within 60 um of
+       the east edge beside its pins. The specification's floorplan section
+       now describes the reorder buffers beside the crossbar and gives the
+       reason.
+     - floorplan check (egress registers, with a failing mutant)
+   * - L5
+     - The rule that set VT_CAPACITY (the value whose cell count is nearest
+       the estimate of 37,000 cells) can only return 8, because every value
+       synthesized above the estimate, which was made at 12. A map with 12
+       VT-groomed STS-1s fails the page check.
+     - moderate
+     - None in the design. 8 lies in the accepted range of 8 to 16, and the
+       RTL meets both rebank results at 12 and 16 (run record Rebank
+       capacities). Laying out 12 would cost about 1,500 cells and no limit
+       rules it out, so the choice is listed as open in the README for the
+       owner.
+     - ``make rebank`` at 12 and 16
+   * - L6
+     - The review table, the README and a settings comment no longer matched
+       the changes (missing rows, a byte-identical claim, 5 m of wire
+       against 6.3 m routed).
+     - minor
+     - Texts updated.
+     - this table, the README
+   * - L7
+     - No check held the orientation of the VT map macros.
+     - minor
+     - The floorplan check expects both unflipped.
+     - floorplan check, with a failing mutant
+   * - L8
+     - The stated reason for unflipping the east VT macro (less overflow)
+       was not borne out by a like-for-like pair of trials, which lay within
+       the placement's spread from one seed to the next.
+     - minor
+     - The reason is now the data flow alone: the lookup port's side pins
+       face the address generator. No overflow gain is claimed.
+     - floorplan check

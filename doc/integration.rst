@@ -2,17 +2,111 @@
 Integration notes
 =================
 
-You place ``grooming_switch`` as one hard block. ``make views`` writes what
-chip integration takes into ``build/views``: the GDS, the abstract LEF, a
-timing view for each of ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95, the
-routed netlist, its extracted parasitics and the constraints of both modes.
+You place ``grooming_switch`` as one hard block. After ``make layout``,
+``make views`` builds everything that chip integration takes from the routed
+database in ``build/layout`` into ``build/views``, and checks it.
+
+Views
+=====
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - View
+     - Corner
+     - Rests on
+   * - ``grooming_switch.gds``
+     - layout
+     - --
+     - the routed DEF merged with the kit's cell and SRAM layouts
+   * - ``grooming_switch.lef``
+     - abstract
+     - --
+     - the routed database, with the obstructions cut at the notch
+   * - ``grooming_switch_ss_100C_1v60.lib``
+     - timing view, functional mode
+     - ss_100C_1v60
+     - the slow cell Liberty, the SRAM's typical view, the slow parasitics
+   * - ``grooming_switch_tt_025C_1v80.lib``
+     - timing view, functional mode
+     - tt_025C_1v80
+     - the typical cell Liberty, the SRAM's typical view, the typical
+       parasitics
+   * - ``grooming_switch_ff_n40C_1v95.lib``
+     - timing view, functional mode
+     - ff_n40C_1v95
+     - the fast cell Liberty, the SRAM's typical view, the fast parasitics
+   * - ``grooming_switch_ss_100C_1v60.spef``,
+       ``grooming_switch_tt_025C_1v80.spef``,
+       ``grooming_switch_ff_n40C_1v95.spef``
+     - parasitics
+     - one each
+     - the layout's extraction of the corner, as sign-off extracts: the
+       PDK's OpenRCX rules for the maximum, nominal and minimum corner
+       (``rules.openrcx.sky130A.{max,nom,min}.calibre``) and the sky130A cut
+       resistances of the layout settings
+   * - ``grooming_switch.v``, ``grooming_switch_pg.v``
+     - routed netlist, without and with supply pins
+     - --
+     - the routed database, without fill, decap and tap cells
+   * - ``grooming_switch_func.sdc``, ``grooming_switch_shift.sdc``
+     - constraints of each mode
+     - all three
+     - the block's constraints, with the port budgets tied to one register
+       of the routed clock tree
+   * - ``clock_arrival_func.rpt``, ``clock_arrival_shift.rpt``
+     - clock arrival at the registers
+     - all three
+     - the netlist, the three SPEF files and the constraints above
+
+Each timing view is written in a session of its own with one corner loaded,
+because with several corners loaded the fast view takes the slow corner's
+delays. The views are written from the functional constraints without their
+``set_driving_cell`` lines, so that an arc holds the block's own delay and no
+driver of the constraints. They carry the block's clock tree in their arcs.
+The 5% derates of the constraints widen their setup and hold checks at the
+inputs, and their clock-to-output arcs carry no derate.
+
+No port path passes through an SRAM macro, so the timing views do not depend
+on the macros' timing view. Paths inside the block that do, timed with the
+netlist, the SPEF and the SDC, rest on the macros' typical view, which stands
+in at every corner with a 10% derate. Those figures are estimates.
+
+The two SDC files read on their own. Each is the mode's constraints with the
+shared file inlined, the clocks propagated and the mean clock arrival, which
+the source constraints take from a helper of the sign-off tool, fixed to the
+clock pin of the register that lies nearest the mean at all three corners. Read a file with
+the routed netlist and the SPEF of the corner that you time.
+
+``make views`` ends with ``scripts/check_views.py``, which must print ``VIEWS
+CHECK PASS``. It reads the abstract in OpenROAD and finds no warning, no pin
+and no obstruction in the notch on any layer, every signal pin on its edge and
+the rest of the outline obstructed on every routing layer. It reads each SDC
+alone in OpenSTA with the netlist and each corner's Liberty without a warning,
+and finds no sourced file, no installed file and no helper call in it. It
+also checks that the netlists hold no fill or tap cells, that only
+``grooming_switch_pg.v`` connects supplies, and that the longest arc of the
+timing views and the net capacitance of the SPEF files fall from the slow to
+the fast corner. ``make check_views_bad`` runs the same check on the abstract
+before its notch is cut and on ``constraints/func.sdc``, and passes only when
+the check fails on the notch and on the installed file.
 
 Outline and pins
 ================
 
-The block is 2,901.22 x 1,939.36 um with a notch of 580.52 x 647.36 um at
-its north-east corner, a keep-out on every layer for the line interface's
-clock-synthesis PLL. Nothing of the block lies in the notch.
+The block is 2,901.22 x 1,939.36 um with a notch of 580.52 x 647.36 um at its
+north-east corner (x from 2,320.70 um, y from 1,292.00 um), a keep-out for the
+line interface's clock-synthesis PLL. Nothing of the block lies in the notch.
+
+The sky130 technology LEF defines no OVERLAP layer, and OpenROAD drops every
+obstruction of a macro that names an unknown layer (ODB-0176). The abstract
+therefore has no OVERLAP outline. Its ``SIZE`` is the bounding box, and the
+notch is the part of it without any pin or obstruction on any layer. Outside
+the notch, nwell, pwell and li1 to met5 are obstructed over the whole block,
+except for the openings in front of the supply straps (see Power). A tool that takes
+the block's footprint from its size sees the notch as occupied, so place the
+PLL there yourself and fix it.
 
 .. list-table::
    :header-rows: 1
@@ -27,43 +121,163 @@ clock-synthesis PLL. Nothing of the block lies in the notch.
    * - south
      - APB, ``scan_en``, ``scan_mode``, ``scan_in``, ``scan_out``
 
-Signals use met1 to met4 and the power grid met4 and met5. The supplies
-VPWR and VGND are 35 met5 straps each across the block, which you join from
-above. Fed over all of them, the block's static drop was 0.05% on each rail
-at 133 mW (second sign-off run, layout of commit 63b5390, typical corner, macros at
-their listed estimate). The block and the chip grid share the limit of 3% of
-the supply, because their drops add, so the chip grid may use what the block
-leaves, and the block's own figure grows where fewer straps are fed.
+Signal pins are on met3 at the west and east edges and on met2 at the south
+edge. Signals use met1 to met4 inside the block.
+
+Power
+=====
+
+The supplies VPWR and VGND are the block's met5 straps, 35 of each, which run
+east to west. They start 5.06 um inside the west edge. Below the notch (23 of
+VPWR, 24 of VGND) they end about 5.06 um inside the east edge, and above it
+they end 1.6 um short of the notch. sky130 has no metal above met5, so the
+chip grid can join the straps only at their ends, on met5: at the west edge
+for all of them and at the east edge for those below the notch. The abstract
+leaves met5 open between each strap end and the outline for these joins.
+
+Sign-off measured a static drop of 0.054% of the supply on each rail at
+133.56 mW, at the typical corner with every macro at its listed 5 mW and the
+grid fed over all 35 straps of each rail (run record Sign-off from a clean
+clone, commit 46e00d9). The block and the chip grid share the limit of 3% of
+the supply, because their drops add, so the block uses 1.8% of that limit
+and the chip grid may use the rest. Fed at the strap ends only, the block
+drops more than this.
+
+Metal fill and the density rules are left to the chip. The block holds no
+metal fill, and its DRC ran without the density rules, so run the fill and
+the density checks over the block's area at chip level.
 
 Clocks and timing
 =================
 
-core_clk runs at 77.76 MHz (12.86 ns) and apb_clk at 50 MHz, asynchronous to
-it. The port budgets are ingress inputs 5.8 ns, egress outputs 6.4 ns and APB
-8 ns in and out, counted from the mean clock arrival at the block's
-registers, with a ``sky130_fd_sc_hd__buf_4`` driving each input and 20 fF on
-each output. The block's clock tree is about 4 ns deep at ss_100C_1v60, and
-the timing views carry it in their arcs. The macros have a typical timing
-view only, so every figure through a macro is an estimate with a 10% derate.
+core_clk runs at 77.76 MHz (12.86 ns) and apb_clk at 50 MHz (20 ns),
+asynchronous to it. In shift mode both run at 25 MHz (40 ns). Every port
+belongs to one clock domain, and the block synchronizes only the APB handshake
+and the resets inside. Drive every other input from logic on its clock, and
+read every output with logic on its clock.
 
-Test
-====
+.. list-table::
+   :header-rows: 1
 
-``scan_en`` and ``scan_mode`` are 0 in functional mode. In shift mode both
-are 1, both clocks run at 25 MHz, and eight chains are open from
-``scan_in[k]`` to ``scan_out[k]``: chains 0 to 6 on core_clk (1,167 or 1,168
-flip-flops each) and chain 7 on apb_clk (138). Every chain ends on a flip-flop
-with a reset, so ``scan_out`` is known from reset on in functional mode.
+   * - Ports
+     - Clock
+     - Budget, functional mode
+     - Budget, shift mode
+   * - ``ing_data``, ``ing_row``, ``ing_spe``, ``ing_mfr``
+     - core_clk
+     - input 5.8 ns
+     - input 20 ns
+   * - ``egr_data``, ``egr_row``, ``egr_spe``, ``egr_mfr``
+     - core_clk
+     - output 6.4 ns
+     - output 20 ns
+   * - ``apb_psel``, ``apb_penable``, ``apb_pwrite``, ``apb_paddr``,
+       ``apb_pwdata``
+     - apb_clk
+     - input 8.0 ns
+     - input 20 ns
+   * - ``apb_prdata``, ``apb_pready``, ``apb_pslverr``
+     - apb_clk
+     - output 8.0 ns
+     - output 20 ns
+   * - ``scan_in[6:0]``, ``scan_out[6:0]``
+     - core_clk
+     - 6.43 ns each way
+     - 20 ns each way
+   * - ``scan_in[7]``, ``scan_out[7]``
+     - apb_clk
+     - 10.0 ns each way
+     - 20 ns each way
+   * - ``core_rst_n``
+     - core_clk
+     - asynchronous, at most 12.86 ns to its synchronizer
+     - input 20 ns
+   * - ``apb_rst_n``
+     - apb_clk
+     - asynchronous, at most 12.86 ns to its synchronizer
+     - input 20 ns
+   * - ``scan_en``, ``scan_mode``
+     - --
+     - held at 0
+     - held at 1
+
+A budget is the time that the logic outside the block takes. An input may
+arrive at its pin up to its budget after the clock edge, and an output must
+reach the logic outside its budget ahead of the next edge. Both count from the
+edge as it arrives on average at the block's registers, which is the edge at
+the clock pin plus the mean insertion delay below. The least budget of every
+port is 0 ns, which the hold checks rest on. The constraints drive each input
+with a ``sky130_fd_sc_hd__buf_4`` and load each output with 20 fF.
+
+The insertion delay and port skew below were measured by ``make views`` on the
+routed database of commit c2b070a, with the SPEF files of the views. The port
+skew is the largest distance of a register on a port path from the mean. It
+must stay within 0.5 ns on core_clk and 0.6 ns on apb_clk, the sign-off rule
+for a block with macros (3% of the period, at least 0.5 ns).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - Mean insertion delay
+     - Port skew
+   * - core_clk
+     - ss_100C_1v60
+     - 3.343 ns
+     - 0.159 ns
+   * - core_clk
+     - tt_025C_1v80
+     - 1.870 ns
+     - 0.075 ns
+   * - core_clk
+     - ff_n40C_1v95
+     - 1.251 ns
+     - 0.051 ns
+   * - apb_clk
+     - ss_100C_1v60
+     - 1.091 ns
+     - 0.034 ns
+   * - apb_clk
+     - tt_025C_1v80
+     - 0.633 ns
+     - 0.021 ns
+   * - apb_clk
+     - ff_n40C_1v95
+     - 0.434 ns
+     - 0.017 ns
+
+The table gives the functional mode. Shift mode, whose port paths include the
+scan ports, has the same insertion delays and a port skew of 0.169 ns on
+core_clk at ss_100C_1v60 (``clock_arrival_shift.rpt``). The register that each
+SDC names lies within 2 ps of the mean of either clock at every corner.
 
 Resets
 ======
 
-Both resets are asserted asynchronously and released through synchronizers
-inside the block. After ``core_rst_n`` is released, the block clears both VT
-map pages and refuses APB accesses with PSLVERR for about 3.4 us, and after
-``apb_rst_n`` it refuses them for 15 apb_clk cycles. Boot software must
-allow for both, or retry a refused access. The exact windows are given in the
-Grooming Switch Interface Specification, section Resets.
+Both resets are asserted asynchronously and released through two-flop
+synchronizers inside the block, ``core_rst_n`` on core_clk and ``apb_rst_n``
+on apb_clk. In functional mode only its synchronizer reads each reset pin, so
+a reset may come from any domain and be released at any time. Its path to the
+synchronizer is bounded to 12.86 ns and has no hold check. In shift mode
+(``scan_mode`` at 1) the synchronizers are bypassed and the reset pins reach
+the flip-flops directly, so during test drive ``core_rst_n`` from core_clk
+and ``apb_rst_n`` from apb_clk, within their 20 ns budgets.
+
+After ``core_rst_n`` is released, the block clears both VT map pages and
+refuses APB accesses with PSLVERR for about 3.4 us, and after ``apb_rst_n`` it
+refuses them for 15 apb_clk cycles. Boot software must allow for both, or
+retry a refused access. The exact windows are given in the Grooming Switch
+Interface Specification, section Resets.
+
+Test
+====
+
+``scan_en`` and ``scan_mode`` are 0 in functional mode, and ``scan_out`` is
+then 0. In shift mode both are 1, both clocks run at 25 MHz, and eight chains
+are open from ``scan_in[k]`` to ``scan_out[k]``: chains 0 to 6 on core_clk
+(1,167 or 1,168 flip-flops each) and chain 7 on apb_clk (138). Every chain ends
+on a flip-flop with a reset.
 
 Frame reference
 ===============
@@ -73,3 +287,11 @@ The framer of port 0 must deliver markers whenever the block is to carry
 traffic, also while its line is down, because after a core reset the block
 stays silent until port 0 shows a multiframe marker. The markers of the
 other ports are only compared with it.
+
+What was not checked
+====================
+
+The timing views have not been compared with flat timing of the block at a
+chip top. The drop with the grid joined at the strap ends only has not been
+analyzed. ``make views`` copies the GDS of the layout and does not run DRC or
+LVS on it again. Those ran in sign-off.

@@ -644,16 +644,18 @@ to the outer ones.
 Placement
 ---------
 
-The logic takes about 0.5 mm\ :sup:`2` of cells and about 6 m of routed wire,
-and the derated met1 to met4 tracks carry about 4 um of wire per um\ :sup:`2`
-of the band. Placement therefore aims at a density of 0.32, which spreads the
-logic over about 1.6 mm\ :sup:`2`, and its routability pass keeps the demand
-at 0.8 of the derated capacity, because the clock tree and the repairs add
-wires after placement. The STS map registers carry two sites of padding on
-either side. They hold the densest horizontal wiring of the die, and at the
-common density they overflowed the gcells at the met4 straps among them.
-Global routing must end with no overflow against the derated capacity, or
-the routing stage stops.
+The logic takes about 0.5 mm\ :sup:`2` of cells and about 6.4 m of routed wire.
+Placement aims at a density of 0.32, which spreads the logic over about
+1.6 mm\ :sup:`2`, and its routability pass keeps the demand at 0.8 of the
+derated capacity, because the clock tree and the repairs add wires after
+placement. The router keeps 20% of the met1 and met2 tracks free for pin
+access and 10% of met3 and met4 for the grid's via stacks. The STS map
+registers carry two sites of padding on either side, because they hold the
+densest horizontal wiring of the die and a flip-flop blocks two met1 tracks
+over most of its width. After the antenna repair the cells of any gcell that
+still overflows get more room and are legalized again. Global routing must
+end with no overflow against the derated capacity, or the routing stage
+stops.
 
 Pins
 ----

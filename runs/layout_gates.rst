@@ -42,8 +42,35 @@ Routing stage
    * - signal layers cut to met1 to met3
      - failed at once, because the macro pins lie on met4 (GRT-0029)
 
-The stage fails on a layout that can't be routed, but the routability check
-itself has not been seen to fail, since global routing stops first on every
-bad input tried. The derated overflow is not a gate, so a routing that passes
-can still hold overflow against the derated capacity (800 tracks on the
-signed-off layout).
+Those trials ran before the stage checked the derated overflow. The routing
+stage now brings the global routes up to date after the antenna repair and
+the spreading of crowded cells, and stops on any overflow against the derated
+capacity before anything is saved (``tools/route_checks.tcl``). It was seen
+to fail on the placement of this flow routed with the earlier derating of
+met1 and met2 (0.45 and 0.35), which left 7 tracks:
+
+.. code-block:: text
+
+   Global routes: 7 tracks of overflow on 7 gcell edges
+   Error: route.tcl, 108 global routes overflow the derated capacity by 7 tracks
+
+Over the trials of the run record Floorplan and placement it stopped the last
+run in 54 trial folders, with 1 to 9,074 tracks. On the layout of this flow it passes with 0 tracks.
+The routability check behind it has still not been seen to fail on its own.
+
+Final timing
+============
+
+The final stage times each mode at each corner on OpenROAD's extraction and
+stops on any setup or hold miss or limit violation. Its hold repair was seen
+to act on a trial layout with 0.059 ns of hold against a margin raised to
+0.1 ns for the trial (run record Extraction and timing at each corner). The
+stop was seen to fail on the routed layout of commit 46e00d9 timed with a copy
+of the functional constraints whose core_clk period was cut to 10 ns:
+
+.. code-block:: text
+
+   Slack of func at ss: setup WNS -1.308 TNS -572.861, hold WNS 0.217 TNS 0.000
+   Error: report.tcl, 56 final layout misses in func at ss: setup -1.308, hold 0.217, 0 limit violations
+
+With the real constraints every layout that reached it met its figures.

@@ -176,3 +176,58 @@ ran on, and the record that explains it.
      - --
      - --
      - Layout gates
+   * - trials-placement
+     - 2e139e9 to 2590098 (scratch copies)
+     - placement to global route, 85 trial folders of floorplan and placement
+     - +2.247 to -3.796 (placement)
+     - --
+     - --
+     - 0 to 20,000 gcells (derated)
+     - --
+     - 43,414 to 79,422 placed
+     - --
+     - Floorplan and placement
+   * - rc-compare
+     - 46e00d9 layout
+     - extraction and timing of one routed layout, flow against sign-off
+     - 1.346 (flow) / 1.552 (OpenRCX)
+     - 0
+     - +0.062 (one session a mode and corner)
+     - --
+     - --
+     - --
+     - --
+     - Extraction and timing at each corner
+   * - layout-7
+     - 2590098 (work tree of c2b070a)
+     - make layout to GDS and final timing at every mode and corner
+     - +2.115
+     - 0
+     - +0.082 (ff, after 78 hold buffers)
+     - 0 (derated)
+     - 0 router violations
+     - 38,222 synthesized, 47,493 final
+     - --
+     - Floorplan and placement
+   * - core-reset-race
+     - c2b070a
+     - testbench on the RTL before and after the fix
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - Core reset race
+   * - rebank
+     - 3ceca2d
+     - make rebank, RTL at VT_CAPACITY 12 and 16
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - Rebank capacities
