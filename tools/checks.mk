@@ -73,6 +73,10 @@ SCAN_DEF = $(LAYOUT_DIR)/$(SCAN_STAGE).def
 SCAN_NETLIST = $(LAYOUT_DIR)/$(SCAN_STAGE).v
 SCAN_BENCH := tests/scan/scan_shift_tb.sv
 SCAN_SWAP ?= 3:400:401
+# Shifting loads arbitrary values into the registers at the macro pins, so the
+# macro model's check for a read of a word that is written in the same cycle is
+# switched off in both shift simulations.
+SCAN_PLUSARGS := +sram_collisions_allowed
 SCAN_BROKEN_CHAIN = $(word 1,$(subst :, ,$(SCAN_SWAP)))
 
 # Copy the netlist and trace its chains on every run
@@ -89,7 +93,7 @@ $(SCAN_DIR)/chains.args: $(SCAN_DEF) tests/scan/scan_chains.py FORCE
 
 scan_shift: $(SCAN_DIR)/chains.args
 	$(SIMULATE) $(GATE_LEVEL) --top scan_shift_tb $(SCAN_DIR)/netlist.v $(MACRO_MODEL) $(CELL_MODELS) $(SCAN_BENCH) \
-		-f $< 2>&1 | tee $(SCAN_DIR)/shift.log
+		-f $< $(SCAN_PLUSARGS) 2>&1 | tee $(SCAN_DIR)/shift.log
 	grep -q "^SCAN PASS" $(SCAN_DIR)/shift.log
 
 # The same shift on a copy of the netlist with two scan inputs of one chain exchanged
@@ -97,6 +101,6 @@ scan_shift: $(SCAN_DIR)/chains.args
 # fails on the broken chain and on no other.
 scan_shift_broken: $(SCAN_DIR)/chains.args
 	! $(SIMULATE) $(GATE_LEVEL) --top scan_shift_tb $(SCAN_DIR)/broken.v $(MACRO_MODEL) $(CELL_MODELS) $(SCAN_BENCH) \
-		-f $< 2>&1 | tee $(SCAN_DIR)/broken.log
+		-f $< $(SCAN_PLUSARGS) 2>&1 | tee $(SCAN_DIR)/broken.log
 	grep -q "^SCAN FAIL: .* chains in error: $(SCAN_BROKEN_CHAIN)$$" $(SCAN_DIR)/broken.log
 	@echo "scan_shift_broken: the shift failed on chain $(SCAN_BROKEN_CHAIN) alone, as it must"
