@@ -231,3 +231,14 @@ ran on, and the record that explains it.
      - --
      - --
      - Rebank capacities
+   * - mutants-collision
+     - 9c1066b, work tree
+     - bench, gate simulation and mutants with the macro collision check
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - Mutant survivors and the macro collision check

@@ -72,4 +72,30 @@ module sky130_sram_1kbyte_1rw1r_32x256_8 (
     end
   end
 
+  // This model defines no data for a port 1 read of the word that port 0
+  // writes in the same cycle: the design must never ask for one, and the run
+  // stops if it does. The check starts once both ports have been seen
+  // deselected on one edge, as reset leaves them, because the pins mean
+  // nothing before reset has acted. +sram_collisions_allowed switches it off
+  // for the scan shift simulation, in which shifting loads arbitrary values
+  // into the registers at the macro pins.
+  reg collision_check = 1'b0;
+  reg collisions_allowed = 1'b0;
+
+  initial begin
+    collisions_allowed = $test$plusargs("sram_collisions_allowed");
+  end
+
+  always @(posedge clk0) begin
+    if (csb0 && csb1 && !collisions_allowed) begin
+      collision_check <= 1'b1;
+    end
+  end
+
+  always @(negedge clk0) begin
+    if (collision_check && !csb0_reg && !web0_reg && !csb1_reg && (addr0_reg == addr1_reg)) begin
+      $error("%m: port 1 reads word %0d while port 0 writes it", addr1_reg);
+    end
+  end
+
 endmodule

@@ -1,0 +1,98 @@
+=============================================
+Mutant survivors and the macro collision check
+=============================================
+
+The RTL change of commit c2b070a (the APB side ends an access in flight at a
+core reset) moved the sign-off's draw of mutants. On a clean clone of c2b070a
+the mutants check of the test command caught 25 of the 30 mutants drawn over
+all modules, one short of its bar of 26, and 20 of 20 in control logic. The
+five survivors, as the sign-off command names them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Change
+     - What it does to the outputs
+   * - 3
+     - ``rtl/sram_256x32.sv``: ``capture0`` of the high half of bank 0 also
+       loads on a write
+     - None found. The byte read on a write cycle reaches ``fine0`` with its
+       valid bit at 0, and the reorder buffers take a fine byte only when that
+       bit is 1. Read from the RTL, not proved.
+   * - 11
+     - ``rtl/address_generator.sv``: bit 9 of the lookup word inverted in
+       ``vt_entry[11:8] <= 4'd11``
+     - None. A 4-bit value is above 11 exactly when its two upper bits are 1,
+       so inverting bit 1 changes no result.
+   * - 15
+     - ``rtl/clock_gate.sv``: the clock of the gate of STS page 0, port 0,
+       inverted
+     - The entries of that page and port take a write half a cycle early. No
+       run sees it: writes land only on the standby page while no check reads
+       it, and a register read of the entry comes many cycles after the write.
+   * - 16
+     - ``rtl/vt_map.sv``: port 1 of VT page 0 reads on every lookup, also while
+       page 1 is active
+     - The extra reads reach no output. They can meet a register write to the
+       same word of the standby page in the same cycle.
+   * - 29
+     - ``rtl/sts_map.sv``: ``check_slot`` set to 0 in every idle cycle
+     - None. In the idle state no held entry is judged, and every check starts
+       from slot 0.
+
+Three of them (11 and 29 by the reasoning above, 3 as read from the RTL) change
+no output, so no test can catch them. The sign-off's own proof did not decide
+them within its time-out. A trial of the mutants check alone with the
+configuration's time-out multiplier (``patience``) raised from 2 to 8 left the
+same five survivors, so the configuration keeps 2.
+
+Better test
+===========
+
+Mutant 16 changes what the VT macro of page 0 is asked to do: port 1 reads
+words of the standby page while register writes land on them through port 0.
+The macro defines no data for a port 1 read of the word that port 0 writes in
+the same cycle. The macro model in ``tb/models`` now stops a run with an error
+when the design asks for one. The check starts on the first edge on which the
+model sees both ports deselected, as reset leaves them. A first version that
+checked from time 0 stopped every run at 13 ns, on the pins before reset had
+acted; that version was not committed. The scan shift simulation turns the
+check off with ``+sram_collisions_allowed``, because shifting puts arbitrary
+values on the macro pins (the scan guide says so).
+
+Runs on the work tree of commit 9c1066b with the change uncommitted and the
+local layout of that commit:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Result
+   * - ``make bench`` (twelve runs)
+     - 16 of 16 items passed
+   * - ``signoff run signoff/grooming_switch.toml --only gatesim``
+     - 24 of 24 items passed, synthesized and final netlists
+   * - ``signoff run signoff/grooming_switch.toml --only mutants``
+     - 26 of 30 caught (1 other proved equivalent), 20 of 20 in control
+       logic. Mutant 16 is caught by ``vt_reset``: "port 1 reads word 30
+       while port 0 writes it" at 371.23 us.
+   * - ``make xcheck xcheck_mutant``
+     - ``XCHECK PASS`` on the RTL, the synthesized and the placed netlist, and
+       the expected failure of the reset mutant
+   * - ``make scan_shift scan_shift_broken``
+     - ``SCAN PASS`` for all eight chains, and the expected failure of chain 3
+
+A run of the mutated bench of the trial with mutant 16 switched on also
+stopped in ``rotation`` on a read of word 107 of page 0 while it was written;
+with no mutant on, all twelve runs passed.
+
+Still open
+==========
+
+Survivors 3, 11, 15 and 29 stay, within the bar of four. Mutant 15 is a real
+difference in timing that no test of the access rules can reach. The
+collision check covers only a read and a write of one word on the two ports
+in one cycle. On a write cycle the model keeps the port 0 output at the last
+word read, where the macro's output is not defined; mutant 3 would not show
+through a model that changed it either, because that byte reaches no output.
