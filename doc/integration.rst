@@ -135,13 +135,13 @@ chip grid can join the straps only at their ends, on met5: at the west edge
 for all of them and at the east edge for those below the notch. The abstract
 leaves met5 open between each strap end and the outline for these joins.
 
-Sign-off measured a static drop of 0.054% of the supply on each rail at
-133.56 mW, at the typical corner with every macro at its listed 5 mW and the
-grid fed over all 35 straps of each rail (run record Sign-off from a clean
-clone, commit 46e00d9). The block and the chip grid share the limit of 3% of
-the supply, because their drops add, so the block uses 1.8% of that limit
-and the chip grid may use the rest. Fed at the strap ends only, the block
-drops more than this.
+Sign-off measured a static drop of 0.054% of the supply on VPWR and 0.053%
+on VGND at 131.23 mW, at the typical corner with every macro at its listed
+5 mW and the grid fed over all 35 straps of each rail (run record Sign-off of
+the closed layout, commit 0824e01). The block and the chip grid share the
+limit of 3% of the supply, because their drops add, so the block uses 1.8% of
+that limit and the chip grid may use the rest. Fed at the strap ends only,
+the block drops more than this; that case was not analyzed.
 
 Metal fill and the density rules are left to the chip. The block holds no
 metal fill, and its DRC ran without the density rules, so run the fill and
@@ -210,8 +210,9 @@ port is 0 ns, which the hold checks rest on. The constraints drive each input
 with a ``sky130_fd_sc_hd__buf_4`` and load each output with 20 fF.
 
 The insertion delay and port skew below were measured by ``make views`` on the
-routed database of commit c2b070a, with the SPEF files of the views. The port
-skew is the largest distance of a register on a port path from the mean. It
+routed database of commit c2b070a, with the SPEF files of the views. The
+sign-off run of commit 0824e01, whose final DEF is byte-identical, gave the
+same figures to the picosecond in its clocks check. The port skew is the largest distance of a register on a port path from the mean. It
 must stay within 0.5 ns on core_clk and 0.6 ns on apb_clk, the sign-off rule
 for a block with macros (3% of the period, at least 0.5 ns).
 

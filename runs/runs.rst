@@ -242,3 +242,14 @@ ran on, and the record that explains it.
      - --
      - --
      - Mutant survivors and the macro collision check
+   * - signoff-6
+     - 0824e01
+     - make signoff from a clean clone, SIGNOFF PASS, figures recorded
+     - +2.117
+     - 0
+     - +0.082
+     - 0 (derated)
+     - 0
+     - 38,212 synthesized, 47,493 final
+     - 5,626,510 die
+     - Sign-off of the closed layout
