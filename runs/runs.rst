@@ -253,3 +253,15 @@ ran on, and the record that explains it.
      - 38,212 synthesized, 47,493 final
      - 5,626,510 die
      - Sign-off of the closed layout
+   * - release-1
+     - 5554cd5
+     - make signoff from a clean clone, SIGNOFF PASS with lock and record;
+       release run stopped after the README comparison
+     - +2.117
+     - 0
+     - +0.082
+     - 0 (derated)
+     - 0
+     - 38,212 synthesized, 47,493 final
+     - 5,626,510 die
+     - Release 1.0

@@ -40,8 +40,10 @@ chains of the routed netlist, and the expected failures of the reset mutant
 and of the broken chain. The layout's final timing report, on OpenROAD's
 extraction at each corner, gave the same worst slacks as sign-off in the
 functional mode (setup +2.115 ns at ss, hold +0.082 ns at ff, setup +4.362 ns
-and hold +0.160 ns at tt). In shift mode at ss its setup slack was +9.144 ns
-against sign-off's +9.508 ns; that difference was not traced.
+and hold +0.160 ns at tt). In shift mode at ss its setup slack was +9.144 ns;
+sign-off's slack item gave +9.508 ns and its recorded figure
+``setup_slack_shift_ss_100C_1v60_ns`` +9.147 ns. Which paths the item leaves
+out was not traced.
 
 Before and after
 ================
