@@ -265,3 +265,16 @@ ran on, and the record that explains it.
      - 38,212 synthesized, 47,493 final
      - 5,626,510 die
      - Release 1.0
+   * - release-2
+     - 1338e1b
+     - make signoff from a clean clone, SIGNOFF PASS with lock and record,
+       README figures compared with no difference; then signoff --release in
+       the same clone, SIGNOFF PASS with nothing pending
+     - +2.117
+     - 0
+     - +0.082
+     - 0 (derated)
+     - 0
+     - 38,212 synthesized, 47,493 final
+     - 5,626,510 die
+     - Release 1.0
