@@ -130,6 +130,30 @@ rebank:
 	$(call rebank_run,12)
 	$(call rebank_run,16,+dual_grants)
 
+# Static IR drop with the grid fed only at its met5 strap ends, where the chip can
+# join it (outside CI and sign-off, whose ir check feeds every strap over its pin)
+IR_ENDS := $(BUILD)/ir_strap_ends
+
+.PHONY: ir_strap_ends grid_current_signoff
+ir_strap_ends: layout
+	mkdir -p $(IR_ENDS)
+	$(PYTHON) scripts/strap_end_sources.py --def $(LAYOUT_DIR)/6_final.def --config $(CONFIG) \
+		--out $(IR_ENDS)/ir_strap_ends.toml
+	signoff run $(IR_ENDS)/ir_strap_ends.toml --only power,ir --out $(IR_ENDS)/signoff
+	$(PYTHON) scripts/grid_current.py --def $(LAYOUT_DIR)/6_final.def \
+		--tech-lef $(KIT)/platform/lef/sky130_fd_sc_hd.tlef \
+		--macro-lef $(KIT)/sram/lef/sky130_sram_1kbyte_1rw1r_32x256_8.lef \
+		$(foreach net,VPWR VGND,--net $(net) $(IR_ENDS)/signoff/ir/$(net).current.csv) \
+		--report $(IR_ENDS)/grid_current.rpt
+
+# The same current check on the sign-off's own drop analysis, with every strap fed
+grid_current_signoff:
+	$(PYTHON) scripts/grid_current.py --def $(LAYOUT_DIR)/6_final.def \
+		--tech-lef $(KIT)/platform/lef/sky130_fd_sc_hd.tlef \
+		--macro-lef $(KIT)/sram/lef/sky130_sram_1kbyte_1rw1r_32x256_8.lef \
+		$(foreach net,VPWR VGND,--net $(net) $(SIGNOFF_OUT)/$(TOP)/ir/$(net).current.csv) \
+		--report $(SIGNOFF_OUT)/grid_current.rpt
+
 # Whole sign-off from a clean checkout: layout to GDS, the sign-off command, and
 # the project's own checks on the routed netlist. After a change that moves the
 # recorded figures, run it as make signoff SIGNOFF_FLAGS=--record and commit
