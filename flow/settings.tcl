@@ -48,7 +48,10 @@ set ::env(PDN_RAIL_WIDTH) 0.48
 set ::env(PDN_MET4_WIDTH) 1.6
 set ::env(PDN_MET4_PITCH) 54.28
 set ::env(PDN_MET4_OFFSET) 13.57
-set ::env(PDN_MET5_WIDTH) 3.2
+# The met5 straps are 4.8 um wide, so that each via4 onto a macro ring bar holds
+# three cuts. Fed only at the strap ends, a two-cut via4 on the west SRAM column
+# carried more than its average-current limit.
+set ::env(PDN_MET5_WIDTH) 4.8
 set ::env(PDN_MET5_PITCH) 54.4
 set ::env(PDN_MET5_OFFSET) 27.2
 
