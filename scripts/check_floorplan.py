@@ -121,7 +121,9 @@ def overlaps(box, other):
     return box[0] < other[2] and other[0] < box[2] and box[1] < other[3] and other[1] < box[3]
 
 
-def wire_boxes(wires):
+def wire_boxes(wires, special=False):
+    # DEF extends a regular wire half its width past its end points, while a
+    # special wire ends flush with them
     for layer, width, shape, points, units in wires:
         resolved = []
         for x, y in points:
@@ -132,8 +134,10 @@ def wire_boxes(wires):
         if len(resolved) == 1:
             shape = "VIA"
         for start, end in zip(resolved, resolved[1:] or resolved):
-            yield layer, shape, (min(start[0], end[0]) - half, min(start[1], end[1]) - half,
-                                 max(start[0], end[0]) + half, max(start[1], end[1]) + half)
+            end_x = 0.0 if special and start[1] == end[1] and start[0] != end[0] else half
+            end_y = 0.0 if special and start[0] == end[0] and start[1] != end[1] else half
+            yield layer, shape, (min(start[0], end[0]) - end_x, min(start[1], end[1]) - end_y,
+                                 max(start[0], end[0]) + end_x, max(start[1], end[1]) + end_y)
 
 
 def component_box(design, masters, name):
@@ -209,7 +213,7 @@ def main():
     keep_back = (notch[0] - clearance, notch[1] - clearance, notch[2], notch[3])
     rows = [row for row in design["rows"] if overlaps((row[0], row[1], row[2], row[1] + 2.72), keep_back)]
     check.expect(not rows, f"no row in the notch or within {clearance:.0f} um of it ({len(rows)} found)")
-    grid = [box for layer, shape, box in wire_boxes(design["special"]) if overlaps(box, notch)]
+    grid = [box for layer, shape, box in wire_boxes(design["special"], special=True) if overlaps(box, notch)]
     grid += [rect for pin in ("VPWR", "VGND") for layer, rect in design["pins"].get(pin, []) if overlaps(rect, notch)]
     check.expect(not grid, f"no grid shape in the notch ({len(grid)} found)")
     wires = [box for layer, shape, box in wire_boxes(design["wires"]) if overlaps(box, notch)]
@@ -331,7 +335,7 @@ def main():
                  f"signal layers {settings.get('MIN_ROUTING_LAYER')} to {settings.get('MAX_ROUTING_LAYER')} in the settings")
     stripes = set(re.findall(r"add_pdn_stripe .*-layer (\w+)", open(args.pdn).read()))
     check.expect(stripes == GRID_LAYERS, f"grid layers {sorted(stripes)} in the power grid script")
-    shapes = {layer for layer, shape, box in wire_boxes(design["special"]) if shape not in ("DRCFILL", "VIA")}
+    shapes = {layer for layer, shape, box in wire_boxes(design["special"], special=True) if shape not in ("DRCFILL", "VIA")}
     check.expect(shapes <= GRID_LAYERS, f"grid shapes on {sorted(shapes)}")
     signal = {layer for layer, shape, box in wire_boxes(design["wires"])}
     check.expect(signal <= set(SIGNAL_LAYERS), f"signal wires on {sorted(signal) or 'no layer yet'}")

@@ -47,6 +47,15 @@ def grid_into_notch(text, settings):
     return text.replace("+ ROUTED", wire, 1), settings
 
 
+def strap_end_into_notch(text, settings):
+    box = re.search(r"- PLACEMENT RECT \( (\d+) (\d+) \) \( (\d+) (\d+) \)", text)
+    notch_x, notch_y = int(box.group(1)), int(box.group(2))
+    for strap in re.finditer(r"met5 \d+ \+ SHAPE STRIPE \( -?\d+ (\d+) \) \( (\d+) \d+ \)", text):
+        if int(strap.group(1)) > notch_y and int(strap.group(2)) < notch_x:
+            return text[:strap.start(2)] + str(notch_x + 1000) + text[strap.end(2):], settings
+    raise SystemExit("floorplan_mutants: no met5 strap ends short of the notch")
+
+
 def signal_on_met5(text, settings):
     return text, settings.replace("set ::env(MAX_ROUTING_LAYER) met4", "set ::env(MAX_ROUTING_LAYER) met5")
 
@@ -85,6 +94,7 @@ MUTANTS = [
     ("plain flop", plain_flop, "every one a scan flop (1 plain"),
     ("broken scan chain", break_chain, "breaks after"),
     ("grid strap in the notch", grid_into_notch, "FAIL  no grid shape in the notch"),
+    ("met5 strap end 1 um into the notch", strap_end_into_notch, "FAIL  no grid shape in the notch"),
     ("signals up to met5", signal_on_met5, "FAIL  signal layers met1 to met5"),
     ("utilization target of 40%", smaller_target, "FAIL  utilization at freeze"),
     ("egress ports 0 and 7 swapped on one pin", swap_egress_pins, "each in its port's eighth"),
