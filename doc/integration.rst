@@ -127,21 +127,28 @@ edge. Signals use met1 to met4 inside the block.
 Power
 =====
 
-The supplies VPWR and VGND are the block's met5 straps, 35 of each, which run
-east to west. They start 5.06 um inside the west edge. Below the notch (23 of
+The supplies VPWR and VGND are the block's met5 straps, 35 of each, 4.8 um
+wide at a pitch of 54.4 um, which run east to west. They start 5.06 um inside the west edge. Below the notch (23 of
 VPWR, 24 of VGND) they end about 5.06 um inside the east edge, and above it
 they end 1.6 um short of the notch. sky130 has no metal above met5, so the
 chip grid can join the straps only at their ends, on met5: at the west edge
 for all of them and at the east edge for those below the notch. The abstract
 leaves met5 open between each strap end and the outline for these joins.
 
-Sign-off measured a static drop of 0.054% of the supply on VPWR and 0.053%
-on VGND at 131.23 mW, at the typical corner with every macro at its listed
-5 mW and the grid fed over all 35 straps of each rail (run record Sign-off of
-the closed layout, commit 0824e01). The block and the chip grid share the
-limit of 3% of the supply, because their drops add, so the block uses 1.8% of
-that limit and the chip grid may use the rest. Fed at the strap ends only,
-the block drops more than this; that case was not analyzed.
+Fed at the strap ends only, as the chip must feed it, the block drops 0.549%
+of the supply on VPWR and 0.479% on VGND at 130.86 mW, at the typical corner
+with every macro at its Liberty power plus the listed 5 mW. Every grid
+segment and via then stays within the technology LEF's average-current limit
+at 90 C; the worst, a via4 onto the west ring bar of the bank 2 low SRAM
+next to the west strap ends, carries 5.31 mA, 71% of its limit (``make
+ir_strap_ends`` on commit 33e3dd3, run record Grid fed at the strap ends).
+Sign-off, which feeds every strap over its whole length, measured 0.051% and
+0.050%. The block and the chip grid share the limit of 3% of the supply,
+because their drops add, so with strap-end feeding the block uses 18% of that
+limit and the chip grid may use the rest, up to 2.45% of the supply at the
+strap ends. Join every strap end, west and east, with a ring or straps on
+met5 at least as wide as the straps; a strap left unjoined at its west end
+takes its current through its neighbours and was not analyzed.
 
 Metal fill and the density rules are left to the chip. The block holds no
 metal fill, and its DRC ran without the density rules, so run the fill and
@@ -210,9 +217,9 @@ port is 0 ns, which the hold checks rest on. The constraints drive each input
 with a ``sky130_fd_sc_hd__buf_4`` and load each output with 20 fF.
 
 The insertion delay and port skew below were measured by ``make views`` on the
-routed database of commit c2b070a, with the SPEF files of the views. The
-sign-off run of commit 0824e01, whose final DEF is byte-identical, gave the
-same figures to the picosecond in its clocks check. The port skew is the largest distance of a register on a port path from the mean. It
+routed database of commit 33e3dd3, with the SPEF files of the views. The
+sign-off run of the same commit gave the same figures to the picosecond in its
+clocks check (3.457 ns and 0.250 ns for core_clk at ss_100C_1v60). The port skew is the largest distance of a register on a port path from the mean. It
 must stay within 0.5 ns on core_clk and 0.6 ns on apb_clk, the sign-off rule
 for a block with macros (3% of the period, at least 0.5 ns).
 
@@ -225,33 +232,33 @@ for a block with macros (3% of the period, at least 0.5 ns).
      - Port skew
    * - core_clk
      - ss_100C_1v60
-     - 3.343 ns
-     - 0.159 ns
+     - 3.457 ns
+     - 0.250 ns
    * - core_clk
      - tt_025C_1v80
-     - 1.870 ns
-     - 0.075 ns
+     - 1.932 ns
+     - 0.127 ns
    * - core_clk
      - ff_n40C_1v95
-     - 1.251 ns
-     - 0.051 ns
+     - 1.283 ns
+     - 0.089 ns
    * - apb_clk
      - ss_100C_1v60
-     - 1.091 ns
-     - 0.034 ns
+     - 1.034 ns
+     - 0.025 ns
    * - apb_clk
      - tt_025C_1v80
-     - 0.633 ns
-     - 0.021 ns
+     - 0.597 ns
+     - 0.017 ns
    * - apb_clk
      - ff_n40C_1v95
-     - 0.434 ns
-     - 0.017 ns
+     - 0.407 ns
+     - 0.013 ns
 
 The table gives the functional mode. Shift mode, whose port paths include the
-scan ports, has the same insertion delays and a port skew of 0.169 ns on
-core_clk at ss_100C_1v60 (``clock_arrival_shift.rpt``). The register that each
-SDC names lies within 2 ps of the mean of either clock at every corner.
+scan ports, has the same insertion delays and port skews
+(``clock_arrival_shift.rpt``). The register that each SDC names lies within
+9 ps of the mean of either clock at every corner.
 
 Resets
 ======

@@ -679,19 +679,32 @@ their wires overflowed the gcells at its corner.
 Layers
 ------
 
-Signals route on met1 to met4. The power grid uses met1 rails and straps on
-met4 and met5, and the met5 straps cross the macros to reach their met4 rings.
-The supply nets are VPWR and VGND.
+Signals route on met1 to met4. The power grid uses met1 rails, met4 straps
+1.6 um wide at a pitch of 54.28 um, and met5 straps 4.8 um wide at a pitch of
+54.4 um. The met5 straps cross the macros to reach their met4 rings. The
+supply nets are VPWR and VGND.
 
 Power grid and IR drop
 ======================
 
 The static IR drop limit is 3% of the supply on each of VPWR and VGND. The
-block is flat, so the whole limit belongs to it. The power estimate is 5 mW
-for each data macro and 2 mW for each map macro, 44 mW of macros in all. The
-sign-off configuration charges 5 mW to every instance of the macro, which
-covers the map macros with margin. The estimate rests on the typical view of
-the macros and stays an estimate until a workload power run replaces it.
+power estimate is 5 mW for each data macro and 2 mW for each map macro, 44 mW
+of macros in all. The sign-off configuration charges 5 mW to every instance
+of the macro on top of what its Liberty view gives, which covers the map
+macros with margin. The estimate rests on the typical view of the macros and
+stays an estimate until a workload power run replaces it.
+
+sky130 has no metal above met5, so the chip can join the block's met5 straps
+only at their ends. The drop is therefore judged twice: by sign-off with the
+grid fed over every strap, and by ``make ir_strap_ends`` with the grid fed only
+at the strap ends that reach the west or east edge. The second run also
+compares the current of every grid segment and via with the average-current
+limit of the technology LEF (Tj of 90 C). That comparison sets the met5 strap
+width. Each via4 onto a macro ring bar, which is 1.74 um wide, holds one cut
+across it, so the strap width sets the cuts along it: 3.2 um gives two cuts
+(4.98 mA), 4.8 um gives three (7.47 mA). A ring via of the west SRAM column,
+next to the west strap ends, carries 5.15 mA with two cuts and 5.31 mA with
+three (run record Grid fed at the strap ends).
 
 Size estimate
 =============

@@ -278,3 +278,27 @@ ran on, and the record that explains it.
      - 38,212 synthesized, 47,493 final
      - 5,626,510 die
      - Release 1.0
+   * - ir-ends-1
+     - 4b32263
+     - power and ir fed at the strap ends on the release 1.0 layout, and the
+       grid current check: one via4 3.5% over its limit
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - Grid fed at the strap ends
+   * - signoff-7
+     - 33e3dd3
+     - met5 straps 4.8 um; make signoff with record in a work tree, SIGNOFF
+       PASS; strap-end run and grid current check pass
+     - +2.039
+     - 0
+     - +0.075
+     - 0 (derated)
+     - 0
+     - 38,212 synthesized, 47,420 final
+     - 5,626,510 die
+     - Grid fed at the strap ends
