@@ -302,3 +302,16 @@ ran on, and the record that explains it.
      - 38,212 synthesized, 47,420 final
      - 5,626,510 die
      - Grid fed at the strap ends
+   * - release-1.1
+     - 439767b
+     - make signoff from a clean clone, SIGNOFF PASS with lock and record,
+       README figures compared with no difference; then signoff --release in
+       the same clone, SIGNOFF PASS with nothing pending
+     - +2.039
+     - 0
+     - +0.075
+     - 0 (derated)
+     - 0
+     - 38,212 synthesized, 47,420 final
+     - 5,626,510 die
+     - Release 1.1
