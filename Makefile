@@ -88,6 +88,17 @@ $(eval $(call extraction,6_final,ss tt ff))
 # Four-state and scan shift simulations
 include tools/checks.mk
 
+# Clock parity and stages, reset and scan tree depth on the routed netlist
+.PHONY: check_trees check_trees_mutants
+
+check_trees: $(LAYOUT_DIR)/6_final.v
+	$(PYTHON) scripts/check_trees.py --netlist $< --lib $(SLOW_LIB) --lib $(MACRO_LIB)
+
+# The same check, seen to fail on mutated copies of the routed netlist
+check_trees_mutants: $(LAYOUT_DIR)/6_final.v
+	$(PYTHON) tests/trees/tree_mutants.py --netlist $< --lib $(SLOW_LIB) --lib $(MACRO_LIB) \
+		--work $(LAYOUT_DIR)/tree_mutants
+
 # The supply check of the placement, seen to fail on a cut supply pin
 check_supplies_bad: $(BUILD)/layout/3_place.def
 	LEF_FILES="$(LAYOUT_LEF_FILES)" PLACED_DEF=$< openroad -no_splash -exit tests/supplies/open_supply.tcl
@@ -161,7 +172,8 @@ grid_current_signoff:
 SIGNOFF_FLAGS :=
 
 signoff: layout
-	$(MAKE) check_floorplan checks SCAN_STAGE=6_final XCHECK_NETLIST=$(LAYOUT_DIR)/6_final.v
+	$(MAKE) check_floorplan check_trees check_trees_mutants checks SCAN_STAGE=6_final \
+		XCHECK_NETLIST=$(LAYOUT_DIR)/6_final.v
 	signoff run $(CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(TOP)
 
 clean:

@@ -287,6 +287,47 @@ are open from ``scan_in[k]`` to ``scan_out[k]``: chains 0 to 6 on core_clk
 (1,167 or 1,168 flip-flops each) and chain 7 on apb_clk (138). Every chain ends
 on a flip-flop with a reset.
 
+Metal-only changes
+==================
+
+The block holds 34 groups of spare cells (inverters, NAND, NOR, AND-OR and
+OR-AND gates, 2:1 multiplexers, buffers and flip-flops with reset) spread
+over its logic, as the specification describes under Spare cells. A logic
+fix found after the base layers are made can therefore be built from the
+spares with a change to the metal and via layers alone.
+
+Such a change is made by a script of its own that starts from the released
+database. The script rewires the spare cells that the fix needs, taking
+their inputs off the tie cell and their outputs onto the logic, and routes
+the changed nets. It adds, moves and resizes no cell, fill and taps
+included, and it leaves the spare cells it does not use as they are. A
+spare flip-flop keeps its leaf of the clock tree, and its RESET_B can be
+taken off HI onto a reset net where the fix needs one.
+
+The change is signed off with a configuration of its own, which includes the
+same limits as the block's configuration and adds a ``[frozen]`` table with
+the released database as its start:
+
+.. code-block:: toml
+
+   [frozen]
+   start = "<released 6_final.odb>"
+   keep = ["base_layers", "pins", "pin_order", "outline", "clock_tree"]
+
+``base_layers`` holds every cell, fill included, with the same master in
+the same place, so the base layer masks can be reused.
+
+Note three points when you plan such a change. The spare gates, buffers, tie
+cells and tie nets are marked dont_touch in the database, so the script must
+lift that mark on the cells and nets it rewires. The spare flip-flops are
+clocked by free leaves of the tree, while most registers of the core sit
+behind clock gates, so a spare flip-flop that stands in for a gated register
+needs a spare 2:1 multiplexer as its load enable. The spare flip-flops are
+not scan flops, so a register built from one is on no scan chain and is not
+tested by the chains. No such change has
+been made. The script and its configuration are written for the fix at
+hand.
+
 Frame reference
 ===============
 

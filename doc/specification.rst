@@ -460,6 +460,88 @@ apb_clk, a slower core_clk or a longer core service needs a longer window.
 The Grooming Switch Interface Specification, section Resets, gives the access
 windows in cycles.
 
+Clock and reset distribution
+============================
+
+The clock trees are built by the layout flow from the placed design
+(``flow/clock_tree.tcl``), level by level from the registers up. The script
+finds the register and macro clock pins on each clock net and the clock gates
+by query, groups the pins by location, and places each new cell at the centre
+of the pins that it drives. Every register of a tree sees the same number of
+stages.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Cell
+     - Drives
+   * - trunk
+     - ``clkinv_16``
+     - the next trunk cell, 900 um away at most, or the root of the east half
+   * - root of each half, and upper levels
+     - ``clkinv_16``
+     - up to four cells of the level below
+   * - region, or clock gate
+     - ``buf_16``, or ``sdlclkp_4``
+     - up to four branches, or the gate's own driver
+   * - branch, or gate driver
+     - ``clkinv_16``
+     - up to four leaves, or all leaves of its gate
+   * - leaf
+     - ``clkinv_16``
+     - up to 24 register or macro clock pins within 250 um
+
+At the slow corner a ``clkinv_16`` that drives 0.23 pF switches in 0.22 ns,
+while a ``clkbuf_16`` takes 0.41 ns for 0.18 pF, so the trees are built of
+inverters. A leaf drives 24 clock pins of about 2.4 fF each and up to 250 um
+of wire at about 0.15 fF/um, about 0.1 pF in all, which gives a slew of about
+0.1 ns at the registers at the typical corner, within the 150 ps that
+sign-off allows there. A clock gate cannot invert, so the gates stand
+at the level of the region buffers, which do not invert either, and the
+leaves, branches and gate drivers below both invert once each. The trunk takes
+an extra stage where needed, so that the number of inverters from the pin to
+every gate and region buffer is even.
+
+Each gate is a ``sdlclkp_4`` and drives only the input of its gate driver,
+which stands at the centre of the gate's leaves with the gate beside it. This
+keeps the gate's load below 0.05 pF. The registers behind a gate are spread
+over up to 700 um, because they are placed with the logic that reads them,
+and the driver carries the clock to their leaves. The macro clock pins are
+grouped with the registers near them like any other clock pin, so a macro
+and its read registers share the upper levels of the tree but mostly not
+their leaf. The half-cycle read keeps about 3 ns of setup slack at the slow
+corner with the difference that this leaves (run record Clock and reset
+distribution).
+
+The regions and gates of the west and the east half of the core are joined
+into a tree of their own. core_clk enters on the west edge, and the trunk
+carries it about 1.9 mm east to the root of the east half in three or four
+stages. The root of the west half hangs from the trunk cell of the right
+phase nearest to it, so that the clock of the west half does not travel to
+the east root and back. The nets of the trunk, the roots and the upper
+levels are routed on met3 and met4 with twice the normal spacing (rule
+``clock_trunk``). Every other clock net above the
+leaves is routed on met3 and met4 with the normal rule. apb_clk has its own
+tree of leaves and one root, fed from its pin on the south edge. The trees
+and the gates are marked so that no later repair changes them.
+
+The aim for the mean insertion delay at the slow corner is 2.5 ns, and the
+layout does not reach it. The trunk takes about 0.8 ns, and the six stages
+from the root to the registers take 0.3 to 0.55 ns each at the slow corner,
+because their nets carry 0.2 to 0.5 pF over the 2.9 x 1.9 mm core. The run
+record Clock and reset distribution gives the figures of the built trees at
+each corner.
+
+The resets of both domains, after their synchronizers and bypass muxes, and
+the scan_en and scan_mode pins reach their loads through balanced buffer trees
+that the flow builds on the first placement (``flow/reset_trees.tcl``),
+before the timing-driven placement and every repair, and are marked so that
+the repairs leave them as built. A leaf ``buf_8`` drives up to 32 reset, set
+or scan enable pins within 400 um, and each upper ``buf_16`` drives up to six
+buffers. The timing-driven placement then moves
+the tree cells with their loads.
+
 Modes and constraints
 =====================
 
@@ -530,10 +612,11 @@ write is a whole word.
 Test structures
 ===============
 
-Every flip-flop is a scan flop on one of eight chains (``scan_in[7:0]``,
-``scan_out[7:0]``). Chains 0 to 6 hold the core_clk domain and are balanced by
-location. Chain 7 holds the apb_clk domain alone. No chain ends on the first
-stage of a synchronizer, to keep that stage off the port paths. The chains are
+Every flip-flop but the spare flip-flops is a scan flop on one of eight
+chains (``scan_in[7:0]``, ``scan_out[7:0]``). Chains 0 to 6 hold the core_clk
+domain and are balanced by location. Chain 7 holds the apb_clk domain alone.
+No chain ends on the first stage of a synchronizer, to keep that stage off
+the port paths. The chains are
 stitched in the layout, so the RTL leaves scan_in unread and ties scan_out
 low. In the layout every chain ends on a flip-flop with a reset, and an AND
 gate with scan_mode drives each scan_out, so scan_out is 0 in functional mode
@@ -656,6 +739,115 @@ over most of its width. After the antenna repair the cells of any gcell that
 still overflows get more room and are legalized again. Global routing must
 end with no overflow against the derated capacity, or the routing stage
 stops.
+
+Spare cells
+-----------
+
+The layout holds unused cells, so that a logic fix found after the base
+layers are made can be done as a metal-only change. The spares stand in 34
+groups of 21 cells, 714 cells and about 6,800 um\ :sup:`2` in all, which is
+1.5% of the cells of the block. Every group holds the same cells:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Count
+     - Inputs tied to
+   * - ``sky130_fd_sc_hd__inv_2``
+     - 3
+     - LO
+   * - ``sky130_fd_sc_hd__nand2_2``
+     - 3
+     - LO
+   * - ``sky130_fd_sc_hd__nor2_2``
+     - 3
+     - LO
+   * - ``sky130_fd_sc_hd__a21oi_2``
+     - 2
+     - LO
+   * - ``sky130_fd_sc_hd__o21ai_2``
+     - 2
+     - LO
+   * - ``sky130_fd_sc_hd__mux2_2``
+     - 2
+     - LO, so that A0 is selected
+   * - ``sky130_fd_sc_hd__buf_4``
+     - 2
+     - LO
+   * - ``sky130_fd_sc_hd__dfrtp_1``
+     - 3
+     - D to LO, RESET_B to HI, CLK to the region's clock
+   * - ``sky130_fd_sc_hd__conb_1``
+     - 1
+     - the group's tie cell
+
+Every output is left open. The spare flip-flops have a reset and no scan
+input, so they stand on no chain and leave the chain lengths as they are.
+Their clock pins are joined to core_clk, or to apb_clk in the APB region,
+before the clock tree is built, so the tree gives each of them a leaf like
+any other register.
+
+The groups are spread over the logic that a fix is likely to touch. Each
+region is found from the placed instances, and its groups stand at the
+centres of k-means clusters of those instances, each moved onto the nearest
+instance of its cluster.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Groups
+     - Instances that the region is found from
+     - Clock of the spare flip-flops
+   * - ingress
+     - 8
+     - ``u_ingress`` and the write registers of the ring buffer at the banks
+       (``wdata0``, ``write0_n``)
+     - core_clk
+   * - middle
+     - 10
+     - address generator, read scheduler, STS map, time base and
+       configuration bridge
+     - core_clk
+   * - crossbar
+     - 6
+     - the logic ahead of the data pins of the reorder registers, back to
+       the previous registers
+     - core_clk
+   * - egress
+     - 8
+     - reorder buffers and egress output registers
+     - core_clk
+   * - APB
+     - 2
+     - ``u_apb_interface`` and its reset synchronizer
+     - apb_clk
+
+The crossbar keeps no instance names after synthesis, which is why it is
+found through the registers that it feeds. The ingress groups follow the
+write registers to all four banks, so six of the eight stand at the edges of
+the middle band and two at the west side.
+
+The spares are placed right after the tie cells are separated and before
+the first repair. Each cell takes the nearest free sites to its group's
+centre. The spares keep out of the 20 um halo ring round every macro, the
+channels inside the macro pairs, the notch and its 40 um clearance, and the
+60 um east strip that holds the egress output registers and the ends of the
+egress pin stretches. They are fixed in place, and the gates, buffers, tie
+cells and tie nets are marked dont_touch, so the repairs neither move, size
+nor remove them. The flip-flops are not marked, because the clock tree
+builder reconnects their clock pins and stops on a dont_touch instance.
+They are fixed all the same, and in the layout runs with the spares no step
+after placement changed them.
+
+The cells are named ``spare_<region>_<group>_<cell>_<n>``, with
+``spare_<region>_<group>_tie`` for the tie cell and
+``spare_<region>_<group>_lo`` and ``_hi`` for its nets. The floorplan check
+counts the groups and cells of every region, and fails on a spare that is
+not fixed, stands in a halo, a blockage or a cleared channel, lies more than
+50 um from every instance of its region, has an input off its tie cell, has
+a flip-flop clocked from the wrong pin, drives a load or is a scan flop.
 
 Pins
 ----

@@ -17,15 +17,12 @@ set block [ord::get_db_block]
 # Buffer the data ports
 # Sign-off wants a buffer behind every input and ahead of every output that
 # switches. scan_en and scan_mode are held in both modes, so buffer_ports
-# leaves them out, and their trees come from placement and the repairs below.
+# leaves them out, and their trees are built in placement.
 buffer_ports -inputs -outputs
 detailed_placement
 
 # Build the trees
-estimate_parasitics -placement
-clock_tree_synthesis -max_skew $::env(CTS_MAX_SKEW) -apply_ndr $::env(CTS_APPLY_NDR)
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
-detailed_placement
+source $flow_dir/clock_tree.tcl
 
 # Count port budgets from the built tree
 set ::clock_tree_built 1

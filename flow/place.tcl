@@ -31,6 +31,11 @@ set_placement_padding -instances [get_cells u_sts_map.*] -left $::env(STS_MAP_PA
 global_placement -density $::env(PLACE_DENSITY) -skip_routability
 source $flow_dir/scan_stitch.tcl
 
+# Build the reset and scan enable trees
+# They are built on the first placement, ahead of the timing-driven one and
+# of every repair, so that the placer moves their buffers with their loads.
+source $flow_dir/reset_trees.tcl
+
 # Place globally for timing
 set placement_options [list -density $::env(PLACE_DENSITY)]
 if {$::env(GPL_TIMING_DRIVEN)} {
@@ -43,6 +48,21 @@ if {$::env(GPL_ROUTABILITY_DRIVEN)} {
 }
 global_placement {*}$placement_options
 write_db $::env(LAYOUT_DIR)/2_global_place.odb
+
+# Move the reset and scan enable trees to their loads
+# The placer pulls each buffer toward its driver as much as toward its loads,
+# and the tree nets may not be buffered, so each level above the leaves is
+# moved to the centre of the buffers that it drives. A root left near its
+# driver gave 1.8 ns of slew at the far end of its net.
+set tree_cells {}
+foreach level {level1 level2 level3 level4 root} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp "^(reset|scan_en|scan_mode)_${level}_\\d+\$" [$inst getName]]} {
+      lappend tree_cells [$inst getName]
+    }
+  }
+}
+center_cells $tree_cells
 
 # Take out the placer's buffers
 # The timing-driven placement buffers nets while the cells are still
@@ -66,6 +86,9 @@ if {[llength $placer_buffers] > 0} {
 # also stops later repairs from merging the tie cells again.
 repair_tie_fanout -separation 1 sky130_fd_sc_hd__conb_1/LO
 repair_tie_fanout -separation 1 sky130_fd_sc_hd__conb_1/HI
+
+# Place the spare cells
+source $flow_dir/spare_cells.tcl
 
 # Repair slew, load and fanout
 # scan_en and scan_mode are held by case analysis in the functional SDC, and

@@ -67,6 +67,13 @@ set ::env(STS_MAP_PADDING) 2
 set ::env(GPL_TIMING_DRIVEN) 1
 set ::env(GPL_ROUTABILITY_DRIVEN) 1
 set ::env(SCAN_CHAINS_CORE) 7
+# Reset and scan enable trees
+# A leaf buf_8 drives up to 32 reset or scan enable pins (about 0.1 pF of
+# pins and 0.1 pF of wire within 400 um, 0.3 ns of slew at ss), and each
+# upper buf_16 drives six buffers.
+set ::env(RESET_TREE_LEAF) {sky130_fd_sc_hd__buf_8 32 400}
+set ::env(RESET_TREE_UPPER) {sky130_fd_sc_hd__buf_16 6}
+set ::env(RESET_TREE_TRUNK_STAGE) 900
 # The router keeps this share of each layer's tracks free, and the placer
 # reads the same values. On met1 and met2 it stands for pin access: in the
 # routed layout of commit 46e00d9, segments of 2 um or less took at most 18%
@@ -75,12 +82,44 @@ set ::env(SCAN_CHAINS_CORE) 7
 # the grid, which the router also sees as blockages.
 set ::env(ROUTING_LAYER_ADJUSTMENT) {met1 0.2 met2 0.2 met3 0.1 met4 0.1}
 
-# Clock tree and its repair
-# The skew bound keeps the port registers near the mean clock arrival, which
-# the port budgets count from. Clock nets get no non-default rule, because
-# timing repair and global routing can stop on such rules (ODB-0445, GRT-0183).
-set ::env(CTS_MAX_SKEW) 0.3
-set ::env(CTS_APPLY_NDR) none
+# Spare cells
+# Each group holds these cells and one tie cell. Each region has a number of
+# groups and the clock of its spare flops, and its units are found by
+# instance name. The write path is the ring buffer's write registers at the
+# banks. The crossbar keeps no names after synthesis, so it is found as the
+# logic ahead of the data pins of the reorder registers.
+set ::env(SPARE_GROUP_CELLS) {
+  inv_2 3 nand2_2 3 nor2_2 3 a21oi_2 2 o21ai_2 2 mux2_2 2 buf_4 2 dfrtp_1 3
+}
+set ::env(SPARE_REGIONS) {
+  ingress 8 core_clk middle 10 core_clk crossbar 6 core_clk egress 8 core_clk apb 2 apb_clk
+}
+set ::env(SPARE_UNITS_INGRESS) {u_ingress.* u_ring_buffer.*.wdata0* u_ring_buffer.*.write0_n*}
+set ::env(SPARE_UNITS_MIDDLE) {
+  u_address_generator.* u_read_scheduler.* u_sts_map.* u_time_base.* u_config_bridge.*
+}
+set ::env(SPARE_FANIN_CROSSBAR) {g_port*.u_reorder.g_half*}
+set ::env(SPARE_UNITS_EGRESS) {g_port*.u_reorder.* egr_*}
+set ::env(SPARE_UNITS_APB) {u_apb_interface.* u_apb_reset.*}
+
+# Clock trees
+# Each level is {cell, most loads, largest span in um}. The clock inverters
+# are about twice as fast as clock buffers of the same drive at ss. A leaf
+# clkinv_16 drives up to 24 register clock pins within 250 um, about 0.1 pF
+# and 0.1 ns of slew at tt, and the gates, which cannot invert, sit with the
+# buf_16 region buffers one level above the branches. The trunk carries
+# core_clk from its pin to the root of the east half in stages of at most
+# 900 um.
+set ::env(CLOCK_LEAF) {sky130_fd_sc_hd__clkinv_16 24 250}
+set ::env(CLOCK_BRANCH) {sky130_fd_sc_hd__clkinv_16 4 1e9}
+set ::env(CLOCK_REGION) {sky130_fd_sc_hd__buf_16 4 1e9}
+set ::env(CLOCK_UPPER) {sky130_fd_sc_hd__clkinv_16 4 1e9}
+set ::env(CLOCK_TRUNK) {sky130_fd_sc_hd__clkinv_16 900}
+set ::env(CLOCK_GATE_CELL) sky130_fd_sc_hd__sdlclkp_4
+# The nets above the regions take twice the spacing on met3 and met4.
+set ::env(CLOCK_TRUNK_SPACING) 2
+
+# Timing repair
 set ::env(SETUP_SLACK_MARGIN) 0.1
 set ::env(HOLD_SLACK_MARGIN) 0.05
 

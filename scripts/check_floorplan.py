@@ -9,6 +9,7 @@ from collections import defaultdict
 
 SRAM = "sky130_sram_1kbyte_1rw1r_32x256_8"
 TAP = "sky130_fd_sc_hd__tapvpwrvgnd_1"
+TIE = "sky130_fd_sc_hd__conb_1"
 PIN_SIDES = [
     (["core_clk", "core_rst_n", "ing_*"], "west"),
     (["egr_*"], "east"),
@@ -20,6 +21,7 @@ MACRO_SPACING = 40.0
 NOTCH_CLEARANCE = 100.0
 CHAINS = 8
 CORE_CHAINS = 7
+SPARE_REACH = 50.0
 
 
 class Check:
@@ -73,7 +75,7 @@ def unescape(name):
 
 def read_def(path):
     design = {"components": {}, "pins": {}, "rows": [], "blockages": [],
-              "special": [], "wires": [], "nets": {}, "pin_net": {}}
+              "special": [], "wires": [], "nets": {}, "pin_net": {}, "status": {}}
     section = None
     text = open(path).read()
     units = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
@@ -85,9 +87,10 @@ def read_def(path):
     for block in re.split(r"\n(?=[A-Z]+ \d+ ;|END [A-Z]+)", text):
         head = block.split(None, 1)[0] if block.strip() else ""
         if head == "COMPONENTS":
-            for match in re.finditer(r"- (\S+) (\S+)[^;]*?\+ (?:PLACED|FIXED|COVER) \( (-?\d+) (-?\d+) \) (\S+)", block):
-                name, master, x, y, orient = match.groups()
+            for match in re.finditer(r"- (\S+) (\S+)[^;]*?\+ (PLACED|FIXED|COVER) \( (-?\d+) (-?\d+) \) (\S+)", block):
+                name, master, status, x, y, orient = match.groups()
                 design["components"][unescape(name)] = (master, int(x) / units, int(y) / units, orient)
+                design["status"][unescape(name)] = status
         elif head == "PINS":
             for entry in block.split("\n    - ")[1:]:
                 name = unescape(entry.split()[0])
@@ -165,6 +168,146 @@ def netlist_area(path, masters):
 
 def is_flop(pins):
     return "CLK" in pins and ("Q" in pins or "Q_N" in pins)
+
+
+def check_spares(check, design, masters, settings, core, notch, pin_of, loads, on_chain, clock_port):
+    components = design["components"]
+    print("Checking the spare cells")
+    if "SPARE_REGIONS" not in settings or "SPARE_GROUP_CELLS" not in settings:
+        check.expect(False, "the settings name the spare regions and group cells")
+        return
+    words = settings["SPARE_GROUP_CELLS"].split()
+    mix = {"sky130_fd_sc_hd__" + cell: int(count) for cell, count in zip(words[::2], words[1::2])}
+    mix[TIE] = mix.get(TIE, 0) + 1
+    words = settings["SPARE_REGIONS"].split()
+    regions = {region: (int(groups), clock) for region, groups, clock in zip(words[::3], words[1::3], words[2::3])}
+
+    # Count the groups and their cells
+    groups = defaultdict(list)
+    strays = []
+    for name in components:
+        match = re.match(r"spare_([a-z]+)_(\d+)_", name)
+        if match and match.group(1) in regions:
+            groups[(match.group(1), int(match.group(2)))].append(name)
+        elif name.startswith("spare_"):
+            strays.append(name)
+    check.expect(not strays, "every spare cell belongs to a stated region"
+                 + (f" ({len(strays)} not, e.g. {strays[0]})" if strays else ""))
+    kinds = sorted(mix)
+    print("  " + f"{'region':8s} {'groups':>6s} " + " ".join(f"{kind.split('__')[1]:>8s}" for kind in kinds))
+    for region, (count, clock) in regions.items():
+        found = sorted(number for name, number in groups if name == region)
+        totals = defaultdict(int)
+        wrong = []
+        for number in found:
+            masters_of = defaultdict(int)
+            for name in groups[(region, number)]:
+                masters_of[components[name][0]] += 1
+                totals[components[name][0]] += 1
+            if dict(masters_of) != mix:
+                wrong.append(number)
+        print("  " + f"{region:8s} {len(found):6d} " + " ".join(f"{totals[kind]:8d}" for kind in kinds))
+        check.expect(found == list(range(1, count + 1)) and not wrong,
+                     f"{region}: {len(found)} of {count} spare groups, each of {sum(mix.values())} cells in the stated mix"
+                     + (f" (group {wrong[0]} differs)" if wrong else ""))
+    spares = [name for members in groups.values() for name in members]
+    logic = sum(1 for value in components.values()
+                if any(pin["direction"] == "OUTPUT" for pin in masters[value[0]]["pins"].values()))
+    print(f"  info  {len(spares)} spare cells, {100.0 * len(spares) / max(1, logic):.2f}% of the {logic} cells with outputs")
+
+    # Fixed and clear of the halos and channels
+    loose = [name for name in spares if design["status"][name] != "FIXED"]
+    check.expect(not loose, "every spare cell is fixed" + (f" ({len(loose)} not, e.g. {loose[0]})" if loose else ""))
+    halo = float(settings["MACRO_CELL_HALO"])
+    halos = [(box[0] - halo, box[1] - halo, box[2] + halo, box[3] + halo)
+             for box in (component_box(design, masters, name) for name, value in components.items() if value[0] == SRAM)]
+    placement_blockages = [rect for kind, soft, rect in design["blockages"] if kind == "PLACEMENT"]
+    clearance = float(settings["NOTCH_CELL_CLEARANCE"])
+    keep_back = (notch[0] - clearance, notch[1] - clearance, notch[2], notch[3])
+    east = core[2] - float(settings["EGRESS_REGISTER_DEPTH"])
+    boxes = {name: component_box(design, masters, name) for name in spares}
+    in_halo = [name for name in spares if any(overlaps(boxes[name], box) for box in halos)]
+    check.expect(not in_halo, f"no spare cell in the macro halos of {halo:.0f} um"
+                 + (f" ({len(in_halo)} found, e.g. {in_halo[0]})" if in_halo else ""))
+    blocked = [name for name in spares if any(overlaps(boxes[name], rect) for rect in placement_blockages)]
+    check.expect(not blocked, "no spare cell on a placement blockage"
+                 + (f" ({len(blocked)} found, e.g. {blocked[0]})" if blocked else ""))
+    cleared = [name for name in spares if overlaps(boxes[name], keep_back) or boxes[name][2] > east + 0.001]
+    check.expect(not cleared, f"no spare cell within {clearance:.0f} um of the notch or in the east strip of the egress registers"
+                 + (f" ({len(cleared)} found, e.g. {cleared[0]})" if cleared else ""))
+
+    # Near the logic of their region
+    reach = SPARE_REACH
+    for region in regions:
+        patterns = settings.get("SPARE_UNITS_" + region.upper(), "").split()
+        fanin = settings.get("SPARE_FANIN_" + region.upper(), "").split()
+        members = set()
+        queue = []
+        for name, value in components.items():
+            if value[0] == SRAM or name.startswith("spare_"):
+                continue
+            if any(fnmatch.fnmatchcase(name, pattern) for pattern in patterns):
+                members.add(name)
+            if "D" in pin_of[name] and any(fnmatch.fnmatchcase(name, pattern) for pattern in fanin):
+                queue.append(pin_of[name]["D"])
+        seen = set()
+        while queue:
+            for cell, pin in loads[queue.pop()]:
+                pins = masters[components[cell][0]]["pins"]
+                if pins[pin]["direction"] != "OUTPUT" or cell in seen:
+                    continue
+                seen.add(cell)
+                if "CLK" in pins or components[cell][0] == SRAM:
+                    continue
+                members.add(cell)
+                queue += [pin_of[cell][name] for name, value in pins.items() if value["direction"] == "INPUT" and name in pin_of[cell]]
+        bins = defaultdict(list)
+        for name in members:
+            box = component_box(design, masters, name)
+            centre = ((box[0] + box[2]) / 2, (box[1] + box[3]) / 2)
+            bins[(int(centre[0] // reach), int(centre[1] // reach))].append(centre)
+        units = sum(len(points) for points in bins.values())
+        far = []
+        for name in (name for (group_region, _), cells in groups.items() if group_region == region for name in cells):
+            box = boxes[name]
+            x, y = (box[0] + box[2]) / 2, (box[1] + box[3]) / 2
+            column, row = int(x // reach), int(y // reach)
+            near = any((x - px) ** 2 + (y - py) ** 2 <= reach ** 2 for dx in (-1, 0, 1) for dy in (-1, 0, 1)
+                       for px, py in bins.get((column + dx, row + dy), []))
+            if not near:
+                far.append(name)
+        check.expect(units > 0 and not far, f"{region}: every spare cell within {reach:.0f} um of one of its {units} instances"
+                     + (f" ({len(far)} not, e.g. {far[0]})" if far else ""))
+
+    # Tied, clocked, open and off the chains
+    ports_of_nets = set(design["pin_net"].values())
+    untied = []
+    unclocked = []
+    driving = []
+    for (region, number), members in groups.items():
+        tie = f"spare_{region}_{number}_tie"
+        for name in members:
+            pins = masters[components[name][0]]["pins"]
+            for pin, value in pins.items():
+                net = pin_of[name].get(pin)
+                if value["direction"] == "OUTPUT" and name != tie:
+                    if net is not None and (any(cell != name for cell, _ in loads[net]) or net in ports_of_nets):
+                        driving.append(f"{name}/{pin}")
+                elif value["direction"] == "INPUT" and pin == "CLK":
+                    if clock_port(name) != regions[region][1]:
+                        unclocked.append(name)
+                elif value["direction"] == "INPUT" and pin not in ("VPWR", "VGND", "VPB", "VNB"):
+                    level = "HI" if pin in ("RESET_B", "SET_B") else "LO"
+                    if net is None or (tie, level) not in loads[net]:
+                        untied.append(f"{name}/{pin}")
+    check.expect(not untied, "every spare input but the clocks on its group's tie cell, resets high and data low"
+                 + (f" ({len(untied)} not, e.g. {untied[0]})" if untied else ""))
+    flops = [name for name in spares if is_flop(masters[components[name][0]]["pins"])]
+    check.expect(not unclocked, f"{len(flops)} spare flops, each clocked from its region's clock port"
+                 + (f" ({len(unclocked)} not, e.g. {unclocked[0]})" if unclocked else ""))
+    check.expect(not driving, "every spare output is open" + (f" ({len(driving)} not, e.g. {driving[0]})" if driving else ""))
+    chained = [name for name in flops if name in on_chain or "SCD" in masters[components[name][0]]["pins"]]
+    check.expect(not chained, "no spare flop is a scan flop or on a chain" + (f" ({len(chained)} are)" if chained else ""))
 
 
 def main():
@@ -351,7 +494,9 @@ def main():
     ports_on = defaultdict(set)
     for port, net in design["pin_net"].items():
         ports_on[net].add(port)
-    flops = {name for name, value in components.items() if is_flop(masters[value[0]]["pins"])}
+    all_flops = {name for name, value in components.items() if is_flop(masters[value[0]]["pins"])}
+    flops = {name for name in all_flops if not name.startswith("spare_")}
+    print(f"  info  {len(all_flops) - len(flops)} spare flops (spare_*) left out of the scan checks")
     plain = sorted(name for name in flops if "SCD" not in masters[components[name][0]]["pins"])
     check.expect(not plain, f"{len(flops)} flops, every one a scan flop" + (f" ({len(plain)} plain, e.g. {plain[0]})" if plain else ""))
 
@@ -429,6 +574,11 @@ def main():
     check.expect(len(on_chain) == len(flops), f"{len(on_chain)} of {len(flops)} scan flops on the {CHAINS} chains")
     core_lengths = lengths[:CORE_CHAINS]
     check.expect(max(core_lengths) - min(core_lengths) <= 1, f"core chains balanced: {core_lengths}")
+
+    # Spare cells
+    spare_failures = check.failures
+    check_spares(check, design, masters, settings, core, notch, pin_of, loads, on_chain, clock_port)
+    print(f"  info  {check.failures - spare_failures} spare cell failure(s)")
 
     print(f"Floorplan check: {check.failures} failure(s)")
     print("FLOORPLAN CHECK " + ("PASS" if check.failures == 0 else "FAIL"))

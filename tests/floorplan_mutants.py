@@ -87,6 +87,26 @@ def egress_register_inland(text, settings):
     return text[:entry.start(1)] + str(int(entry.group(1)) - 400000) + text[entry.end(1):], settings
 
 
+def spare_into_halo(text, settings):
+    macro = re.search(r"u_sram sky130_sram_1kbyte_1rw1r_32x256_8 \+ FIXED \( (\d+) (\d+) \)", text)
+    x, y = int(macro.group(1)) + 100000, int(macro.group(2)) - 10880
+    entry = re.search(r"- spare_\S+ \S+ \+ (?:SOURCE \S+ \+ )?FIXED \( (\d+) (\d+) \)", text)
+    return text[:entry.start(1)] + f"{x} {y}" + text[entry.end(2):], settings
+
+
+def spare_flop_removed(text, settings):
+    name = re.search(r"- (spare_\S+_dfrtp_\d+) ", text).group(1)
+    text = re.sub(rf"\n    - {name} [^;]*;", "", text, count=1)
+    return re.sub(rf" \( {name} \w+ \)", "", text), settings
+
+
+def spare_group_moved_east(text, settings):
+    def move(entry):
+        return f"{entry.group(1)}{int(entry.group(2)) + 1500000} {entry.group(3)}"
+    pattern = r"(- spare_apb_\d+_\S+ \S+ \+ (?:SOURCE \S+ \+ )?FIXED \( )(\d+) (\d+)"
+    return re.sub(pattern, move, text), settings
+
+
 MUTANTS = [
     ("ingress pin on the north edge", move_pin_north, "FAIL  pin ing_data[0] on ['north']"),
     ("cell in the notch", cell_into_notch, "FAIL  no cell in the notch"),
@@ -101,6 +121,9 @@ MUTANTS = [
     ("rows nearer the notch than the clearance", row_against_notch, "within 60 um of it"),
     ("map macro mirrored", flip_map_macro, "is unflipped"),
     ("egress register 400 um inland", egress_register_inland, "egress output registers"),
+    ("spare cell in a macro halo", spare_into_halo, "no spare cell in the macro halos"),
+    ("spare flop removed", spare_flop_removed, "spare groups, each of"),
+    ("APB spares moved 1.5 mm east", spare_group_moved_east, "apb: every spare cell within"),
 ]
 
 

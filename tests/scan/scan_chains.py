@@ -155,8 +155,10 @@ def main():
     print(f"scan_chains: reading {arguments.netlist}", flush=True)
     netlist = Netlist(arguments.netlist)
     scan_flops = netlist.of_master(SCAN_FLOP)
-    plain_flops = netlist.of_master(PLAIN_FLOP)
+    plain_flops = [name for name in netlist.of_master(PLAIN_FLOP) if not name.startswith("spare_")]
+    spare_flops = [name for name in netlist.of_master(PLAIN_FLOP) if name.startswith("spare_")]
     print(f"scan_chains: {len(netlist.masters)} instances, {len(scan_flops)} scan flops", flush=True)
+    print(f"scan_chains: {len(spare_flops)} spare flops (spare_*) left out of the chains", flush=True)
 
     # Trace every chain
     chains = []

@@ -1,0 +1,155 @@
+# Buffer tree procedures
+
+# Centre of a pin in microns
+proc pin_center {iterm} {
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  lassign [$iterm getAvgXY] found x y
+  if {!$found} {
+    set box [[$iterm getInst] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  return [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+}
+
+# Mean of a list
+proc mean {values} {
+  return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+}
+
+# Loads of a net, as {iterm x y}
+proc net_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    lappend loads [list $iterm {*}[pin_center $iterm]]
+  }
+  return $loads
+}
+
+# Split points into groups
+# The points are cut at the median of their longer side into parts whose
+# counts keep the ratio of the groups that each part needs, so the groups come
+# out of nearly equal count, no larger than size and no wider than span.
+proc split_points {points size span} {
+  set count [llength $points]
+  set xs [lmap point $points {lindex $point 1}]
+  set ys [lmap point $points {lindex $point 2}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set groups [expr {($count + $size - 1) / $size}]
+  if {$groups <= 1 && ($width + $height <= $span || $count == 1)} {
+    return [list $points]
+  }
+  set groups [expr {max($groups, 2)}]
+  set axis [expr {$width >= $height ? 1 : 2}]
+  set sorted [lsort -real -index $axis $points]
+  set cut [expr {round($count * double($groups / 2) / $groups)}]
+  set cut [expr {min(max($cut, 1), $count - 1)}]
+  return [concat [split_points [lrange $sorted 0 [expr {$cut - 1}]] $size $span] \
+    [split_points [lrange $sorted $cut end] $size $span]]
+}
+
+# Drive a list of load pins through a new cell at a given place
+# The cell is a buffer or an inverter, made and wired in the database, and
+# its input takes the place of the loads on their net.
+proc insert_driver {loads cell x y name} {
+  set block [ord::get_db_block]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set index [incr ::tree_cells]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $cell] ${name}_$index]
+  set net [[lindex $loads 0] getNet]
+  set output_net [odb::dbNet_create $block ${name}_${index}_net]
+  $output_net setSigType [$net getSigType]
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal]} {
+      $iterm connect $net
+      set input $iterm
+    } elseif {[$iterm isOutputSignal]} {
+      $iterm connect $output_net
+    }
+  }
+  foreach load $loads {
+    $load disconnect
+    $load connect $output_net
+  }
+  $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+  $inst setPlacementStatus PLACED
+  return $input
+}
+
+# Drive each group of loads through a new cell at its centre
+# Returns the new cells' inputs as {iterm x y}.
+proc drive_groups {groups cell name} {
+  set drivers {}
+  foreach group $groups {
+    set x [mean [lmap load $group {lindex $load 1}]]
+    set y [mean [lmap load $group {lindex $load 2}]]
+    set input [insert_driver [lmap load $group {lindex $load 0}] $cell $x $y $name]
+    lappend drivers [list $input $x $y]
+  }
+  return $drivers
+}
+
+# Build a tree level by level
+# Every load gets the same number of buffers between it and the net's
+# driver. levels lists {cell size span name} from the loads upward.
+proc build_levels {loads levels} {
+  foreach level $levels {
+    lassign $level cell size span name
+    set groups [split_points $loads $size $span]
+    set loads [drive_groups $groups $cell $name]
+    puts [format "  %-24s %5d groups of %s" $name [llength $groups] $cell]
+  }
+  return $loads
+}
+
+# Carry a net from its port to a far load through a chain of cells
+# The cells stand on the straight line from the port to the load, one each
+# stage length at most and the first beside the port. With inverters the
+# chain takes one more cell where its count would not have the given parity.
+# Returns the cells from the port on, as {instance x y}.
+proc build_trunk {port_name load cell stage name {parity -1}} {
+  set block [ord::get_db_block]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set box [[$block findBTerm $port_name] getBBox]
+  set x0 [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+  set y0 [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+  lassign $load iterm x1 y1
+  set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+  set stages [expr {max(1, int(ceil($length / $stage)))}]
+  if {$parity >= 0 && $stages % 2 != $parity} {
+    incr stages
+  }
+  set cells {}
+  for {set index [expr {$stages - 1}]} {$index >= 0} {incr index -1} {
+    set share [expr {double($index) / $stages}]
+    set x [expr {$x0 + ($x1 - $x0) * $share}]
+    set y [expr {$y0 + ($y1 - $y0) * $share}]
+    set iterm [insert_driver [list $iterm] $cell $x $y $name]
+    set cells [linsert $cells 0 [list [$iterm getInst] $x $y]]
+  }
+  puts [format "  %-24s %5d cells over %.0f um" $name $stages $length]
+  return $cells
+}
+
+# Move tree cells to the centres of their loads
+# The cells are given from the leaves up, so that each level follows the
+# one below it.
+proc center_cells {names} {
+  set block [ord::get_db_block]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  foreach name $names {
+    set inst [$block findInst $name]
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set loads [net_loads [$iterm getNet]]
+      }
+    }
+    set x [mean [lmap load $loads {lindex $load 1}]]
+    set y [mean [lmap load $loads {lindex $load 2}]]
+    $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+  }
+}
