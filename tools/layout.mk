@@ -14,7 +14,8 @@ LAYOUT_ENV = PLATFORM_DIR=$(KIT)/platform LEF_FILES="$(LAYOUT_LEF_FILES)" LIB_FI
 	POST_DETAIL_ROUTE_TCL=tools/post_route.tcl ROUTE_CHECKS_TCL=tools/route_checks.tcl \
 	ECO_ROUTE_TCL=tools/eco_route.tcl
 FLOORPLAN_SCRIPTS := flow/settings.tcl flow/floorplan.tcl flow/scan_replace.tcl flow/pdn.tcl
-PLACE_SCRIPTS := flow/settings.tcl flow/place.tcl flow/scan_stitch.tcl
+PLACE_SCRIPTS := flow/settings.tcl flow/place.tcl flow/scan_stitch.tcl flow/reset_trees.tcl flow/buffer_tree.tcl \
+	flow/spare_cells.tcl
 
 .PHONY: floorplan place cts route finish final_report gds layout check_floorplan check_floorplan_mutants layout_picture \
 	routed_picture signoff_partial
@@ -54,7 +55,7 @@ check_floorplan_mutants: $(LAYOUT_DIR)/3_place.def
 		--netlist $(NETLIST) --settings flow/settings.tcl --pdn flow/pdn.tcl --work $(LAYOUT_DIR)/mutants
 
 # Clock tree, port buffers and timing repair at both corners in both modes
-CTS_SCRIPTS := flow/settings.tcl flow/scenes.tcl flow/cts.tcl
+CTS_SCRIPTS := flow/settings.tcl flow/scenes.tcl flow/cts.tcl flow/clock_tree.tcl flow/buffer_tree.tcl
 TIMING_INPUTS := $(FUNC_SDC) $(SHIFT_SDC) $(FAST_LIB)
 
 $(STAMPS)/cts.sha256: $(LAYOUT_DIR)/3_place.def FORCE
