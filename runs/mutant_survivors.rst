@@ -96,3 +96,79 @@ collision check covers only a read and a write of one word on the two ports
 in one cycle. On a write cycle the model keeps the port 0 output at the last
 word read, where the macro's output is not defined; mutant 3 would not show
 through a model that changed it either, because that byte reaches no output.
+
+Gated clock check
+=================
+
+Survivor 15 inverts the clock at the CLK pin of one
+``sky130_fd_sc_hd__sdlclkp_1`` cell, that of the gate of STS page 0, port 0.
+The gated clock then rises with the falling edge of core_clk, and the entries
+of that page and port take a write half a cycle early. ``tb/gated_clock_check.sv``
+is bound into every cell of that type and fails the run with ``$error`` when a
+gated clock rises while the testbench's core_clk is low. It compares with
+core_clk and not with the cell's own pin, because the mutant turns the pin and
+the gated clock around together. It is bound into the cell and not into
+``clock_gate``, because the sign-off simulates the mutants on the flattened
+design, where the wrapper is gone.
+
+The sign-off does not allow the design's testbench to reach inside the
+design, and its design check counts a ``bind`` in a testbench file of
+``design.json`` as doing so. The check therefore runs as a second bench, the
+new ``[[extra_bench]]`` entry of ``signoff/grooming_switch.toml``, with
+``swap``, ``registers`` and ``workload``. That bench counts for the coverage
+and mutants checks but not at a release, where survivor 15 stays.
+
+A copy of ``rtl/`` whose ``sts_map.sv`` gives the gate of page 0, port 0
+``!clock`` was run with ``tb/run_bench.py --rtl`` and
+``--add tb/gated_clock_check.sv``. ``swap`` fails at 50.784 us, on the first
+write to that page and port::
+
+   [50784000] %Error: gated_clock_check.sv:12: Assertion failed in
+   grooming_switch_tb.dut.u_sts_map.g_page[0].g_port[0].u_gate.u_cell.u_rise_check:
+   ... gated clock rose while core_clk was low
+
+``registers`` fails the same way at 305.785 us, and ``apb_reset``, which
+never writes that page and port, passes. In the simulator ``swap`` prints the
+error four times and exits with status 1, but its last line is still
+``BENCH PASS``, because ``$error`` does not stop a run there.
+
+Runs on the work tree of commit f310453 with the change uncommitted:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Result
+   * - ``tb/run_bench.py --add tb/gated_clock_check.sv`` (twelve runs)
+     - 12 of 12 runs passed
+   * - ``swap`` in the simulator, with the check
+     - ``BENCH PASS``, no error
+   * - ``signoff run signoff/grooming_switch.toml --only lock,design,bench``
+     - lock 2 of 2, design 14 of 14 and bench 16 of 16 items passed
+   * - ``signoff run signoff/grooming_switch.toml --only mutants``
+     - 27 of 30 caught (1 other proved equivalent), 20 of 20 in control
+       logic. Mutant 15 is caught by ``grooming_switch_tb.test=swap`` of
+       the second bench, with the error above at 50.784 us. The design's own
+       bench alone catches 26 of 30 (86.7%).
+   * - ``signoff run signoff/grooming_switch.toml --only coverage``
+     - 3 of 3 items passed, lines 99.1% and branches 97.4%, as by the
+       design's own bench alone
+
+Before and after, for the draw over all modules:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutants check
+     - Caught
+     - Survivors
+   * - Commit 9c1066b, design's bench
+     - 26 of 30
+     - 3, 11, 15, 29
+   * - Commit f310453 with the second bench
+     - 27 of 30
+     - 3, 11, 29
+
+No other mutant changed its verdict, and mutant 16 is still caught by
+``vt_reset``. The netlist simulations were not run again, because they run
+only the design's own bench, which is unchanged.

@@ -84,3 +84,12 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "The chains are stitched after global placement. The ports stand in the RTL, where scan_in is unread and scan_out is tied low."
+
+# Gated clock check
+# The check is bound into the clock gate cells, which the design's own bench must not do, so it
+# runs as a second bench. It counts for coverage and mutants, and not at a release.
+[[extra_bench]]
+top = "grooming_switch_tb"
+files = ["tb/grooming_switch_tb.sv", "tb/gated_clock_check.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=swap", "+test=registers", "+test=workload"]
