@@ -484,63 +484,72 @@ stages.
      - up to four cells of the level below
    * - region, or clock gate
      - ``buf_16``, or ``sdlclkp_4``
-     - up to four branches, or the gate's own driver
-   * - branch, or gate driver
+     - up to four branches, or the branches of the gate
+   * - branch
      - ``clkinv_16``
-     - up to four leaves, or all leaves of its gate
+     - up to four leaves
    * - leaf
-     - ``clkinv_16``
+     - ``clkinv_8``, or ``clkinv_16`` for a slow edge
      - up to 24 register or macro clock pins within 250 um
 
 At the slow corner a ``clkinv_16`` that drives 0.23 pF switches in 0.22 ns,
 while a ``clkbuf_16`` takes 0.41 ns for 0.18 pF, so the trees are built of
 inverters. A leaf drives 24 clock pins of about 2.4 fF each and up to 250 um
-of wire at about 0.15 fF/um, about 0.1 pF in all, which gives a slew of about
-0.1 ns at the registers at the typical corner, within the 150 ps that
-sign-off allows there. A clock gate cannot invert, so the gates stand
-at the level of the region buffers, which do not invert either, and the
-leaves, branches and gate drivers below both invert once each. The trunk takes
-an extra stage where needed, so that the number of inverters from the pin to
-every gate and region buffer is even.
+of wire at about 0.15 fF/um, about 0.1 pF in all. A leaf is a ``clkinv_8``,
+whose input takes 0.022 pF against the 0.041 pF of a ``clkinv_16``, which
+saves about 2 mW of clock power over some 600 leaves. Where the registers of
+a leaf would see more than 0.16 ns of slew at the slow corner, as estimated
+from the placement, the leaf is made a ``clkinv_16``, so that every register
+stays within the 150 ps that sign-off allows at the typical corner. About
+four leaves in ten take the larger cell.
 
-Each gate is a ``sdlclkp_4`` and drives only the input of its gate driver,
-which stands at the centre of the gate's leaves with the gate beside it. This
-keeps the gate's load below 0.05 pF. The registers behind a gate are spread
-over up to 700 um, because they are placed with the logic that reads them,
-and the driver carries the clock to their leaves. The macro clock pins are
-grouped with the registers near them like any other clock pin, so a macro
-and its read registers share the upper levels of the tree but mostly not
-their leaf. The half-cycle read keeps about 3 ns of setup slack at the slow
-corner with the difference that this leaves (run record Clock and reset
-distribution).
+A clock gate cannot invert, so the gates stand at the level of the region
+buffers, which do not invert either, and the branches and leaves below both
+invert once each. The trunk takes an extra stage where needed, so that the
+number of inverters from the pin to every gate and region buffer is even.
+Each gate is a ``sdlclkp_4``, the largest gate cell of the library and the
+only cell above the leaves that is weaker than a ``clkinv_8``. Its branches
+stand beside it at the centre of its leaves, so the gate drives only their
+inputs and the branches drive the long wires to the leaves. The registers
+behind a gate are spread over up to 700 um, because they are placed with the
+logic that reads them.
+
+The macro clock pins are grouped with the registers near them like any other
+clock pin, so a macro and its read registers share the upper levels of the
+tree but mostly not their leaf. The half-cycle read keeps about 3 ns of setup
+slack at the slow corner with the difference that this leaves (run record
+Clock and reset distribution).
 
 The regions and gates of the west and the east half of the core are joined
 into a tree of their own. core_clk enters on the west edge, and the trunk
 carries it about 1.9 mm east to the root of the east half in three or four
 stages. The root of the west half hangs from the trunk cell of the right
-phase nearest to it, so that the clock of the west half does not travel to
-the east root and back. The nets of the trunk, the roots and the upper
-levels are routed on met3 and met4 with twice the normal spacing (rule
-``clock_trunk``). Every other clock net above the
-leaves is routed on met3 and met4 with the normal rule. apb_clk has its own
-tree of leaves and one root, fed from its pin on the south edge. The trees
-and the gates are marked so that no later repair changes them.
+phase whose tap brings the mean clock arrival of the west registers nearest
+that of the east registers, so that the clock of the west half does not
+travel to the east root and back. The nets of the trunk, the roots and the
+upper levels are routed on met3 and met4 with twice the normal spacing (rule
+``clock_trunk``). Every other clock net above the leaves is routed on met3
+and met4 with the normal rule. apb_clk has its own tree of leaves, an upper
+level of up to six loads and a root, fed from its pin on the south edge,
+because its registers are few and spread over about 1 mm. The trees and the
+gates are marked so that no later repair changes them.
 
 The aim for the mean insertion delay at the slow corner is 2.5 ns, and the
-layout does not reach it. The trunk takes about 0.8 ns, and the six stages
-from the root to the registers take 0.3 to 0.55 ns each at the slow corner,
-because their nets carry 0.2 to 0.5 pF over the 2.9 x 1.9 mm core. The run
-record Clock and reset distribution gives the figures of the built trees at
-each corner.
+layout does not reach it. The three trunk stages and a root take about
+1.35 ns, and the five stages below the root take 0.2 to 0.55 ns each at the
+slow corner, because their nets carry up to 0.5 pF across the 2.9 x 1.9 mm
+core. The run record Clock and reset distribution gives the figures of the
+built trees at each corner.
 
 The resets of both domains, after their synchronizers and bypass muxes, and
-the scan_en and scan_mode pins reach their loads through balanced buffer trees
-that the flow builds on the first placement (``flow/reset_trees.tcl``),
+the scan_en and scan_mode pins reach their loads through balanced buffer
+trees that the flow builds on the first placement (``flow/reset_trees.tcl``),
 before the timing-driven placement and every repair, and are marked so that
 the repairs leave them as built. A leaf ``buf_8`` drives up to 32 reset, set
 or scan enable pins within 400 um, and each upper ``buf_16`` drives up to six
-buffers. The timing-driven placement then moves
-the tree cells with their loads.
+buffers. The timing-driven placement moves the leaves with their loads, and
+the levels above the leaves are then moved to the centre of the buffers that
+they drive.
 
 Modes and constraints
 =====================

@@ -49,13 +49,13 @@ build_levels $free_loads [list $leaf_level $branch_level $region_level]
 # Join the regions and gates of each half of the core up to a root
 # The upper levels invert, and the trunk gives each root's input the phase
 # that takes the clock to the gates and region buffers in its own phase.
-proc build_upper {nodes name} {
+proc build_upper {nodes name upper} {
   set levels 1
-  while {[llength $nodes] > [lindex $::env(CLOCK_UPPER) 1]} {
-    set nodes [build_levels $nodes [list [list {*}$::env(CLOCK_UPPER) ${name}_upper$levels]]]
+  while {[llength $nodes] > [lindex $upper 1]} {
+    set nodes [build_levels $nodes [list [list {*}$upper ${name}_upper$levels]]]
     incr levels
   }
-  set root [build_levels $nodes [list [list [lindex $::env(CLOCK_UPPER) 0] 1000000 1e9 ${name}_root]]]
+  set root [build_levels $nodes [list [list [lindex $upper 0] 1000000 1e9 ${name}_root]]]
   return [list [lindex $root 0] $levels]
 }
 set core [$block getCoreArea]
@@ -69,8 +69,8 @@ foreach node [net_loads $clock_net] {
     lappend east_nodes $node
   }
 }
-lassign [build_upper $east_nodes clock_east] east_root east_levels
-lassign [build_upper $west_nodes clock_west] west_root west_levels
+lassign [build_upper $east_nodes clock_east $::env(CLOCK_UPPER)] east_root east_levels
+lassign [build_upper $west_nodes clock_west $::env(CLOCK_UPPER)] west_root west_levels
 
 # Carry core_clk from its pin to the east root
 lassign $::env(CLOCK_TRUNK) trunk_cell trunk_stage
@@ -140,8 +140,39 @@ puts "  west root hangs from [$best getName]"
 # even.
 set apb_net [$block findNet apb_clk]
 build_levels [net_loads $apb_net] [list $leaf_level]
-lassign [build_upper [net_loads $apb_net] apb_clock] apb_root apb_levels
+lassign [build_upper [net_loads $apb_net] apb_clock $::env(CLOCK_APB_UPPER)] apb_root apb_levels
 build_trunk apb_clk $apb_root $trunk_cell $trunk_stage apb_clock_trunk [expr {($apb_levels + 1) % 2}]
+
+# Size the leaves for their loads
+# A leaf starts as the smaller inverter, which takes half the load off the
+# branch above it, and is made the larger one where its registers would see
+# a slow edge.
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+detailed_placement
+propagate_clocks
+estimate_parasitics -placement
+set strong 0
+set leaves 0
+foreach inst [$block getInsts] {
+  if {![string match clock_leaf_* [$inst getName]]} {
+    continue
+  }
+  incr leaves
+  set worst 0
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      foreach load [net_loads [$iterm getNet]] {
+        set load_pin [get_pins "[[[lindex $load 0] getInst] getName]/[[[lindex $load 0] getMTerm] getName]"]
+        set worst [expr {max($worst, [get_property $load_pin slew_max])}]
+      }
+    }
+  }
+  if {$worst > $::env(CLOCK_LEAF_SLEW)} {
+    replace_cell [get_cells [$inst getName]] $::env(CLOCK_LEAF_STRONG)
+    incr strong
+  }
+}
+puts "Leaves made $::env(CLOCK_LEAF_STRONG): $strong of $leaves"
 
 # Give the nets above the regions their routing rule
 # Wider spacing takes most of the coupling off the long upper nets.

@@ -105,15 +105,21 @@ set ::env(SPARE_UNITS_APB) {u_apb_interface.* u_apb_reset.*}
 # Clock trees
 # Each level is {cell, most loads, largest span in um}. The clock inverters
 # are about twice as fast as clock buffers of the same drive at ss. A leaf
-# clkinv_16 drives up to 24 register clock pins within 250 um, about 0.1 pF
-# and 0.1 ns of slew at tt, and the gates, which cannot invert, sit with the
-# buf_16 region buffers one level above the branches. The trunk carries
+# drives up to 24 register clock pins within 250 um, about 0.1 pF. It is a
+# clkinv_8, which loads its branch half as much as a clkinv_16, unless its
+# registers would see more than 0.16 ns of slew at ss, which stands for the
+# 150 ps that sign-off allows at tt. The gates, which cannot invert, sit with
+# the buf_16 region buffers one level above the branches. The trunk carries
 # core_clk from its pin to the root of the east half in stages of at most
-# 900 um.
-set ::env(CLOCK_LEAF) {sky130_fd_sc_hd__clkinv_16 24 250}
+# 900 um. apb_clk's registers are few and spread, so its upper levels take
+# six loads.
+set ::env(CLOCK_LEAF) {sky130_fd_sc_hd__clkinv_8 24 250}
+set ::env(CLOCK_LEAF_STRONG) sky130_fd_sc_hd__clkinv_16
+set ::env(CLOCK_LEAF_SLEW) 0.16
 set ::env(CLOCK_BRANCH) {sky130_fd_sc_hd__clkinv_16 4 1e9}
 set ::env(CLOCK_REGION) {sky130_fd_sc_hd__buf_16 4 1e9}
 set ::env(CLOCK_UPPER) {sky130_fd_sc_hd__clkinv_16 4 1e9}
+set ::env(CLOCK_APB_UPPER) {sky130_fd_sc_hd__clkinv_16 6 1e9}
 set ::env(CLOCK_TRUNK) {sky130_fd_sc_hd__clkinv_16 900}
 set ::env(CLOCK_GATE_CELL) sky130_fd_sc_hd__sdlclkp_4
 # The nets above the regions take twice the spacing on met3 and met4.
