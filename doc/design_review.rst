@@ -310,3 +310,71 @@ the port budgets held.
      - The reason is now the data flow alone: the lookup port's side pins
        face the address generator. No overflow gain is claimed.
      - floorplan check
+
+Review of the clock, reset and spare cell changes
+=================================================
+
+The designed clock trees, the reset and scan enable trees and the spare cells
+were reviewed from the requirements and the specification before the layout
+that is signed off. The review worked the macro read half-cycle, the clock
+gates in shift mode, hold at the fast corner, recovery and removal, and the
+spare cells through a layout built with an earlier version of the trees, and
+timed it at all three corners. It found the faults below. The inverter count
+at every clock pin, the gate enable timing, pulse width, hold at ff, the port
+skew at every corner, the spare cells' ties and loads, and the scan enable
+tree held.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - At the typical corner 119 register clock pins, a macro clock pin and a
+       gate clock pin had more than the 150 ps of slew that sign-off allows
+       (193 ps at ``u_apb_interface.fresh``). The apb_clk root drove all 13
+       leaves, each gate drove all its leaves through one inverter, and the
+       flow checked slew only against the 1.5 ns limit at ss and ff.
+     - serious
+     - Leaves take 24 pins within 250 um and are sized for their slew.
+       Each gate drives branches that stand beside it, and apb_clk has an
+       upper level, so above the leaves no cell of core_clk drives more than
+       four cells and none of apb_clk more than six. The sign-off's clocks
+       check gave 109 ps at worst on the layout of this release.
+     - sign-off clocks check (slew at tt)
+   * - C2
+     - The repairs buffered the nets between the reset tree's cells, 12 nets
+       in placement and 24 at routing, so the core reset flops saw 4 to 28
+       buffers, and the placer pulled the root 1.9 mm from the cells it
+       drives.
+     - moderate
+     - The tree nets are marked as well as the cells, and the levels above
+       the leaves are moved to the centre of the buffers they drive after
+       the timing-driven placement. Every reset pin of the core now sees 4
+       buffers.
+     - tree check (``make check_trees``, with failing mutants)
+   * - C3
+     - Only 4 of the 20 macro clock pins shared a leaf with one of their read
+       registers, against the specification's claim that they all did. The
+       half-cycle read held with 2.99 ns of setup slack at ss and the macro
+       address hold with 0.138 ns at ff.
+     - minor
+     - The specification now says that the macro pins are grouped by place
+       like any other clock pin and gives the slack.
+     - sign-off slack check
+   * - C4
+     - The integration notes and the README gave the insertion delay and
+       port skew of the stock tree.
+     - minor
+     - Updated from the sign-off run of this release.
+     - integration notes, README
+   * - C5
+     - The notes on metal-only changes did not say that the spares are
+       marked dont_touch, that the spare flops sit on free leaves while most
+       core registers are gated, or that a spare flop is on no scan chain.
+     - minor
+     - All three are stated in the integration notes.
+     - integration notes

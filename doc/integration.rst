@@ -136,12 +136,13 @@ for all of them and at the east edge for those below the notch. The abstract
 leaves met5 open between each strap end and the outline for these joins.
 
 Fed at the strap ends only, as the chip must feed it, the block drops 0.549%
-of the supply on VPWR and 0.479% on VGND at 130.86 mW, at the typical corner
+of the supply on VPWR and 0.479% on VGND at 131.75 mW, at the typical corner
 with every macro at its Liberty power plus the listed 5 mW. Every grid
 segment and via then stays within the technology LEF's average-current limit
 at 90 C; the worst, a via4 onto the west ring bar of the bank 2 low SRAM
-next to the west strap ends, carries 5.31 mA, 71% of its limit (``make
-ir_strap_ends`` on commit 33e3dd3, run record Grid fed at the strap ends).
+next to the west strap ends, carries 5.30 mA, 71% of its limit (``make
+ir_strap_ends`` on commit 71c0cf5; run record Grid fed at the strap ends for
+the method).
 Sign-off, which feeds every strap over its whole length, measured 0.051% and
 0.050%. The block and the chip grid share the limit of 3% of the supply,
 because their drops add, so with strap-end feeding the block uses 18% of that
@@ -217,11 +218,13 @@ port is 0 ns, which the hold checks rest on. The constraints drive each input
 with a ``sky130_fd_sc_hd__buf_4`` and load each output with 20 fF.
 
 The insertion delay and port skew below were measured by ``make views`` on the
-routed database of commit 33e3dd3, with the SPEF files of the views. The
-sign-off run of the same commit gave the same figures to the picosecond in its
-clocks check (3.457 ns and 0.250 ns for core_clk at ss_100C_1v60). The port skew is the largest distance of a register on a port path from the mean. It
-must stay within 0.5 ns on core_clk and 0.6 ns on apb_clk, the sign-off rule
-for a block with macros (3% of the period, at least 0.5 ns).
+routed database of commit 71c0cf5, with the SPEF files of the views. The
+sign-off run of the same commit gave the same figures to within a
+picosecond in its clocks check (3.144 ns and 0.344 ns for core_clk at
+ss_100C_1v60). The port skew is the largest distance of a register on a port
+path from the mean. It must stay within 0.5 ns on core_clk and 0.6 ns on
+apb_clk, the sign-off rule for a block with macros (3% of the period, at
+least 0.5 ns).
 
 .. list-table::
    :header-rows: 1
@@ -232,33 +235,34 @@ for a block with macros (3% of the period, at least 0.5 ns).
      - Port skew
    * - core_clk
      - ss_100C_1v60
-     - 3.457 ns
-     - 0.250 ns
+     - 3.143 ns
+     - 0.343 ns
    * - core_clk
      - tt_025C_1v80
-     - 1.932 ns
-     - 0.127 ns
+     - 1.802 ns
+     - 0.180 ns
    * - core_clk
      - ff_n40C_1v95
-     - 1.283 ns
-     - 0.089 ns
+     - 1.233 ns
+     - 0.123 ns
    * - apb_clk
      - ss_100C_1v60
-     - 1.034 ns
-     - 0.025 ns
+     - 1.412 ns
+     - 0.126 ns
    * - apb_clk
      - tt_025C_1v80
-     - 0.597 ns
-     - 0.017 ns
+     - 0.828 ns
+     - 0.074 ns
    * - apb_clk
      - ff_n40C_1v95
-     - 0.407 ns
-     - 0.013 ns
+     - 0.573 ns
+     - 0.054 ns
 
 The table gives the functional mode. Shift mode, whose port paths include the
-scan ports, has the same insertion delays and port skews
+scan ports and every flop with a reset, has the same insertion delays and a
+core_clk port skew of up to 0.485 ns at ss against its limit of 1.2 ns
 (``clock_arrival_shift.rpt``). The register that each SDC names lies within
-9 ps of the mean of either clock at every corner.
+8 ps of the mean of either clock at every corner.
 
 Resets
 ======

@@ -536,7 +536,7 @@ gates are marked so that no later repair changes them.
 
 The aim for the mean insertion delay at the slow corner is 2.5 ns, and the
 layout does not reach it. The three trunk stages and a root take about
-1.35 ns, and the five stages below the root take 0.2 to 0.55 ns each at the
+1.3 ns, and the five stages below the root take 0.2 to 0.55 ns each at the
 slow corner, because their nets carry up to 0.5 pF across the 2.9 x 1.9 mm
 core. The run record Clock and reset distribution gives the figures of the
 built trees at each corner.

@@ -315,3 +315,54 @@ ran on, and the record that explains it.
      - 38,212 synthesized, 47,420 final
      - 5,626,510 die
      - Release 1.1
+   * - tree-1
+     - work tree after f310453
+     - first designed clock tree (clkinv_16 levels), routed; sign-off's
+       clocks check failed on slew at tt (193 ps, 118 of 8,410 pins over
+       150 ps)
+     - +1.868
+     - 0
+     - +0.072
+     - 0 (derated)
+     - --
+     - --
+     - --
+     - Clock and reset distribution
+   * - signoff-8
+     - 8ffe82f
+     - clock, reset and scan enable trees by script, spare cells; make
+       signoff with record from a clean clone, SIGNOFF PASS, 29 passed;
+       clock power 16.95 mW
+     - +1.424
+     - 0
+     - +0.052
+     - 0 (derated)
+     - 0
+     - 38,212 synthesized, 47,917 final
+     - 5,626,510 die
+     - Clock and reset distribution
+   * - leaves-1 to leaves-3
+     - work tree after 8ffe82f
+     - clock leaves clkinv_8 of 24 pins (slew 158 ps at tt, fails), of 20
+       pins (skew 1.25 ns), and sized by slew; sign-off slack, clocks and
+       power checks
+     - +1.423 to +1.707
+     - 0
+     - +0.058 to +0.096
+     - 0 (derated)
+     - --
+     - --
+     - --
+     - Clock and reset distribution
+   * - signoff-9
+     - 71c0cf5
+     - leaves sized by slew; make signoff with record from a clean clone,
+       SIGNOFF PASS, 29 passed with lock
+     - +1.492
+     - 0
+     - +0.096
+     - 0 (derated)
+     - 0
+     - 38,212 synthesized, 47,956 final
+     - 5,626,510 die
+     - Release 1.2
