@@ -210,7 +210,7 @@ stood before the fix.
      - ``silent_port``, ``markers``
 
 Review of the later changes
-==========================
+===========================
 
 Four changes made after the review, and the floorplan changes that came with
 the layout's closure, were reviewed together from the requirements and the

@@ -48,8 +48,9 @@ the whole sign-off run, on the synthesized and routed netlists (sign-off
 check gatesim, three random starts and one of all ones). The rows at the
 laid-out VT_CAPACITY of 8 come from the sign-off run of commit 33e3dd3 (run
 record Grid fed at the strap ends): its bench check gave the figures, and its
-gatesim check passed every run on both netlists. The sign-off run of commit
-0824e01, on the layout of release 1.0, gave the same figures.
+gatesim check passed every run on both netlists. The sign-off runs of
+commit 0824e01, on the layout of release 1.0, and of commit 71c0cf5, on the
+layout of release 1.2, gave the same figures.
 
 The rows at VT_CAPACITY 12 and 16 are RTL runs at that capacity, made by
 ``make rebank`` on commit 3ceca2d. Neither capacity was laid out, and no

@@ -549,7 +549,8 @@ the repairs leave them as built. A leaf ``buf_8`` drives up to 32 reset, set
 or scan enable pins within 400 um, and each upper ``buf_16`` drives up to six
 buffers. The timing-driven placement moves the leaves with their loads, and
 the levels above the leaves are then moved to the centre of the buffers that
-they drive.
+they drive. The wire from each synchronizer's bypass mux to the root of its
+tree is not part of the tree and is buffered by the repairs.
 
 Modes and constraints
 =====================
@@ -846,9 +847,10 @@ channels inside the macro pairs, the notch and its 40 um clearance, and the
 egress pin stretches. They are fixed in place, and the gates, buffers, tie
 cells and tie nets are marked dont_touch, so the repairs neither move, size
 nor remove them. The flip-flops are not marked, because the clock tree
-builder reconnects their clock pins and stops on a dont_touch instance.
-They are fixed all the same, and in the layout runs with the spares no step
-after placement changed them.
+script reconnects their clock pins, which the database refuses on a marked
+instance. They are fixed all the same, and in the layout runs with the
+spares no step after placement changed them. The sign-off needs no entry
+for the spares: its structure, equivalence and RTL checks pass with them.
 
 The cells are named ``spare_<region>_<group>_<cell>_<n>``, with
 ``spare_<region>_<group>_tie`` for the tie cell and

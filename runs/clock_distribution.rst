@@ -167,6 +167,62 @@ of the buffers they drive after the timing-driven placement. Every core reset
 pin sees 4 buffers, every APB reset pin 2, every scan enable pin 7 and every
 scan mode load 3 (``make check_trees``).
 
+The core reset now takes 6.03 ns at ss from the synchronizer's output to
+the farthest reset pin, against 7.37 ns through the chain of release 1.1.
+Of that, 2.58 ns lie between the synchronizer and the root: the bypass mux
+stands at the synchronizer near the west edge, the wire from it to the root
+is not part of the tree, and the repair put nine buffers on it. The tree
+itself takes 3.45 ns (root 0.90 ns, second level 1.36 ns, first level 0.53
+ns, leaf 0.60 ns at ss), because its upper nets reach across the core with
+up to 0.83 pF. A trunk built by script from the mux to the root, as for
+scan_en, was not tried. Recovery and removal hold with more margin than
+before in every mode and corner but removal in shift, which fell by 26 ps at
+ss and 7 ps at ff:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Mode
+     - Corner
+     - Release 1.1 (ns)
+     - Release 1.2 (ns)
+   * - recovery
+     - func
+     - ss
+     - +4.254
+     - +5.358
+   * - recovery
+     - func
+     - ff
+     - +9.481
+     - +9.907
+   * - recovery
+     - shift
+     - ss
+     - +10.180
+     - +11.578
+   * - removal
+     - func
+     - ss
+     - +0.568
+     - +1.176
+   * - removal
+     - func
+     - ff
+     - +0.184
+     - +0.397
+   * - removal
+     - shift
+     - ss
+     - +0.383
+     - +0.357
+   * - removal
+     - shift
+     - ff
+     - +0.134
+     - +0.127
+
 Figures
 =======
 

@@ -1,6 +1,6 @@
-=============================================
+==============================================
 Mutant survivors and the macro collision check
-=============================================
+==============================================
 
 The RTL change of commit c2b070a (the APB side ends an access in flight at a
 core reset) moved the sign-off's draw of mutants. On a clean clone of c2b070a

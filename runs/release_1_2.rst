@@ -90,3 +90,36 @@ The strap-end figures (0.549%, 0.479%, worst via4 at 71%) and the views'
 insertion delays come from ``make ir_strap_ends`` and ``make views`` in the
 work tree on the same final DEF; neither was repeated in this clone before
 the comparison.
+
+Release run
+===========
+
+The clone was then brought to commit 6f90a38, which adds the README, the
+integration notes, the records and ``runs/signoff.csv`` of the run above to
+71c0cf5 and changes no design input. ``signoff run
+signoff/grooming_switch.toml --release --out build/signoff/release_1_2`` in
+that clone, with ``signoff/pending`` empty, gave SIGNOFF PASS in 52 minutes
+(3,103 s; CI ran on the machine at the same time), and its report marks the
+run as a release:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  bench        16 of 16 items passed, 210 s
+   PASS  coverage     3 of 3 items passed, 430 s
+   PASS  mutants      2 of 2 items passed, 848 s
+   PASS  lvs          10 of 10 items passed, 1663 s
+   PASS  drc          3 of 3 items passed, 3091 s
+   PASS  goals        12 of 12 items passed, 0 s
+   PASS  record       24 of 24 items passed, 0 s
+   SIGNOFF PASS grooming_switch: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+It read the same final DEF and gave every figure of the run above. At a
+release only the design's own bench counts for mutants and coverage, so
+mutant 15 survives there (26 of 30 caught, at least 85% needed) and the
+second bench does not count.
+
+``make views`` in the same clone built every hand-off view and printed
+``VIEWS CHECK PASS`` in 4 minutes, with the insertion delays and port skews
+of the integration notes. ``.ci/run`` on a clean clone of 6f90a38, with HOME
+unset, passed in 22.0 minutes during the release run.

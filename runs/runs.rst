@@ -366,3 +366,16 @@ ran on, and the record that explains it.
      - 38,212 synthesized, 47,956 final
      - 5,626,510 die
      - Release 1.2
+   * - release-1.2
+     - 6f90a38
+     - signoff --release in the clone of the signoff-9 run, brought to
+       6f90a38, SIGNOFF PASS with nothing pending; make views, VIEWS CHECK
+       PASS
+     - +1.492
+     - 0
+     - +0.096
+     - 0 (derated)
+     - 0
+     - 38,212 synthesized, 47,956 final
+     - 5,626,510 die
+     - Release 1.2
