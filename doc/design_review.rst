@@ -378,3 +378,76 @@ tree held.
      - minor
      - All three are stated in the integration notes.
      - integration notes
+
+Review of the register clock gates
+==================================
+
+The clock gates added to the SRAM read data registers, the ring banks'
+coarse words and the STS map's source and inverse tables were reviewed from
+the requirements and the specification before their first layout. The review
+worked an enable at a page swap, at a core reset and in the first cycle after
+its release, scan shift and capture with scan_en on the gates, the macro read
+half-cycle, every way a map entry can change, and stuck-at faults on each new
+enable, which it ran through the testbench. It found no serious fault in the
+RTL, and warned of the layout risk that the first layout showed (G5). The
+page swap, the reset cases, shift and capture, the read half-cycle (the macro's
+dout changes after the falling edge, so a later gated capture edge only adds
+setup) and the inverse table enables held.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - The source table's gate also opened in the cycle after any map write.
+       A write is refused unless it goes to the page that is not live while
+       no swap is pending, and ``fill_page_next`` then names the live page,
+       so that term never changed the table, and no test saw it stuck at 0.
+     - minor
+     - The term is removed, and an assertion in the STS map stops a
+       simulation on a write to the page that ``fill_page_next`` names.
+     - the assertion, in every testbench run
+   * - G2
+     - Each new enable stuck at 1 loads its registers every cycle with the
+       value that they would hold anyway, so no test of the locked testbench
+       sees it. The mutants check counts such a mutant as a survivor when it
+       draws one and cannot prove it.
+     - minor
+     - None in the RTL, because keeping the enable inside each gated process
+       would keep the enable flops. The mutants check on the changed RTL
+       caught 28 of 30 with the design's testbench alone. Survivor 3, a
+       write flag stuck at 1 in the logic of ``capture0``, is of this kind.
+     - sign-off mutants check; run record Mutant survivors
+   * - G3
+     - The SRAM port 0 read data and the coarse words load in about a
+       quarter to a third of the traffic cycles at the workload (counted in
+       the testbench), not in under a tenth, so the first estimate of the
+       saving was too high for them.
+     - minor
+     - The saving is taken from the sign-off power of the layout with the
+       gates (run record Power and area recovery).
+     - sign-off power
+   * - G4
+     - The specification said that the gates cover only the STS map pages,
+       the reorder halves and the fine request sets, and that a macro and its
+       read registers share the upper levels of the tree with 2.99 ns of
+       half-cycle slack. The read registers now sit behind gates at the
+       region level.
+     - minor
+     - The specification lists the gated registers, and the slack is taken
+       from the sign-off run of the layout with the gates.
+     - sign-off slack check
+   * - G5
+     - All 864 source table registers sat behind one gate, while they are
+       placed with the eight reorder buffers that read them, so the
+       branches at that gate drove long wires. The first layout with the
+       change gave the gate 1.45 ns of delay at ss and its registers 2.4 ns
+       of skew against the rest of the tree in the clock tree estimate.
+     - serious
+     - The source table is split by egress port, with a gate for each part,
+       so each gate drives the 108 registers beside one reorder buffer.
+     - sign-off clocks check (skew and slew)

@@ -636,7 +636,34 @@ is written.
 Clock gates are ``sky130_fd_sc_hd__sdlclkp`` cells behind the ``clock_gate``
 wrapper, with scan_en on the test enable (SCE) so that every gated clock runs
 during shift. They gate the STS map pages, the reorder halves and the fine
-request sets. In scan_mode the reset synchronizers are bypassed, so the reset
+request sets, and the registers listed below, which keep their value in most
+cycles and were measured at about 3.7 uW each on the free-running clock against
+0.2 uW behind a gate (run record Power and area recovery).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Registers
+     - Gate enable
+   * - ``port0_rdata``, ``port1_rdata`` of each SRAM wrapper
+     - ``capture0``, ``capture1``, the registered read flags
+   * - ``coarse_word`` of each ring bank
+     - ``port0_coarse_delay[2]``
+   * - ``source_kind``, ``source_port``, ``source_slot`` of the STS map, one
+       gate for the part of each egress port
+     - a change of ``fill_page_next``
+   * - the inverse tables of the STS map
+     - the two conditions under which they are written
+
+The resolved source table is a function of the map entries of the page
+``fill_page_next`` names. A map write is refused unless it goes to the page
+that is not live while no swap is pending, and ``fill_page_next`` then names
+the live page, so a write never changes the entries that the table reads. The
+table can therefore differ from its held value only when ``fill_page_next``
+moves, and its gate opens in exactly those cycles. An assertion in the STS map
+stops a simulation on a write to the page that ``fill_page_next`` names.
+After a core reset the entries and the table are both zero, which is the
+table of an unequipped map. In scan_mode the reset synchronizers are bypassed, so the reset
 pins control the flip-flops directly.
 
 Floorplan

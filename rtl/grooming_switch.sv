@@ -188,6 +188,7 @@ module grooming_switch
   vt_map u_vt_map (
     .clock          (core_clk),
     .reset_n        (core_reset_n),
+    .test_enable    (scan_en),
     .lookup_enable  (lookup_enable),
     .lookup_page    (lookup_page),
     .lookup_address (lookup_address),
@@ -296,6 +297,7 @@ module grooming_switch
   ring_buffer u_ring_buffer (
     .clock         (core_clk),
     .reset_n       (core_reset_n),
+    .test_enable   (scan_en),
     .write_address (write_address),
     .write_word    (write_word),
     .port0_read    (port0_read),

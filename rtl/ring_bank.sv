@@ -2,6 +2,7 @@
 module ring_bank (
   input  logic        clock,
   input  logic        reset_n,
+  input  logic        test_enable,
   input  logic        write_enable,
   input  logic [7:0]  write_row,
   input  logic [63:0] write_word,
@@ -30,6 +31,7 @@ module ring_bank (
   logic [2:0]  port1_fine_delay;
   logic [10:0] port0_tag_delay [3];
   logic [10:0] port1_tag_delay [3];
+  logic        coarse_clock;
 
   // share port 0 between the write and the reads
   assign port0_enable = write_enable || port0_read || port0_coarse;
@@ -38,6 +40,7 @@ module ring_bank (
   sram_256x32 u_lo (
     .clock         (clock),
     .reset_n       (reset_n),
+    .test_enable   (test_enable),
     .port0_enable  (port0_enable),
     .port0_write   (write_enable),
     .port0_address (port0_address),
@@ -51,6 +54,7 @@ module ring_bank (
   sram_256x32 u_hi (
     .clock         (clock),
     .reset_n       (reset_n),
+    .test_enable   (test_enable),
     .port0_enable  (port0_enable),
     .port0_write   (write_enable),
     .port0_address (port0_address),
@@ -105,10 +109,15 @@ module ring_bank (
     end
   end
 
-  always_ff @(posedge clock) begin
-    if (port0_coarse_delay[2]) begin
-      coarse_word <= {high0_data, low0_data};
-    end
+  clock_gate u_coarse_gate (
+    .clock       (clock),
+    .enable      (port0_coarse_delay[2]),
+    .test_enable (test_enable),
+    .gated_clock (coarse_clock)
+  );
+
+  always_ff @(posedge coarse_clock) begin
+    coarse_word <= {high0_data, low0_data};
   end
 
   // the write owns port 0 of its bank

@@ -4,6 +4,7 @@ module ring_buffer
 (
   input  logic         clock,
   input  logic         reset_n,
+  input  logic         test_enable,
   input  logic [9:0]   write_address,
   input  logic [63:0]  write_word,
   input  logic [3:0]   port0_read,
@@ -24,6 +25,7 @@ module ring_buffer
     ring_bank u_bank (
       .clock        (clock),
       .reset_n      (reset_n),
+      .test_enable  (test_enable),
       .write_enable (write_address[1:0] == bank),
       .write_row    (write_address[9:2]),
       .write_word   (write_word),

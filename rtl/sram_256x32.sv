@@ -2,6 +2,7 @@
 module sram_256x32 (
   input  logic        clock,
   input  logic        reset_n,
+  input  logic        test_enable,
   input  logic        port0_enable,
   input  logic        port0_write,
   input  logic [7:0]  port0_address,
@@ -22,6 +23,8 @@ module sram_256x32 (
   logic        capture1;
   logic [31:0] dout0;
   logic [31:0] dout1;
+  logic        capture0_clock;
+  logic        capture1_clock;
 
   // register the pins beside the macro
   always_ff @(posedge clock or negedge reset_n) begin
@@ -53,13 +56,28 @@ module sram_256x32 (
     end
   end
 
-  always_ff @(posedge clock) begin
-    if (capture0) begin
-      port0_rdata <= dout0;
-    end
-    if (capture1) begin
-      port1_rdata <= dout1;
-    end
+  // Gate the read data registers with their capture flags. They load in
+  // few cycles, and free-running they took a sixth of the register power.
+  clock_gate u_capture0_gate (
+    .clock       (clock),
+    .enable      (capture0),
+    .test_enable (test_enable),
+    .gated_clock (capture0_clock)
+  );
+
+  clock_gate u_capture1_gate (
+    .clock       (clock),
+    .enable      (capture1),
+    .test_enable (test_enable),
+    .gated_clock (capture1_clock)
+  );
+
+  always_ff @(posedge capture0_clock) begin
+    port0_rdata <= dout0;
+  end
+
+  always_ff @(posedge capture1_clock) begin
+    port1_rdata <= dout1;
   end
 
   // every write is a whole word, so wmask0 is tied high

@@ -94,42 +94,78 @@ module sts_map
 
   // Resolve the byte source of every egress STS-1 on the page that the fill
   // stage uses in the next cycle, and register it, so that the reorder buffers
-  // start from flip-flops.
+  // start from flip-flops. Map writes are refused unless they go to the page
+  // that is not live and no swap is pending, and then fill_page_next names
+  // the live page, so the table can change only when fill_page_next moves and
+  // its clock runs only then.
+  logic resolved_page;
+  logic source_refresh;
+
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
-      source_kind <= '0;
-      source_port <= '0;
-      source_slot <= '0;
+      resolved_page <= 1'b0;
     end else begin
-      for (int port = 0; port < PORTS; port++) begin
+      resolved_page <= fill_page_next;
+    end
+  end
+
+  assign source_refresh = fill_page_next != resolved_page;
+
+  property write_off_fill_page;
+    @(posedge clock) disable iff (!reset_n) write_enable |-> (write_page != fill_page_next);
+  endproperty
+  assert property (write_off_fill_page);
+
+  // one gate for each egress port's part, which stands with its reorder buffer
+  for (genvar port = 0; port < PORTS; port++) begin : g_source
+    logic                port_clock;
+    logic [SLOTS*2-1:0]  kind;
+    logic [SLOTS*3-1:0]  from_port;
+    logic [SLOTS*4-1:0]  from_slot;
+
+    clock_gate u_gate (
+      .clock       (clock),
+      .enable      (source_refresh),
+      .test_enable (test_enable),
+      .gated_clock (port_clock)
+    );
+
+    always_ff @(posedge port_clock or negedge reset_n) begin
+      if (!reset_n) begin
+        kind <= '0;
+        from_port <= '0;
+        from_slot <= '0;
+      end else begin
         for (int slot = 0; slot < SLOTS; slot++) begin
           logic [13:0] first;
           logic [13:0] head;
           logic [13:0] own;
-          int index;
-          index = port * SLOTS + slot;
           first = entry[fill_page_next][port][0];
           head = entry[fill_page_next][port][slot % 4];
           own = entry[fill_page_next][port][slot];
-          source_kind[index*2 +: 2] <= SOURCE_ZERO;
-          source_port[index*3 +: 3] <= own[5:3];
-          source_slot[index*4 +: 4] <= own[9:6];
+          kind[slot*2 +: 2] <= SOURCE_ZERO;
+          from_port[slot*3 +: 3] <= own[5:3];
+          from_slot[slot*4 +: 4] <= own[9:6];
           if (first[2:0] == TYPE_STS12C) begin
-            source_kind[index*2 +: 2] <= SOURCE_COARSE;
-            source_port[index*3 +: 3] <= first[5:3];
-            source_slot[index*4 +: 4] <= 4'(slot);
+            kind[slot*2 +: 2] <= SOURCE_COARSE;
+            from_port[slot*3 +: 3] <= first[5:3];
+            from_slot[slot*4 +: 4] <= 4'(slot);
           end else if (head[2:0] == TYPE_STS3C) begin
-            source_kind[index*2 +: 2] <= SOURCE_COARSE;
-            source_port[index*3 +: 3] <= head[5:3];
-            source_slot[index*4 +: 4] <= head[9:6] + 4'(slot - slot % 4);
+            kind[slot*2 +: 2] <= SOURCE_COARSE;
+            from_port[slot*3 +: 3] <= head[5:3];
+            from_slot[slot*4 +: 4] <= head[9:6] + 4'(slot - slot % 4);
           end else if (own[2:0] == TYPE_STS1) begin
-            source_kind[index*2 +: 2] <= SOURCE_COARSE;
+            kind[slot*2 +: 2] <= SOURCE_COARSE;
           end else if (own[2:0] == TYPE_VT) begin
-            source_kind[index*2 +: 2] <= SOURCE_VT;
+            kind[slot*2 +: 2] <= SOURCE_VT;
           end
         end
       end
     end
+
+    assign source_kind[port*SLOTS*2 +: SLOTS*2] = kind;
+    assign source_port[port*SLOTS*3 +: SLOTS*3] = from_port;
+    assign source_slot[port*SLOTS*4 +: SLOTS*4] = from_slot;
   end
 
   // page check and swap
@@ -278,7 +314,19 @@ module sts_map
   assign swap_pending = (swap_state != SWAP_IDLE) || (fill_page != live_page);
 
   // build the inverse table of the checked page
-  always_ff @(posedge clock or negedge reset_n) begin
+  logic inverse_write;
+  logic inverse_clock;
+
+  assign inverse_write = ((swap_state == SWAP_IDLE) && swap_request) || ((swap_state == SWAP_CHECK) && !checked_ignored && (checked[2:0] == TYPE_VT) && (checked_fault == CHECK_PASSED));
+
+  clock_gate u_inverse_gate (
+    .clock       (clock),
+    .enable      (inverse_write),
+    .test_enable (test_enable),
+    .gated_clock (inverse_clock)
+  );
+
+  always_ff @(posedge inverse_clock or negedge reset_n) begin
     if (!reset_n) begin
       for (int page = 0; page < 2; page++) begin
         for (int index = 0; index < VT_CAPACITY; index++) begin

@@ -2,6 +2,7 @@
 module vt_map (
   input  logic        clock,
   input  logic        reset_n,
+  input  logic        test_enable,
   input  logic        lookup_enable,
   input  logic        lookup_page,
   input  logic [7:0]  lookup_address,
@@ -47,6 +48,7 @@ module vt_map (
     sram_256x32 u_page (
       .clock         (clock),
       .reset_n       (reset_n),
+      .test_enable   (test_enable),
       .port0_enable  (clearing || (access_enable && (access_page == page))),
       .port0_write   (port0_write),
       .port0_address (port0_address),
