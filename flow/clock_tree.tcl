@@ -4,6 +4,7 @@ source [file dirname [info script]]/buffer_tree.tcl
 set block [ord::get_db_block]
 set leaf_level [list {*}$::env(CLOCK_LEAF) clock_leaf]
 set branch_level [list {*}$::env(CLOCK_BRANCH) clock_branch]
+set gate_branch_level [list {*}$::env(CLOCK_GATE_BRANCH) clock_branch]
 set region_level [list {*}$::env(CLOCK_REGION) clock_region]
 
 # Find the clock gates
@@ -24,7 +25,7 @@ puts "Clock gates: [llength $gates]"
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 foreach gate $gates {
   set gated_net [[$gate findITerm GCLK] getNet]
-  set branches [build_levels [net_loads $gated_net] [list $leaf_level $branch_level]]
+  set branches [build_levels [net_loads $gated_net] [list $leaf_level $gate_branch_level]]
   set x [mean [lmap branch $branches {lindex $branch 1}]]
   set y [mean [lmap branch $branches {lindex $branch 2}]]
   replace_cell [get_cells [$gate getName]] $::env(CLOCK_GATE_CELL)

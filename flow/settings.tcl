@@ -1,7 +1,10 @@
 # Layout settings
 
 # Every stage
-set_thread_count 8
+if {![info exists ::env(LAYOUT_THREADS)]} {
+  set ::env(LAYOUT_THREADS) 4
+}
+set_thread_count $::env(LAYOUT_THREADS)
 set ::env(PLACE_SITE) unithd
 set ::env(TAP_CELL_NAME) sky130_fd_sc_hd__tapvpwrvgnd_1
 set ::env(MIN_ROUTING_LAYER) met1
@@ -109,7 +112,9 @@ set ::env(SPARE_UNITS_APB) {u_apb_interface.* u_apb_reset.*}
 # clkinv_8, which loads its branch half as much as a clkinv_16, unless its
 # registers would see more than 0.16 ns of slew at ss, which stands for the
 # 150 ps that sign-off allows at tt. The gates, which cannot invert, sit with
-# the buf_16 region buffers one level above the branches. The trunk carries
+# the buf_16 region buffers one level above the branches. A gate's branches
+# are clkinv_8, since a gate with four clkinv_16 branches took 0.78 ns at ss
+# and its registers saw the clock last. The trunk carries
 # core_clk from its pin to the root of the east half in stages of at most
 # 900 um. apb_clk's registers are few and spread, so its upper levels take
 # six loads.
@@ -117,6 +122,7 @@ set ::env(CLOCK_LEAF) {sky130_fd_sc_hd__clkinv_8 24 250}
 set ::env(CLOCK_LEAF_STRONG) sky130_fd_sc_hd__clkinv_16
 set ::env(CLOCK_LEAF_SLEW) 0.16
 set ::env(CLOCK_BRANCH) {sky130_fd_sc_hd__clkinv_16 4 1e9}
+set ::env(CLOCK_GATE_BRANCH) {sky130_fd_sc_hd__clkinv_8 4 1e9}
 set ::env(CLOCK_REGION) {sky130_fd_sc_hd__buf_16 4 1e9}
 set ::env(CLOCK_UPPER) {sky130_fd_sc_hd__clkinv_16 4 1e9}
 set ::env(CLOCK_APB_UPPER) {sky130_fd_sc_hd__clkinv_16 6 1e9}
