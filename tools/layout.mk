@@ -18,7 +18,7 @@ PLACE_SCRIPTS := flow/settings.tcl flow/place.tcl flow/scan_stitch.tcl flow/rese
 	flow/spare_cells.tcl
 
 .PHONY: floorplan place cts route finish final_report gds layout check_floorplan check_floorplan_mutants layout_picture \
-	routed_picture signoff_partial
+	routed_picture signoff_partial power_estimate
 
 # Floorplan, scan swap, taps and power grid
 $(STAMPS)/floorplan.sha256: $(NETLIST) FORCE
@@ -146,6 +146,18 @@ layout: gds routed_picture final_report
 routed_picture: $(LAYOUT_DIR)/6_final.def
 	$(PYTHON) scripts/layout_picture.py --def $< $(addprefix --lef ,$(LAYOUT_LEF_FILES)) --routed \
 		--out $(LAYOUT_DIR)/layout_routed.png --copy doc/layout_routed.png
+
+# Power of a layout stage at the workload
+# The activity is that of an earlier sign-off run, so nets that the stage
+# names otherwise take the activity propagated to them.
+POWER_STAGE ?= 4_cts
+POWER_ACTIVITY ?= $(SIGNOFF_OUT)/$(TOP)/activity/activity.tcl
+
+power_estimate: $(LAYOUT_DIR)/$(POWER_STAGE).odb
+	test -s $(POWER_ACTIVITY)
+	$(LAYOUT_ENV) POWER_ODB=$< POWER_ACTIVITY=$(POWER_ACTIVITY) POWER_LIB_FILES="$(TT_LIB) $(MACRO_LIB)" \
+		POWER_SPEF=$(if $(filter 6_final,$(POWER_STAGE)),$(LAYOUT_DIR)/6_final_tt.spef) \
+		laypnr -exit scripts/estimate_power.tcl 2>&1 | tee $(LAYOUT_DIR)/power_$(POWER_STAGE).log
 
 # Sign-off checks that read the routed DEF alone
 signoff_partial: $(LAYOUT_DIR)/6_final.def
