@@ -75,8 +75,9 @@ foreach inst [$block getInsts] {
 # Setup repair runs only where a scene misses the margin, because it resizes
 # and rebuilds cells on paths that meet as well.
 repair_design_all_nets
-if {[worst_setup_slack] < $::env(SETUP_SLACK_MARGIN)} {
-  repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
+set setup_margin $::env(SETUP_SLACK_MARGIN)
+if {[worst_setup_slack] < $setup_margin} {
+  source $::env(SETUP_REPAIR_TCL)
 }
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1

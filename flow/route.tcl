@@ -30,8 +30,9 @@ report_scenes "global route"
 # Repair on the global routes
 global_route -start_incremental
 repair_design_all_nets
-if {[worst_setup_slack] < $::env(SETUP_SLACK_MARGIN)} {
-  repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
+set setup_margin $::env(ROUTE_SETUP_SLACK_MARGIN)
+if {[worst_setup_slack] < $setup_margin} {
+  source $::env(SETUP_REPAIR_TCL)
 }
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1

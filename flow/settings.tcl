@@ -133,6 +133,9 @@ set ::env(CLOCK_TRUNK_SPACING) 2
 
 # Timing repair
 set ::env(SETUP_SLACK_MARGIN) 0.1
+# On the global routes setup is repaired to 1 ns, which stays in hand for
+# later metal-only changes.
+set ::env(ROUTE_SETUP_SLACK_MARGIN) 1.0
 set ::env(HOLD_SLACK_MARGIN) 0.05
 
 # Global route
