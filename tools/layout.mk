@@ -12,7 +12,7 @@ LAYOUT_ENV = PLATFORM_DIR=$(KIT)/platform LEF_FILES="$(LAYOUT_LEF_FILES)" LIB_FI
 	FAST_LIB_FILES="$(LAYOUT_FAST_LIB_FILES)" NETLIST=$(NETLIST) SDC_FILE=$(LAYOUT_SDC) \
 	FUNC_SDC_FILE=constraints/func.sdc SHIFT_SDC_FILE=constraints/shift.sdc LAYOUT_DIR=$(LAYOUT_DIR) \
 	POST_DETAIL_ROUTE_TCL=tools/post_route.tcl ROUTE_CHECKS_TCL=tools/route_checks.tcl \
-	ECO_ROUTE_TCL=tools/eco_route.tcl
+	ECO_ROUTE_TCL=tools/eco_route.tcl SETUP_REPAIR_TCL=tools/setup_repair.tcl
 FLOORPLAN_SCRIPTS := flow/settings.tcl flow/floorplan.tcl flow/scan_replace.tcl flow/pdn.tcl
 PLACE_SCRIPTS := flow/settings.tcl flow/place.tcl flow/scan_stitch.tcl flow/reset_trees.tcl flow/buffer_tree.tcl \
 	flow/spare_cells.tcl
@@ -55,7 +55,8 @@ check_floorplan_mutants: $(LAYOUT_DIR)/3_place.def
 		--netlist $(NETLIST) --settings flow/settings.tcl --pdn flow/pdn.tcl --work $(LAYOUT_DIR)/mutants
 
 # Clock tree, port buffers and timing repair at both corners in both modes
-CTS_SCRIPTS := flow/settings.tcl flow/scenes.tcl flow/cts.tcl flow/clock_tree.tcl flow/buffer_tree.tcl
+CTS_SCRIPTS := flow/settings.tcl flow/scenes.tcl flow/cts.tcl flow/clock_tree.tcl flow/buffer_tree.tcl \
+	tools/setup_repair.tcl
 TIMING_INPUTS := $(FUNC_SDC) $(SHIFT_SDC) $(FAST_LIB)
 
 $(STAMPS)/cts.sha256: $(LAYOUT_DIR)/3_place.def FORCE
@@ -67,7 +68,7 @@ $(LAYOUT_DIR)/4_cts.def: $(STAMPS)/cts.sha256
 cts: $(LAYOUT_DIR)/4_cts.def
 
 # Global route, repair on the routes and antenna repair
-ROUTE_SCRIPTS := flow/settings.tcl flow/scenes.tcl flow/route.tcl tools/route_checks.tcl
+ROUTE_SCRIPTS := flow/settings.tcl flow/scenes.tcl flow/route.tcl tools/route_checks.tcl tools/setup_repair.tcl
 
 $(STAMPS)/route.sha256: $(LAYOUT_DIR)/4_cts.def FORCE
 	$(call write_digest,$(LAYOUT_DIR)/4_cts.def $(ROUTE_SCRIPTS) $(TIMING_INPUTS),laypnr -version)
