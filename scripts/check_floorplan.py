@@ -376,7 +376,8 @@ def main():
     placed = 100.0 * (area["cell"] + area["tap"] + area["macro"]) / free_core
     target = float(settings["CORE_UTILIZATION"])
     print(f"Core less notch {free_core:.0f} um2: synthesized cells {synthesized:.0f}, taps {area['tap']:.0f}, macros {area['macro']:.0f} um2")
-    check.expect(abs(freeze - target) <= 0.5, f"utilization at freeze {freeze:.2f}% is within 0.5 of {target:.0f}%")
+    # The outline stays frozen when a later netlist is smaller, so only more than the target fails.
+    check.expect(freeze <= target + 0.5, f"utilization at freeze {freeze:.2f}% is at most {target + 0.5:.1f}%")
     print(f"  info  utilization as placed {placed:.2f}%")
 
     # Pins
