@@ -419,8 +419,9 @@ setup) and the inverse table enables held.
      - minor
      - None in the RTL, because keeping the enable inside each gated process
        would keep the enable flops. The mutants check on the changed RTL
-       caught 28 of 30 with the design's testbench alone. Survivor 3, a
-       write flag stuck at 1 in the logic of ``capture0``, is of this kind.
+       caught 26 of 30 with the design's testbench alone, at its bar.
+       Survivor 3, a write flag stuck at 1 in the logic of ``capture0``, and
+       survivor 5, a gate's test enable stuck at 1, are of this kind.
      - sign-off mutants check; run record Mutant survivors
    * - G3
      - The SRAM port 0 read data and the coarse words load in about a

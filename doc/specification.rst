@@ -486,7 +486,7 @@ stages.
      - ``buf_16``, or ``sdlclkp_4``
      - up to four branches, or the branches of the gate
    * - branch
-     - ``clkinv_16``
+     - ``clkinv_16``, or ``clkinv_8`` below a clock gate
      - up to four leaves
    * - leaf
      - ``clkinv_8``, or ``clkinv_16`` for a slow edge
@@ -507,18 +507,24 @@ A clock gate cannot invert, so the gates stand at the level of the region
 buffers, which do not invert either, and the branches and leaves below both
 invert once each. The trunk takes an extra stage where needed, so that the
 number of inverters from the pin to every gate and region buffer is even.
-Each gate is a ``sdlclkp_4``, the largest gate cell of the library and the
-only cell above the leaves that is weaker than a ``clkinv_8``. Its branches
-stand beside it at the centre of its leaves, so the gate drives only their
-inputs and the branches drive the long wires to the leaves. The registers
-behind a gate are spread over up to 700 um, because they are placed with the
-logic that reads them.
+Each of the 67 gates is a ``sdlclkp_4``, the largest gate cell of the
+library and the only cell above the leaves that is weaker than a
+``clkinv_8``. Its branches stand beside it at the centre of its leaves, so
+the gate drives only their inputs and the branches drive the long wires to
+the leaves. The branches of a gate are ``clkinv_8``, whose input takes half
+the load of a ``clkinv_16``. With four ``clkinv_16`` branches a gate took
+0.78 ns at the slow corner, and its registers saw the clock last. The
+registers behind a gate are spread over up to 700 um, because they are placed
+with the logic that reads them.
 
 The macro clock pins are grouped with the registers near them like any other
-clock pin, so a macro and its read registers share the upper levels of the
-tree but mostly not their leaf. The half-cycle read keeps about 3 ns of setup
-slack at the slow corner with the difference that this leaves (run record
-Clock and reset distribution).
+clock pin. The read data registers of each macro port sit behind their own
+gate at the level of the region buffers, so a macro and its read registers
+share the upper levels of the tree and not their lower ones. The macro gives
+its read data after the falling edge, so the half-cycle read keeps more than
+2.5 ns of setup slack at the slow corner with the difference that this
+leaves, and it is not among the paths that set the worst slack (run record
+Power and area recovery).
 
 The regions and gates of the west and the east half of the core are joined
 into a tree of their own. core_clk enters on the west edge, and the trunk
@@ -913,6 +919,37 @@ Signals route on met1 to met4. The power grid uses met1 rails, met4 straps
 1.6 um wide at a pitch of 54.28 um, and met5 straps 4.8 um wide at a pitch of
 54.4 um. The met5 straps cross the macros to reach their met4 rings. The
 supply nets are VPWR and VGND.
+
+Power
+=====
+
+At the testbench's workload the block draws 121.58 mW at the typical corner
+in sign-off, of which the ten macros take 79.98 mW (29.98 mW from their
+Liberty view and the listed 50 mW). The rest is split as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Power (mW)
+   * - clock network (tree cells and clock gates)
+     - 11.44
+   * - registers, spare flops included
+     - 12.41
+   * - combinational cells, repair buffers included
+     - 17.75
+   * - total outside the macros
+     - 41.61
+
+Most registers that keep their value at the workload sit behind clock gates
+(section Test structures lists the gates). A register on the free-running
+clock draws about 3.7 uW at the workload even when it holds its value, and
+one behind a closed gate about 0.2 uW. The largest remaining consumers are
+the buffers and inverters that placement and its repair put on long data
+nets (about 11.7 mW, in the ring buffer, on the crossbar's coarse words,
+which every reorder buffer reads, and in the reorder buffers), and the leaves
+and branches of the clock tree (about 8 mW). The figures come from the sign-off
+run of release 1.3 (run record Power and area recovery).
 
 Power grid and IR drop
 ======================

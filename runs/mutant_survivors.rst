@@ -172,3 +172,43 @@ Before and after, for the draw over all modules:
 No other mutant changed its verdict, and mutant 16 is still caught by
 ``vt_reset``. The netlist simulations were not run again, because they run
 only the design's own bench, which is unchanged.
+
+Register clock gates
+====================
+
+The clock gates of commit 095f19f moved the draw again. The mutants check on
+a work tree of that commit, with the testbench locked, caught 26 of the 30
+mutants drawn over all modules (3 others proved equivalent) with the design's
+own bench alone, at its bar, and 20 of 20 in control logic. The second bench
+caught no more. An earlier version of the change, with one gate for the whole
+source table, caught 28 of 30.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Change
+     - What it does to the outputs
+   * - 3
+     - ``rtl/sram_256x32.sv``: ``capture0`` of the high half of bank 0 also
+       loads on a write
+     - None found, as before. With the read data behind a gate, it opens the
+       gate on a write too.
+   * - 5
+     - ``rtl/clock_gate.sv``: the test enable of one source table gate stuck
+       at 1
+     - None. The gate then passes every clock edge, and the registers load
+       every cycle the value that they hold, so only power changes.
+   * - 12
+     - ``rtl/address_generator.sv``: bit 9 of the lookup word inverted in
+       ``vt_entry[11:8] <= 4'd11``
+     - None, as mutant 11 before.
+   * - 28
+     - ``rtl/sts_map.sv``: ``check_slot`` set to 0 in every idle cycle
+     - None, as mutant 29 before. The sign-off proof decided it as
+       equivalent on the earlier version of the change and not within its
+       time-out on this one.
+
+The testbench is locked in this release, so no test was added. Mutant 5 is
+of the kind that the design review found for every new enable (G2): an
+enable stuck at 1 costs power and changes no output.

@@ -360,3 +360,281 @@ What was not measured
   branch and upper levels of the tree is not allotted to register groups.
 * How much of the clock tree above the leaves a layout change can save was
   not measured.
+
+Fixes
+=====
+
+The fixes went at the causes that the measurement named, in the order of
+their size, and each was judged at the clock tree stage with
+``make power_estimate`` (``scripts/estimate_power.tcl``), which gives the
+groups above for any stage from the activity of an earlier sign-off run. It
+read 52.15 mW outside the macros on the clock tree stage of release 1.2,
+against 51.77 mW in sign-off, and it reads nets that a change adds, such as
+the outputs of new clock gates, at the activity propagated to them, which
+for a gated clock is that of the free clock. A layout that looked closed was
+then routed and given a partial sign-off (slack, clocks, power). Every
+layout was built at full size on four threads, and each repeats exactly.
+
+Quiet registers on the free clock
+---------------------------------
+
+The SRAM wrappers' read data registers, the ring banks' coarse words, the
+STS map's resolved source table and its inverse tables now sit behind clock
+gates (commit 095f19f; specification, section Test structures). 884 enable
+flops became plain scan flops, and synthesis gave 38,205 cells and
+6,118 um2 less area. The change was reviewed before its first layout (design
+review, section Review of the register clock gates). The first layout put all
+864 source table registers behind one gate, which gave them 1.45 ns of gate
+delay and 2.4 ns of skew in the clock tree estimate (G5), so the table has a
+gate for each egress port's part. The locked testbench passed, coverage
+stayed at 99.1% of lines and 97.3% of branches, and the mutants check caught
+26 of 30 at its bar (run record Mutant survivors, section Register clock
+gates).
+
+The registers now draw 12.41 mW against 19.04 mW, and the clock network
+11.44 mW against 14.91 mW, because the leaves and branches behind a closed
+gate do not switch. The STS map's registers fell from 3.86 to 0.22 mW and
+the ring buffer's from 7.44 to 4.86 mW. The counts of the review (G3) hold:
+the SRAM port 0 read data and the coarse words load in a quarter to a third
+of the traffic cycles, so their gates save less than those of the source
+table.
+
+Setup repair of the whole design
+--------------------------------
+
+The first routed layout with the gates had 546,582 um2 of cells, 1,358 um2
+more than release 1.2, although synthesis gave 6,118 um2 less. Its clock
+tree stage missed the setup margin by 12 ps on one path, and
+the repair then sized every cell of the design together: 7,146 cells, 5,949
+of them up. The flow now runs setup repair through a hook
+(``tools/setup_repair.tcl``) that changes the failing paths alone, and on the
+global routes it repairs to 1 ns, the setup that the release keeps for later
+metal-only changes. The clock tree stage then resized 3 cells, the cell area
+as routed fell from 546,582 to 533,188 um2, and setup at ss came to +1.258 ns.
+
+Buffers and inverters of placement
+----------------------------------
+
+Placement's repair buffers and the placer's inverters stay the largest
+avoidable consumer, 11.7 mW on 5,525 cells after the fixes above. Three
+attempts did not pay:
+
+* The placer left the netlist alone (``-keep_resize_below_overflow 0``). The
+  repair then added 4,708 buffers in 3,719 nets against 3,158 buffers and
+  2,869 inverters, and in the power estimate of the routed layout of the old
+  RTL the cells added by the layout drew 14.73 mW against 12.68 mW.
+* The placer's inverter pairs were taken out after placement, as its buffers
+  are (1,714 inverters). On the routed layout with the gates this saved
+  0.36 mW and 2,345 um2, and the skew grew from 0.708 to 0.766 ns in a
+  partial sign-off, within the spread that a new placement brings.
+* A denser placement (0.42 against 0.32) shortened the wire by 2% and took
+  285 buffers and 293 inverters out at placement, and left 3 tracks of
+  overflow in the placement's routing estimate against 1 at 0.32.
+
+Power recovery on the global routes (``repair_timing -recover_power``, with
+1.2 ns of setup kept) resized no cell. A designed tree for the coarse words
+that every reorder buffer reads was not tried.
+
+Clock tree
+----------
+
+A gate's branches are now ``clkinv_8``. With four ``clkinv_16`` branches a
+gate took 0.78 ns at ss and its registers saw the clock last. In the clock
+tree estimate this brought the latest gated registers 0.15 ns earlier. The
+attempts below on skew and insertion delay were judged at the clock tree
+stage, with the spread and mean of every core_clk register's arrival in the
+placement estimate, which reads them later and wider than sign-off does (the
+layout kept has 3.461 and 0.858 ns there against 3.217 and 0.708 ns in
+sign-off):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Attempt
+     - Mean (ns)
+     - Spread (ns)
+     - Kept
+   * - release 1.2, the tree without gates on the new registers
+     - 3.459
+     - 0.922
+     - --
+   * - the gates and ``clkinv_8`` branches below them, the layout kept
+     - 3.461
+     - 0.858
+     - yes
+   * - early cells of the upper level and of the regions made smaller until
+       within 0.1 ns of the latest (old RTL)
+     - 3.577
+     - 0.811
+     - no, the mean grows as much as the spread falls
+   * - every level sized toward the median arrival, up and down
+     - 3.589
+     - 0.720
+     - no, as above
+   * - each gate sized by its branches (``sdlclkp_1``, ``_2``, ``_4``)
+     - 3.554
+     - 0.741
+     - no, as above, and its routes overflowed by 1 track
+   * - clusters of the first upper level held within 500 um
+     - 3.778
+     - 0.912
+     - no, a third upper level
+
+The tree keeps nine stages to every register. What spreads the arrivals is
+the wire of the upper levels: the upper levels of the west half drive cells
+up to 950 um apart, and the latest cells of its first upper level deliver the
+clock 0.33 ns after the earliest of the east half. Sizing can only slow the
+early branches, which moves the mean up by as much as the spread comes down,
+and a span limit on the clusters adds a level. Meeting both the skew and the
+insertion delay aims needs a tree whose upper levels balance their wire, which
+was not built.
+
+Before and after
+================
+
+Release 1.2 is its sign-off run from a clean clone of 71c0cf5, release 1.3
+the sign-off run ``make signoff SIGNOFF_FLAGS=--record`` from a clean clone
+of 041eb0b (run record Release 1.3). The breakdown of release 1.3 is the
+script above on that layout and on the partial sign-off of a work tree whose
+final DEF is byte-identical to it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.2
+     - Release 1.3
+     - Target
+   * - power outside the macros (mW)
+     - 51.77
+     - 41.61
+     - 46.6 or less, met
+   * - clock network (mW)
+     - 14.91
+     - 11.44
+     - 13.0 or less, met
+   * - registers, spare flops included (mW)
+     - 19.04
+     - 12.41
+     - --
+   * - combinational cells (mW)
+     - 17.82
+     - 17.75
+     - --
+   * - macros, 50 mW listed included (mW)
+     - 79.97
+     - 79.98
+     - --
+   * - total at the workload (mW)
+     - 131.75
+     - 121.58
+     - --
+   * - cell area as routed, spare cells included (um2)
+     - 545,224
+     - 533,188
+     - 518,000 or less, not met
+   * - core_clk skew over all registers, ss (ns)
+     - 0.889
+     - 0.708
+     - 0.5 or less, not met
+   * - core_clk mean insertion delay, ss (ns)
+     - 3.144
+     - 3.217
+     - no worse than 3.144, not met
+   * - core_clk port skew, func, ss (ns)
+     - 0.344
+     - 0.279
+     - 0.5 or less, met
+   * - clock slew at the registers, tt (ps)
+     - 109
+     - 128
+     - 150 or less
+   * - hold buffers
+     - 417
+     - 280
+     - --
+   * - cells: synthesized, placed, final
+     - 38,212, 45,594, 47,956
+     - 38,205, 45,391, 47,403
+     - --
+   * - utilization at freeze, as placed
+     - 45.52%, 47.55%
+     - 45.40%, 47.41%
+     - --
+   * - routed wire (m)
+     - 5.04
+     - 5.02
+     - --
+   * - setup, func, ss (ns)
+     - +1.492
+     - +1.259
+     - +1.0 or more, met
+   * - hold, ff (ns)
+     - +0.096
+     - +0.076
+     - +0.05 or more, met
+   * - recovery, func, ss; removal, func and shift, ff (ns)
+     - +5.358; +0.397, +0.127
+     - +4.927; +0.299, +0.156
+     - positive, met
+
+Power by unit, in mW with the macros' instance power and without the listed
+50 mW:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Release 1.2
+     - Release 1.3
+   * - ring buffer (8 macros 23.99)
+     - 36.27
+     - 33.15
+   * - clock tree and gates
+     - 14.91
+     - 11.44
+   * - reorder buffers
+     - 9.40
+     - 9.93
+   * - VT map (2 macros 5.99)
+     - 6.94
+     - 6.50
+   * - crossbar
+     - 4.97
+     - 4.64
+   * - STS map
+     - 3.87
+     - 0.23
+   * - read scheduler
+     - 1.81
+     - 1.80
+   * - ingress
+     - 1.27
+     - 1.55
+   * - APB interface and bridge
+     - 0.79
+     - 0.79
+   * - address generator
+     - 0.63
+     - 0.62
+   * - time base, egress registers, spare cells, scan trees
+     - 0.86
+     - 0.92
+
+The reorder buffers and the ingress drew 0.5 and 0.3 mW more, on the repair
+buffers of a placement that moved with the new gates. The hold repair added
+280 buffers against 417.
+
+What is open
+============
+
+* The skew and insertion delay aims are not met (section Clock tree). The
+  best layout by skew of the attempts is the one kept, 0.708 ns at 3.217 ns.
+* The cell area aim is not met. The registers (251,243 um2) and the logic of
+  synthesis (204,297 um2) make 455,540 um2 of the 533,188 um2, and the
+  attempts on the buffers of placement gained at most 2,345 um2.
+* The placement's buffers and inverters, 11.7 mW, stay the largest
+  avoidable consumer; a designed tree for the coarse words was not tried.
+* The power estimate of a layout stage reads a gated clock's subtree at the
+  activity of the free clock when the gate is new, so it overstated the
+  clock power of the layout with the gates by about 3 mW.

@@ -379,3 +379,41 @@ ran on, and the record that explains it.
      - 38,212 synthesized, 47,956 final
      - 5,626,510 die
      - Release 1.2
+   * - gates-1
+     - 21dad5f
+     - register clock gates, one gate for each egress port's source table;
+       layout to GDS and partial sign-off (slack, clocks, power,
+       placement): 42.27 mW outside the macros, skew 0.736 ns
+     - +2.285
+     - 0
+     - +0.089
+     - 0 (derated)
+     - --
+     - 38,205 synthesized, 47,129 final
+     - 546,582 cells
+     - Power and area recovery
+   * - repair-1
+     - e02f990
+     - setup repair of the failing paths alone; layout to GDS and partial
+       sign-off (slack, clocks, power): 41.61 mW outside the macros, skew
+       0.708 ns
+     - +1.259
+     - 0
+     - +0.076
+     - 0 (derated)
+     - --
+     - 38,205 synthesized, 47,403 final
+     - 533,188 cells
+     - Power and area recovery
+   * - signoff-10
+     - 041eb0b
+     - make signoff with record from a clean clone, HOME unset: SIGNOFF
+       FAIL, lvs could not run (Magic crashed without HOME), 28 passed
+     - +1.259
+     - 0
+     - +0.076
+     - 0 (derated)
+     - 0
+     - 38,205 synthesized, 47,403 final
+     - 533,188 cells
+     - Release 1.3
