@@ -217,9 +217,9 @@ port is 0 ns, which the hold checks rest on. The constraints drive each input
 with a ``sky130_fd_sc_hd__buf_4`` and load each output with 20 fF.
 
 The insertion delay and port skew below were measured by ``make views`` on the
-routed database of commit 71c0cf5, with the SPEF files of the views. The
+routed database of commit 041eb0b, with the SPEF files of the views. The
 sign-off run of the same commit gave the same figures to within a
-picosecond in its clocks check (3.144 ns and 0.344 ns for core_clk at
+picosecond in its clocks check (3.217 ns and 0.279 ns for core_clk at
 ss_100C_1v60). The port skew is the largest distance of a register on a port
 path from the mean. It must stay within 0.5 ns on core_clk and 0.6 ns on
 apb_clk, the sign-off rule for a block with macros (3% of the period, at
@@ -234,34 +234,34 @@ least 0.5 ns).
      - Port skew
    * - core_clk
      - ss_100C_1v60
-     - 3.143 ns
-     - 0.343 ns
+     - 3.217 ns
+     - 0.278 ns
    * - core_clk
      - tt_025C_1v80
-     - 1.802 ns
-     - 0.180 ns
+     - 1.831 ns
+     - 0.166 ns
    * - core_clk
      - ff_n40C_1v95
-     - 1.233 ns
-     - 0.123 ns
+     - 1.246 ns
+     - 0.114 ns
    * - apb_clk
      - ss_100C_1v60
-     - 1.412 ns
-     - 0.126 ns
+     - 1.180 ns
+     - 0.097 ns
    * - apb_clk
      - tt_025C_1v80
-     - 0.828 ns
-     - 0.074 ns
+     - 0.699 ns
+     - 0.051 ns
    * - apb_clk
      - ff_n40C_1v95
-     - 0.573 ns
-     - 0.054 ns
+     - 0.485 ns
+     - 0.036 ns
 
 The table gives the functional mode. Shift mode, whose port paths include the
 scan ports and every flop with a reset, has the same insertion delays and a
-core_clk port skew of up to 0.485 ns at ss against its limit of 1.2 ns
+core_clk port skew of up to 0.307 ns at ss against its limit of 1.2 ns
 (``clock_arrival_shift.rpt``). The register that each SDC names lies within
-8 ps of the mean of either clock at every corner.
+7 ps of the mean of either clock at every corner.
 
 Resets
 ======

@@ -417,3 +417,16 @@ ran on, and the record that explains it.
      - 38,205 synthesized, 47,403 final
      - 533,188 cells
      - Release 1.3
+   * - signoff-11
+     - 041eb0b
+     - the same command again in the clone of signoff-10 with HOME set to an
+       empty folder, layout stages up to date: SIGNOFF PASS, 29 passed with
+       lock
+     - +1.259
+     - 0
+     - +0.076
+     - 0 (derated)
+     - 0
+     - 38,205 synthesized, 47,403 final
+     - 533,188 cells
+     - Release 1.3

@@ -8,16 +8,16 @@ grooming_switch,bench_latency_vt15_clocks,432
 grooming_switch,bench_same_bank_lost_bytes,0
 grooming_switch,bench_steady_end_ns,121887
 grooming_switch,bench_steady_start_ns,66331.9
-grooming_switch,cell_area_um2,545224
+grooming_switch,cell_area_um2,533188
 grooming_switch,core_area_um2,5.57543e+06
 grooming_switch,die_area_um2,5.62651e+06
 grooming_switch,excepted_endpoints,328
 grooming_switch,exceptions,10
-grooming_switch,hold_slack_ns,0.095718
+grooming_switch,hold_slack_ns,0.075827
 grooming_switch,max_delays_ns,12.86
 grooming_switch,period_ns,12.86
-grooming_switch,power_mw,131.745
-grooming_switch,setup_slack_ns,1.49197
-grooming_switch,synth_cells,38212
-grooming_switch,timed_endpoints,49070
-grooming_switch,wire_length_um,5.03896e+06
+grooming_switch,power_mw,121.582
+grooming_switch,setup_slack_ns,1.25851
+grooming_switch,synth_cells,38205
+grooming_switch,timed_endpoints,47374
+grooming_switch,wire_length_um,5.02438e+06
