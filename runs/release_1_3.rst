@@ -99,10 +99,33 @@ and the insertion delay and port skew of the integration notes at each
 corner come from ``make ir_strap_ends`` and ``make views`` in the work tree
 with the same DEF. The views check printed ``VIEWS CHECK PASS`` there.
 
-Release run
-===========
+Release run, commit 14d6bf5
+===========================
 
-The release commit carries the README, the records, the integration notes,
-the routed picture and ``runs/signoff.csv`` of the run above, and changes no
-design input. Its release run in the same clone is recorded in the commit
-that follows it.
+Commit 14d6bf5 carries the README, the records, the integration notes, the
+routed picture and ``runs/signoff.csv`` of the run above, and changes no
+design input: the commits since 041eb0b touch documents and
+``runs/signoff.csv`` only. The clone of the sign-off run was brought to
+14d6bf5, and with ``signoff/pending`` empty and HOME set to an empty folder,
+``signoff run signoff/grooming_switch.toml --release`` gave:
+
+.. code-block:: text
+
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  mutants      2 of 2 items passed, 897 s
+   PASS  lvs          10 of 10 items passed, 1857 s
+   PASS  drc          3 of 3 items passed, 3373 s
+   PASS  goals        12 of 12 items passed, 0 s
+   PASS  record       24 of 24 items passed, 0 s
+   SIGNOFF PASS grooming_switch: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The run took 57 minutes and compared the 24 recorded figures with
+``runs/signoff.csv``, which it found equal. ``make views`` in the same clone
+then built every hand-off view from the same routed database and printed
+``VIEWS CHECK PASS``; its clock arrival reports equal those of the work tree
+that the integration notes give. The tag ``v1.3`` stands beside 14d6bf5 in
+the repository where the release was made; a clone carries no tags, so the
+release is named by its commit.
+
+``.ci/run`` on a clean clone of 14d6bf5, with HOME unset, passed in
+21.2 minutes.

@@ -430,3 +430,16 @@ ran on, and the record that explains it.
      - 38,205 synthesized, 47,403 final
      - 533,188 cells
      - Release 1.3
+   * - release-1.3
+     - 14d6bf5
+     - signoff --release in the clone of the signoff-11 run, brought to
+       14d6bf5, SIGNOFF PASS with nothing pending, 30 passed; make views,
+       VIEWS CHECK PASS
+     - +1.259
+     - 0
+     - +0.076
+     - 0 (derated)
+     - 0
+     - 38,205 synthesized, 47,403 final
+     - 533,188 cells
+     - Release 1.3
