@@ -23,10 +23,13 @@ XCHECK_DIR := $(CHECKS_DIR)/xcheck
 XCHECK_BENCH := tests/xcheck/xcheck_tb.sv
 XCHECK_NETLIST ?= $(NETLIST)
 
+# XCHECK_RTL_FILES can name a patched copy of the RTL, such as that of a metal-only change.
+XCHECK_RTL_FILES ?= $(RTL_FILES)
+
 xcheck_rtl:
 	$(NEED_PDK)
 	mkdir -p $(XCHECK_DIR)
-	$(SIMULATE) --top xcheck_tb $(RTL_FILES) $(MACRO_MODEL) $(CELL_MODELS) $(XCHECK_BENCH) 2>&1 \
+	$(SIMULATE) --top xcheck_tb $(XCHECK_RTL_FILES) $(MACRO_MODEL) $(CELL_MODELS) $(XCHECK_BENCH) 2>&1 \
 		| tee $(XCHECK_DIR)/rtl.log
 	grep -q "^XCHECK PASS" $(XCHECK_DIR)/rtl.log
 

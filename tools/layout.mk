@@ -166,9 +166,11 @@ signoff_partial: $(LAYOUT_DIR)/6_final.def
 		--out $(BUILD)/signoff_partial
 
 # Hand-off views
-# Every view is built from the routed database in LAYOUT_DIR and the layout's
-# extraction of each corner. The abstract and the netlists take one session,
-# and each corner's timing view another.
+# Every view is built from the routed database of the release, which is the
+# metal-only change in ECO_LAYOUT (tools/eco.mk), and its extraction of each
+# corner. VIEW_SOURCE=$(LAYOUT_DIR)/6_final builds them from the base layout.
+# The abstract and the netlists take one session, and each corner's timing
+# view another.
 VIEW_DIR := $(BUILD)/views
 VIEW_WORK := $(VIEW_DIR)/work
 VIEW_THREADS ?= 4
@@ -184,7 +186,8 @@ VIEW_EXTRACTION_ss_100C_1v60 := ss
 VIEW_EXTRACTION_tt_025C_1v80 := tt
 VIEW_EXTRACTION_ff_n40C_1v95 := ff
 
-VIEW_ENV = $(LAYOUT_ENV) VIEW_DIR=$(VIEW_DIR) VIEW_THREADS=$(VIEW_THREADS)
+VIEW_SOURCE ?= $(BUILD)/eco/layout/7_eco
+VIEW_ENV = $(LAYOUT_ENV) VIEW_DIR=$(VIEW_DIR) VIEW_THREADS=$(VIEW_THREADS) VIEW_ODB=$(VIEW_SOURCE).odb
 VIEW_STAMP := $(STAMPS)/views.sha256
 VIEW_LIBS := $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/grooming_switch_$(corner).lib)
 VIEW_SPEFS := $(VIEW_LIBS:.lib=.spef)
@@ -193,8 +196,8 @@ VIEW_NETLISTS := $(VIEW_DIR)/grooming_switch.v $(VIEW_DIR)/grooming_switch_pg.v
 VIEW_FILES := $(VIEW_DIR)/grooming_switch.gds $(VIEW_DIR)/grooming_switch.lef $(VIEW_NETLISTS) \
 	$(VIEW_LIBS) $(VIEW_SPEFS) $(VIEW_SDCS)
 
-$(VIEW_STAMP): $(LAYOUT_DIR)/6_final.def FORCE
-	$(call write_digest,$(LAYOUT_DIR)/6_final.odb $(LAYOUT_DIR)/6_final.def flow/settings.tcl flow/views.tcl,laypnr -version)
+$(VIEW_STAMP): $(VIEW_SOURCE).odb FORCE
+	$(call write_digest,$(VIEW_SOURCE).odb $(VIEW_SOURCE).def flow/settings.tcl flow/views.tcl,laypnr -version)
 
 # Abstract and netlists
 $(VIEW_WORK)/abstract.lef $(VIEW_NETLISTS) &: $(VIEW_STAMP)
@@ -203,7 +206,7 @@ $(VIEW_WORK)/abstract.lef $(VIEW_NETLISTS) &: $(VIEW_STAMP)
 		laypnr -exit flow/views.tcl 2>&1 | tee $(VIEW_WORK)/abstract.log
 
 $(VIEW_DIR)/grooming_switch.lef: $(VIEW_WORK)/abstract.lef scripts/cut_abstract.py
-	$(PYTHON) scripts/cut_abstract.py --lef $< --def $(LAYOUT_DIR)/6_final.def --out $@
+	$(PYTHON) scripts/cut_abstract.py --lef $< --def $(VIEW_SOURCE).def --out $@
 
 # Functional constraints without driving cells, for the timing views
 $(VIEW_WORK)/model/func.sdc: $(FUNC_SDC)
@@ -214,7 +217,7 @@ $(VIEW_WORK)/model/func.sdc: $(FUNC_SDC)
 
 # SPEF and timing view of each corner
 define view_corner
-$(VIEW_DIR)/grooming_switch_$(1).spef: $(LAYOUT_DIR)/6_final_$(VIEW_EXTRACTION_$(1)).spef
+$(VIEW_DIR)/grooming_switch_$(1).spef: $(VIEW_SOURCE)_$(VIEW_EXTRACTION_$(1)).spef
 	mkdir -p $$(@D)
 	cp $$< $$@
 
@@ -236,12 +239,12 @@ $(VIEW_DIR)/grooming_switch_%.sdc: constraints/%.sdc constraints/common.sdc scri
 		sta -no_splash -exit scripts/view_sdc.tcl 2>&1 | tee $(VIEW_WORK)/sdc_$*.log
 	test -s $@
 
-$(VIEW_DIR)/grooming_switch.gds: $(LAYOUT_DIR)/6_final.gds
+$(VIEW_DIR)/grooming_switch.gds: $(VIEW_SOURCE).gds
 	mkdir -p $(@D)
 	cp $< $@
 
 # Views that chip integration takes, checked
-VIEW_CHECK = $(PYTHON) scripts/check_views.py --def $(LAYOUT_DIR)/6_final.def \
+VIEW_CHECK = $(PYTHON) scripts/check_views.py --def $(VIEW_SOURCE).def \
 	--tech-lef $(KIT)/platform/lef/sky130_fd_sc_hd.tlef --macro-lib $(MACRO_LIB) \
 	$(foreach corner,$(VIEW_CORNERS),--corner $(corner) $(VIEW_LIB_$(corner)))
 
