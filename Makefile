@@ -18,7 +18,8 @@ RTL_FILES = $(shell sed -e 's://.*$$::' -e 's/\#.*$$//' rtl/files.f)
 FUNC_SDC := constraints/func.sdc constraints/common.sdc
 SHIFT_SDC := constraints/shift.sdc constraints/common.sdc
 
-.PHONY: all kit early floorplan place clean FORCE model_test bench mutants coverage early_place ci signoff check_supplies_bad
+.PHONY: all kit early floorplan place clean FORCE model_test bench mutants coverage early_place ci signoff base_signoff \
+	check_supplies_bad
 
 all: synth
 
@@ -88,14 +89,19 @@ $(eval $(call extraction,6_final,ss tt ff))
 # Four-state and scan shift simulations
 include tools/checks.mk
 
+# Metal-only change on the released layout
+include tools/eco.mk
+
 # Clock parity and stages, reset and scan tree depth on the routed netlist
 .PHONY: check_trees check_trees_mutants
 
-check_trees: $(LAYOUT_DIR)/6_final.v
+TREES_NETLIST ?= $(LAYOUT_DIR)/6_final.v
+
+check_trees: $(TREES_NETLIST)
 	$(PYTHON) scripts/check_trees.py --netlist $< --lib $(SLOW_LIB) --lib $(MACRO_LIB)
 
 # The same check, seen to fail on mutated copies of the routed netlist
-check_trees_mutants: $(LAYOUT_DIR)/6_final.v
+check_trees_mutants: $(TREES_NETLIST)
 	$(PYTHON) tests/trees/tree_mutants.py --netlist $< --lib $(SLOW_LIB) --lib $(MACRO_LIB) \
 		--work $(LAYOUT_DIR)/tree_mutants
 
@@ -109,14 +115,16 @@ SIGNOFF_OUT := $(BUILD)/signoff
 model_test:
 	$(PYTHON) -m unittest discover -s model -p 'test_*.py' -v
 
-bench:
-	signoff run $(CONFIG) --only lock,design,bench --out $(SIGNOFF_OUT)/bench
+# The bench, mutants and coverage run on the release, whose RTL and testbench
+# are the patched copy of the metal-only change.
+bench: eco_source
+	signoff run $(RELEASE_CONFIG) --only lock,design,bench --out $(SIGNOFF_OUT)/bench
 
-mutants:
-	signoff run $(CONFIG) --only mutants --out $(SIGNOFF_OUT)/mutants
+mutants: eco_source
+	signoff run $(RELEASE_CONFIG) --only mutants --out $(SIGNOFF_OUT)/mutants
 
-coverage:
-	signoff run $(CONFIG) --only coverage --out $(SIGNOFF_OUT)/coverage
+coverage: eco_source
+	signoff run $(RELEASE_CONFIG) --only coverage --out $(SIGNOFF_OUT)/coverage
 
 early_place: $(BUILD)/layout/3_place.def
 	signoff run $(CONFIG) --early $< --out $(BUILD)/layout/early
@@ -165,13 +173,22 @@ grid_current_signoff:
 		$(foreach net,VPWR VGND,--net $(net) $(SIGNOFF_OUT)/$(TOP)/ir/$(net).current.csv) \
 		--report $(SIGNOFF_OUT)/grid_current.rpt
 
-# Whole sign-off from a clean checkout: layout to GDS, the sign-off command, and
-# the project's own checks on the routed netlist. After a change that moves the
-# recorded figures, run it as make signoff SIGNOFF_FLAGS=--record and commit
-# runs/signoff.csv.
+# Whole sign-off of the release from a clean checkout: the layout of release
+# 1.3 to GDS from its committed RTL and scripts, the metal-only change on it,
+# the sign-off command on the change's configuration, and the project's own
+# checks on the changed netlist. After a change that moves the recorded
+# figures, run it as make signoff SIGNOFF_FLAGS=--record and commit
+# runs/signoff.csv. make base_signoff signs off the base layout alone.
 SIGNOFF_FLAGS :=
+RELEASE_CONFIG := signoff/grooming_switch_eco.toml
 
-signoff: layout
+signoff: layout eco_gds eco_paths eco_masks eco_equivalence
+	$(MAKE) check_floorplan check_trees check_trees_mutants checks TREES_NETLIST=$(ECO_LAYOUT)/7_eco.v \
+		SCAN_DEF=$(ECO_LAYOUT)/7_eco.def SCAN_NETLIST=$(ECO_LAYOUT)/7_eco.v XCHECK_NETLIST=$(ECO_LAYOUT)/7_eco.v \
+		XCHECK_RTL_FILES="$(ECO_RTL_FILES)"
+	signoff run $(RELEASE_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/grooming_switch_eco
+
+base_signoff: layout
 	$(MAKE) check_floorplan check_trees check_trees_mutants checks SCAN_STAGE=6_final \
 		XCHECK_NETLIST=$(LAYOUT_DIR)/6_final.v
 	signoff run $(CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(TOP)

@@ -2,9 +2,13 @@
 Integration notes
 =================
 
-You place ``grooming_switch`` as one hard block. After ``make layout``,
-``make views`` builds everything that chip integration takes from the routed
-database in ``build/layout`` into ``build/views``, and checks it.
+You place ``grooming_switch`` as one hard block. Release 1.4 is a
+metal-only change of release 1.3 (section Metal-only changes), so its layout
+is that of release 1.3 rewired from the spare cells. After ``make layout
+eco_layout``, ``make views`` builds everything that chip integration takes
+from the changed database in ``build/eco/layout`` into ``build/views``, and
+checks it. ``make views VIEW_SOURCE=build/layout/6_final`` builds the views
+of release 1.3 instead.
 
 Views
 =====
@@ -290,46 +294,85 @@ are open from ``scan_in[k]`` to ``scan_out[k]``: chains 0 to 6 on core_clk
 (1,167 or 1,168 flip-flops each) and chain 7 on apb_clk (138). Every chain ends
 on a flip-flop with a reset.
 
+The chains are those of release 1.3. The SWAP_DONE register that release 1.4
+adds is a spare flip-flop, which has no scan input, so it is on no scan chain
+and the chains neither load nor observe it. Its reset is the core reset, and
+a test program reaches it only through the APB registers.
+
 Metal-only changes
 ==================
 
 The block holds 34 groups of spare cells (inverters, NAND, NOR, AND-OR and
 OR-AND gates, 2:1 multiplexers, buffers and flip-flops with reset) spread
 over its logic, as the specification describes under Spare cells. A logic
-fix found after the base layers are made can therefore be built from the
-spares with a change to the metal and via layers alone.
+change found after the base layers are made is built from them with a change
+to the metal and via layers alone. Release 1.4 is such a change: it adds
+STATUS bit 18 (SWAP_DONE) and moves the ID revision to 0x02 on the released
+layout of release 1.3 (run record Metal-only change of release 1.4).
 
-Such a change is made by a script of its own that starts from the released
-database. The script rewires the spare cells that the fix needs, taking
-their inputs off the tie cell and their outputs onto the logic, and routes
-the changed nets. It adds, moves and resizes no cell, fill and taps
-included, and it leaves the spare cells it does not use as they are. A
-spare flip-flop keeps its leaf of the clock tree, and its RESET_B can be
-taken off HI onto a reset net where the fix needs one.
+The change is kept as a patch of the RTL and testbench in ``eco/``, which make
+applies to a copy under ``build/eco/source``, with its settings in
+``eco/swap_done.toml``. ``rtl/`` and the layout scripts stay those of release
+1.3, so ``make layout`` rebuilds the released database, and the change
+starts only from a DEF whose SHA-256 is the one that the settings give. The
+steps are:
 
-The change is signed off with a configuration of its own, which includes the
-same limits as the block's configuration and adds a ``[frozen]`` table with
-the released database as its start:
+#. Synthesize the patched RTL with the synthesis script of the release.
+#. Compare the new netlist with the released one register by register, on
+   random values and, for each register that the settings name, by SAT, and
+   stop on any other difference (``scripts/eco_cones.py``).
+#. Walk back from each changed register through the new netlist until a net
+   of the released netlist is proven equal (by truth table or SAT), and keep
+   the old data net where the new next state is it joined with one term.
+   Logic nets more than 250 um from the change are not taken, so that no
+   spare gate hangs on a far net.
+#. Remap the cut logic onto the spare masters alone in synthesis, with every
+   other cell of the library barred.
+#. Place the remapped cells on free spares by a weighted wire measure that
+   keeps long nets on strong drivers, and the added register on a free spare
+   flip-flop whose clock is the same leaf clock (``scripts/eco_spares.py``).
+#. Rewire the spares and the changed registers on the released database,
+   lifting dont_touch only on what is rewired and setting it again after
+   (``flow/eco_edit.tcl``). Nets that lose a pin lose their wiring, and nets
+   that only gain a pin keep it for the router to extend.
+#. Route the changed nets on met1 to met3 in a session in which every other
+   net is a special net with its wiring fixed, and splice the new routes into
+   the edited DEF (``scripts/eco_wires.py``, ``flow/eco_route.tcl``). The
+   router mends antennas with metal alone.
+#. Check placement, rules, antennas and wiring, extract, time every mode and
+   corner, list the change's own paths (``flow/eco_paths.tcl``), merge the
+   GDS and compare it with the release layer by layer
+   (``scripts/compare_masks.py``), and prove the changed netlist equal to the
+   patched RTL.
+
+No cell is added, moved or resized, fill and taps included, and the spares
+that the change does not use keep their tie connections. A spare cell with
+a pin that the fixed wiring shuts in is left out and the spares are chosen
+again. The spare flip-flops are clocked by free leaves of the tree, so a
+register built from one that stands for a gated register needs a spare 2:1
+multiplexer or gates as its load enable, as SWAP_DONE has. The spare
+flip-flops are not scan flops, so a register built from one is on no scan
+chain.
+
+The change is signed off with ``signoff/grooming_switch_eco.toml``, which
+includes the same locked limits, points at the patched design and the
+changed layout, and adds a ``[frozen]`` table with the rebuilt release as its
+start:
 
 .. code-block:: toml
 
    [frozen]
-   start = "<released 6_final.odb>"
+   start = "build/layout/6_final.def"
    keep = ["base_layers", "pins", "pin_order", "outline", "clock_tree"]
+   layers = ["via4", "met5"]
 
 ``base_layers`` holds every cell, fill included, with the same master in
-the same place, so the base layer masks can be reused.
-
-Note three points when you plan such a change. The spare gates, buffers, tie
-cells and tie nets are marked dont_touch in the database, so the script must
-lift that mark on the cells and nets it rewires. The spare flip-flops are
-clocked by free leaves of the tree, while most registers of the core sit
-behind clock gates, so a spare flip-flop that stands in for a gated register
-needs a spare 2:1 multiplexer as its load enable. The spare flip-flops are
-not scan flops, so a register built from one is on no scan chain and is not
-tested by the chains. No such change has
-been made. The script and its configuration are written for the fix at
-hand.
+the same place, so the masks below mcon are reused. New wiring keeps to met1
+to met3. Of the nets that only gain a pin, the global router planned five
+long ones afresh on met1 to met3, and they gave up the met4 pieces they had,
+so met4 and via3 differ from release 1.3 while via4 and met5 do not. Holding
+met4 as well was tried and cost setup and slew (run record Metal-only change
+of release 1.4, which gives the layers that differ).
 
 Frame reference
 ===============

@@ -8,7 +8,7 @@ file mkdir $view_dir
 
 if {$::env(VIEW_PART) eq "abstract"} {
   # Write the abstract and both netlists
-  read_db $::env(LAYOUT_DIR)/6_final.odb
+  read_db $::env(VIEW_ODB)
   write_abstract_lef -bloat_occupied_layers $::env(VIEW_RAW_LEF)
   puts "Wrote $::env(VIEW_RAW_LEF)"
   set removed [concat $::env(FILL_CELLS) $::env(TAP_CELL_NAME)]
@@ -23,7 +23,7 @@ if {$::env(VIEW_PART) eq "abstract"} {
   foreach lib $::env(VIEW_LIB_FILES) {
     read_liberty $lib
   }
-  read_db $::env(LAYOUT_DIR)/6_final.odb
+  read_db $::env(VIEW_ODB)
   read_spef $::env(VIEW_SPEF)
 
   # Time the functional mode on the built tree
