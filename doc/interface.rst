@@ -236,7 +236,7 @@ addresses. ``apb_paddr[1:0]`` is ignored.
    * - 0x000
      - ID
      - RO
-     - {16'h4753, 8'h01, 8'(VT_CAPACITY)}, 0x47530108 at 8
+     - {16'h4753, 8'h02, 8'(VT_CAPACITY)}, 0x47530208 at 8
    * - 0x004
      - CONTROL
      - WO, reads 0
@@ -274,6 +274,25 @@ STS entries with s from 12 to 15 are unmapped. The VT map words are macro
 contents. After a core reset the core writes 0 to every word of both VT pages
 before it accepts an access (see Resets), so a VT entry that has not been
 written since is invalid. An APB reset leaves them unchanged.
+
+ID
+--
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Value
+   * - 31:16
+     - code
+     - 0x4753
+   * - 15:8
+     - revision
+     - 0x02, see Revision history
+   * - 7:0
+     - capacity
+     - ``VT_CAPACITY``
 
 CONTROL
 -------
@@ -330,13 +349,23 @@ STATUS
      - REALIGNED
      - W1C
      - sticky, a misplaced port 0 marker has reset the time base
+   * - 18
+     - SWAP_DONE
+     - W1C
+     - sticky, a requested swap has taken effect
    * - 30:24
      - CHECK_ENTRY
      - RO
      - 16p + s of the first failing entry, valid when CHECK_RESULT is not 0
 
-Bits 7, 23:18 and 31 read 0. A write to STATUS clears each sticky bit written
+Bits 7, 23:19 and 31 read 0. A write to STATUS clears each sticky bit written
 with 1 and leaves every other bit as it is.
+
+SWAP_DONE is set in the cycle in which ACTIVE_PAGE changes, so it is set by
+every swap that is taken, at a frame boundary or straight after the check when
+the time base is not locked. A refused swap does not set it. A core reset
+clears it like the other sticky bits, and a swap that was pending at the reset
+never sets it.
 
 MISSED_COUNT
 ------------
@@ -480,6 +509,9 @@ To change a connection:
    CHECK_RESULT gives the reason and CHECK_ENTRY the entry, and ACTIVE_PAGE is
    unchanged.
 
+SWAP_DONE can stand in for the comparison in step 4. Clear it before step 3,
+and once SWAP_PENDING is 0 it reads 1 only if the new pages were taken.
+
 The check takes about 100 cycles. If it fails, SWAP_PENDING clears when it
 ends. If it passes while egress is valid, both maps switch at the next egress
 frame boundary, and the first byte of that egress frame (q = 0 on the egress
@@ -611,3 +643,22 @@ Requests that meet
      - The bit stays set, so no event is lost.
    * - APB accesses around a reset
      - as given under Resets
+
+Revision history
+================
+
+The revision is ID bits 15:8.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - Release
+     - Change
+   * - 0x01
+     - 1.3
+     - STATUS has no SWAP_DONE, and bits 23:18 read 0.
+   * - 0x02
+     - 1.4
+     - STATUS bit 18 is SWAP_DONE. Release 1.4 is a metal-only change of
+       release 1.3 that builds this bit from spare cells.
