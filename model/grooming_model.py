@@ -335,4 +335,4 @@ class MapState:
 
 
 def identification(capacity):
-    return 0x4753 << 16 | 0x01 << 8 | capacity
+    return 0x4753 << 16 | 0x02 << 8 | capacity

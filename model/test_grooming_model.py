@@ -45,7 +45,7 @@ class HandWorked(unittest.TestCase):
         words = self.vt_page.words(12, [4])
         self.assertEqual(words[128], 0x0000A50B)
         self.assertEqual(gm.vt_address(1, 128), 0xE00)
-        self.assertEqual(gm.identification(12), 0x4753010C)
+        self.assertEqual(gm.identification(12), 0x4753020C)
 
     def test_sts1_slot_eleven_to_zero(self):
         # Ingress (0,11) row 2 column 10 is q 2291; egress (1,0) same row and column is q 2280
