@@ -1,0 +1,354 @@
+Release 1.4: STATUS bit 18 SWAP_DONE and ID revision 0x02.
+Written by make -C eco patch from a patched copy of the tree.
+
+diff --git a/design.json b/design.json
+index ae10ceb..e606dcc 100644
+--- a/design.json
++++ b/design.json
+@@ -40,7 +40,7 @@
+       "+test=workload",
+       "+test=latency",
+       "+test=same_bank",
+-      "+test=swap",
++      "+test=swap,swap_done",
+       "+test=refused,concatenation",
+       "+test=core_reset,core_reset_race",
+       "+test=apb_reset",
+diff --git a/rtl/config_bridge.sv b/rtl/config_bridge.sv
+index 8ba7b97..f7193d5 100644
+--- a/rtl/config_bridge.sv
++++ b/rtl/config_bridge.sv
+@@ -30,6 +30,7 @@ module config_bridge
+   output logic        swap_request,
+   input  logic        live_page,
+   input  logic        active_page,
++  input  logic        active_page_next,
+   input  logic        swap_pending,
+   input  logic [2:0]  check_result,
+   input  logic [6:0]  check_entry,
+@@ -41,7 +42,7 @@ module config_bridge
+   input  logic [4:0]  missed_count
+ );
+ 
+-  localparam logic [31:0] IDENTITY = {16'h4753, 8'h01, 8'(VT_CAPACITY)};
++  localparam logic [31:0] IDENTITY = {16'h4753, 8'h02, 8'(VT_CAPACITY)};
+ 
+   typedef enum logic [2:0] {
+     BRIDGE_IDLE,
+@@ -70,6 +71,7 @@ module config_bridge
+   logic [7:0]  misaligned_sticky;
+   logic        missed_sticky;
+   logic        realigned_sticky;
++  logic        swap_done;
+   logic [31:0] missed_total;
+   logic [16:0] missed_low_sum;
+   logic        missed_carry;
+@@ -125,7 +127,7 @@ module config_bridge
+   assign vt_access_address = access_address[7:0];
+   assign vt_access_wdata = access_wdata;
+ 
+-  assign status = {1'b0, check_entry, 6'd0, realigned_sticky, missed_sticky, misaligned_sticky, 1'b0, check_result, egress_running, locked, swap_pending, active_page};
++  assign status = {1'b0, check_entry, 5'd0, swap_done, realigned_sticky, missed_sticky, misaligned_sticky, 1'b0, check_result, egress_running, locked, swap_pending, active_page};
+ 
+   // serve one access a handshake
+   always_ff @(posedge clock or negedge reset_n) begin
+@@ -229,6 +231,7 @@ module config_bridge
+       misaligned_sticky <= '0;
+       missed_sticky <= 1'b0;
+       realigned_sticky <= 1'b0;
++      swap_done <= 1'b0;
+       missed_total <= '0;
+       missed_carry <= 1'b0;
+     end else begin
+@@ -236,10 +239,12 @@ module config_bridge
+         misaligned_sticky <= misaligned | (misaligned_sticky & ~access_wdata[15:8]);
+         missed_sticky <= (missed_valid && (missed_count != '0)) || (missed_sticky && !access_wdata[16]);
+         realigned_sticky <= realigned || (realigned_sticky && !access_wdata[17]);
++        swap_done <= (active_page_next != active_page) || (swap_done && !access_wdata[18]);
+       end else begin
+         misaligned_sticky <= misaligned_sticky | misaligned;
+         missed_sticky <= missed_sticky || (missed_valid && (missed_count != '0));
+         realigned_sticky <= realigned_sticky || realigned;
++        swap_done <= swap_done || (active_page_next != active_page);
+       end
+       missed_carry <= 1'b0;
+       if (missed_clear) begin
+diff --git a/rtl/grooming_switch.sv b/rtl/grooming_switch.sv
+index de91ea4..81b5846 100644
+--- a/rtl/grooming_switch.sv
++++ b/rtl/grooming_switch.sv
+@@ -418,6 +418,7 @@ module grooming_switch
+     .swap_request      (swap_request),
+     .live_page         (live_page),
+     .active_page       (fill_page),
++    .active_page_next  (fill_page_next),
+     .swap_pending      (swap_pending),
+     .check_result      (check_result),
+     .check_entry       (check_entry),
+diff --git a/tb/README.rst b/tb/README.rst
+index aff83aa..025b2a0 100644
+--- a/tb/README.rst
++++ b/tb/README.rst
+@@ -89,6 +89,17 @@ Runs
+        exactly at the egress frame boundary, in both directions. A refused
+        check while traffic runs leaves the switch alone.
+      -
++   * - ``swap_done``
++     - SWAP_DONE is set by a swap before the lock and by each swap at a frame
++       boundary, and stays clear after a refused check. Writes of 0, and of 1
++       to every other bit, leave it set, and a write of 1 to bit 18 clears
++       it. STATUS is read on the core_clk edge that takes a swap and on the
++       next one, which fixes that edge from the pins, and a clearing write is
++       decoded on each of the two edges: on the first the bit stays set, on
++       the second it clears. An APB reset keeps it with MISALIGNED, and a core
++       reset with a checked swap waiting for the frame boundary clears it for
++       good. Bits 23:19 read 0, and ID reads 0x47530208 at ``VT_CAPACITY`` 8.
++     -
+    * - ``refused``
+      - Page checks that fail for each result code, including the first failure
+        of two, a page that passes only because its faulty entries are ignored,
+diff --git a/tb/grooming_switch_tb.sv b/tb/grooming_switch_tb.sv
+index f38f109..b8bc730 100644
+--- a/tb/grooming_switch_tb.sv
++++ b/tb/grooming_switch_tb.sv
+@@ -588,6 +588,8 @@ module grooming_switch_tb;
+     logic [31:0] mask = 32'hFFFFFFFF;
+     if (!misaligned_known) mask[15:8] = 8'h00;
+     if (expected_result == 0) mask[30:24] = 7'h00;
++    // Only swap_done follows SWAP_DONE, so other tests leave it unjudged.
++    mask[18] = 1'b0;
+     expect_register(STATUS_ADDRESS, expected, mask);
+   endtask
+ 
+@@ -638,7 +640,7 @@ module grooming_switch_tb;
+   task automatic check_identity();
+     logic [31:0] data;
+     apb_read(ID_ADDRESS, data);
+-    if (data[31:8] != 24'h475301) fail($sformatf("ID reads %h", data));
++    if (data[31:8] != 24'h475302) fail($sformatf("ID reads %h", data));
+     if (int'(data[7:0]) != case_capacity) begin
+       fail($sformatf("the cases were made for VT_CAPACITY %0d but ID gives %0d: run python3 model/make_cases.py --vt-capacity %0d",
+                      case_capacity, data[7:0], data[7:0]));
+@@ -1042,6 +1044,166 @@ module grooming_switch_tb;
+     expect_status(new_page, 1'b1, 1'b1);
+   endtask
+ 
++  // Bench cycle whose core_clk rising edge takes a swap, counted from the egress frame boundary. The swap_done test
++  // reads STATUS on this edge and on the next to confirm it from the pins.
++  localparam int SWAP_EDGE = -14;
++
++  // compare a STATUS word with its expected value, SWAP_DONE and bits 23:19 on their own
++  function automatic void judge_status(logic [31:0] data, logic [31:0] expected, string when);
++    logic [31:0] mask = misaligned_known ? 32'hFF03FFFF : 32'hFF0300FF;
++    if (data[18] != expected[18]) fail($sformatf("SWAP_DONE reads %0d %s, expected %0d", data[18], when, expected[18]));
++    if (data[23:19] != 5'd0) fail($sformatf("STATUS bits 23:19 read %h %s, expected 0", data[23:19], when));
++    if ((data & mask) != (expected & mask)) fail($sformatf("STATUS reads %h %s, expected %h", data, when, expected));
++    $display("%s: STATUS %h %s", test, data, when);
++  endfunction
++
++  task automatic expect_swap_done(input bit done, input bit active, input bit locked, input bit valid, input string when);
++    logic [31:0] data;
++    apb_read(STATUS_ADDRESS, data);
++    judge_status(data, status_word(active, 1'b0, locked, valid, expected_result, expected_misaligned, 1'b0, expected_realigned,
++                                   expected_entry) | {13'd0, done, 18'd0}, when);
++  endtask
++
++  // Run one access that the core decodes on the core_clk rising edge of the given bench cycle. The request leaves on
++  // the apb_clk edge after the setup phase, crosses on the next core_clk edge and is decoded four edges later, so
++  // apb_clk is moved by whole nanoseconds until one of its edges falls in the core_clk period that ends five edges
++  // before the decode edge.
++  task automatic access_decoded_in(input longint decode_cycle, input bit write, input logic [31:0] data,
++                                   output logic [31:0] read_data);
++    realtime decode_time;
++    realtime first_launch;
++    realtime last_launch;
++    realtime launch;
++    string kind = write ? "write" : "read";
++    bit error;
++    int waits;
++
++    @(posedge core_clk);
++    decode_time = $realtime + real'(decode_cycle - cycle) * period_ns;
++    first_launch = decode_time - 5.0 * period_ns + 1.0;
++    last_launch = decode_time - 4.0 * period_ns - 1.0;
++    if (first_launch - $realtime < 6.0 * APB_PERIOD) fail($sformatf("bench reached cycle %0d too late to aim an access", decode_cycle));
++
++    // move apb_clk so that a rising edge falls between the two
++    launch = apb_origin + APB_PERIOD * $ceil((first_launch - apb_origin) / APB_PERIOD);
++    if (launch > last_launch) begin
++      apb_shift_ns = $ceil(first_launch - (launch - APB_PERIOD));
++      repeat (2) @(posedge apb_clk);
++      launch = apb_origin + APB_PERIOD * $ceil((first_launch - apb_origin) / APB_PERIOD);
++    end
++    if (launch > last_launch) fail($sformatf("bench found no apb_clk edge to launch an access decoded in cycle %0d", decode_cycle));
++
++    access_with_setup_at(launch - APB_PERIOD, write, STATUS_ADDRESS, data, read_data, error, waits);
++    judge_access(write, STATUS_ADDRESS, read_data, error, waits, 1'b0);
++    $display("%s: STATUS %s launched %0.2f ns after a core_clk edge, to be decoded in cycle %0d", test, kind,
++             launch - (decode_time - 5.0 * period_ns), decode_cycle);
++  endtask
++
++  // Request a swap for the next egress frame boundary and run one STATUS access decoded offset cycles after the
++  // cycle whose edge takes it.
++  task automatic swap_with_access(input int table_slot, input int offset, input bit write, input logic [31:0] data,
++                                  output logic [31:0] read_data);
++    longint boundary;
++    if (egress_position() % FRAME_CYCLES > FRAME_CYCLES - 1500) wait_cycle(cycle + FRAME_CYCLES - egress_position() % FRAME_CYCLES + 100);
++    boundary = cycle + FRAME_CYCLES - egress_position() % FRAME_CYCLES;
++    $display("%s: requesting a swap in cycle %0d, egress frame boundary due in cycle %0d", test, cycle, boundary);
++    apb_write(CONTROL_ADDRESS, 32'h1);
++    swap_table = table_slot;
++    swap_armed = 1'b1;
++    expected_result = 0;
++    expected_entry = 0;
++    wait_cycle(boundary + SWAP_EDGE - 30);
++    access_decoded_in(boundary + SWAP_EDGE + offset, write, data, read_data);
++    wait_cycle(boundary + 24);
++    if (swap_cycle != boundary) fail($sformatf("bench switched tables in cycle %0d, boundary %0d", swap_cycle, boundary));
++  endtask
++
++  task automatic run_swap_done();
++    logic [11:0] entry_address;
++    logic [31:0] entry_data;
++    logic [31:0] data;
++    longint boundary;
++    realtime edge_b0;
++
++    load_table("swap_first", 0);
++    load_table("swap_second", 1);
++
++    // a swap taken before the lock, then W1C
++    run_registers("swap_first");
++    apb_read(ID_ADDRESS, data);
++    if (data != {24'h475302, 8'(case_capacity)}) fail($sformatf("ID reads %h, expected %h", data, {24'h475302, 8'(case_capacity)}));
++    $display("%s: ID %h", test, data);
++    expect_swap_done(1'b1, 1'b1, 1'b0, 1'b0, "after a swap taken before the lock");
++    clear_sticky(32'h00040000);
++    expect_swap_done(1'b0, 1'b1, 1'b0, 1'b0, "after writing 1 to bit 18");
++    run_registers("swap_second");
++    start_stream(1'b0);
++    wait_cycle(lock_cycle + LATENCY + 100);
++    expect_swap_done(1'b0, 1'b1, 1'b1, 1'b1, "with egress running");
++
++    // read on the edge that takes the swap, then writes of 0 and of other bits
++    swap_with_access(1, 0, 1'b0, 32'h0, data);
++    judge_status(data, status_word(1'b1, 1'b1, 1'b1, 1'b1, 0, expected_misaligned, 1'b0, expected_realigned, 0),
++                 "read on the edge that takes the swap");
++    expect_swap_done(1'b1, 1'b0, 1'b1, 1'b1, "after a swap at the frame boundary");
++    clear_sticky(32'h00000000);
++    expect_swap_done(1'b1, 1'b0, 1'b1, 1'b1, "after writing 0 to STATUS");
++    clear_sticky(32'hFFFBFFFF);
++    expect_swap_done(1'b1, 1'b0, 1'b1, 1'b1, "after writing 1 to every bit but 18");
++    clear_sticky(32'h00040000);
++    expect_swap_done(1'b0, 1'b0, 1'b1, 1'b1, "after writing 1 to bit 18");
++
++    // read on the edge after the swap
++    swap_with_access(0, 1, 1'b0, 32'h0, data);
++    judge_status(data, status_word(1'b1, 1'b0, 1'b1, 1'b1, 0, expected_misaligned, 1'b0, expected_realigned, 0) | 32'h00040000,
++                 "read on the edge after the swap");
++    clear_sticky(32'h00040000);
++
++    // clearing write decoded on the edge after the swap
++    swap_with_access(1, 1, 1'b1, 32'h00040000, data);
++    expect_swap_done(1'b0, 1'b0, 1'b1, 1'b1, "after a clearing write on the edge after the swap");
++
++    // a refused check while traffic runs
++    first_write("swap_first", STS_PAGE1, entry_address, entry_data);
++    apb_write(entry_address, 32'h00000007);
++    swap_and_check(1, (int'(entry_address) - int'(STS_PAGE1)) / 4);
++    expect_swap_done(1'b0, 1'b0, 1'b1, 1'b1, "after a refused swap");
++    apb_write(entry_address, entry_data);
++
++    // clearing write decoded on the edge that takes the swap
++    swap_with_access(0, 0, 1'b1, 32'h00040000, data);
++    expect_swap_done(1'b1, 1'b1, 1'b1, 1'b1, "after a clearing write on the edge that takes the swap");
++
++    // APB reset with MISALIGNED[5] set as well
++    spe_glitch_mask = 8'h20;
++    wait_cycle(cycle + 20);
++    pulse_apb_reset(edge_b0);
++    while ($realtime < edge_b0 + APB_PERIOD * real'(SETTLE_EDGE)) @(posedge apb_clk);
++    expect_swap_done(1'b1, 1'b1, 1'b1, 1'b1, "after an APB reset");
++    clear_sticky(32'h0000FF00);
++    expect_swap_done(1'b1, 1'b1, 1'b1, 1'b1, "after clearing MISALIGNED");
++
++    // core reset with a swap pending, its check passed so that it waits for the frame boundary
++    if (egress_position() % FRAME_CYCLES > FRAME_CYCLES - 1500) wait_cycle(cycle + FRAME_CYCLES - egress_position() % FRAME_CYCLES + 100);
++    boundary = cycle + FRAME_CYCLES - egress_position() % FRAME_CYCLES;
++    apb_write(CONTROL_ADDRESS, 32'h1);
++    wait_cycle(cycle + 200);
++    apb_read(STATUS_ADDRESS, data);
++    judge_status(data, status_word(1'b1, 1'b1, 1'b1, 1'b1, 0, expected_misaligned, 1'b0, expected_realigned, 0) | 32'h00040000,
++                 "with a swap pending");
++    $display("%s: core reset with a swap pending in cycle %0d, egress frame boundary due in cycle %0d", test, cycle, boundary);
++    @(posedge core_clk);
++    #3 core_rst_n = 1'b0;
++    jump_request = 1000;
++    repeat (20) @(posedge core_clk);
++    #4 core_rst_n = 1'b1;
++    wait_core_ready();
++    expect_swap_done(1'b0, 1'b0, 1'b0, 1'b0, "after the core reset");
++    wait_cycle(boundary + 200);
++    expect_swap_done(1'b0, 1'b0, 1'b0, 1'b0, "after the frame boundary of the dropped swap");
++    expect_register(MISSED_COUNT_ADDRESS, 32'h0);
++  endtask
++
+   task automatic run_refused();
+     logic [31:0] data;
+     load_table("refused", 0);
+@@ -1053,7 +1215,7 @@ module grooming_switch_tb;
+     apb_read(STS_PAGE0 + 12'h0B0, data, 1'b1);
+     apb_write(STS_PAGE1 + 12'h03C, 32'h1, 1'b1);
+     apb_write(ID_ADDRESS, 32'h0, 1'b1);
+-    expect_register(ID_ADDRESS, {24'h475301, 8'(case_capacity)});
++    expect_register(ID_ADDRESS, {24'h475302, 8'(case_capacity)});
+     expect_register(CONTROL_ADDRESS, 32'h0);
+     apb_write(STS_PAGE1 + 12'h004, 32'h00000101, 1'b1);
+ 
+@@ -1108,7 +1270,7 @@ module grooming_switch_tb;
+     apb_write(STATUS_ADDRESS, 32'hFFFFFFFF);
+     expect_status(1'b0, 1'b0, 1'b0);
+     expect_register(MISSED_COUNT_ADDRESS, 32'h0);
+-    expect_register(ID_ADDRESS, {24'h475301, 8'(case_capacity)});
++    expect_register(ID_ADDRESS, {24'h475302, 8'(case_capacity)});
+   endtask
+ 
+   // twelve page pairs, one an egress frame, alternating between the pages
+@@ -1436,7 +1598,7 @@ module grooming_switch_tb;
+     foreach (phase_hits[bin]) phase_hits[bin] = 0;
+     random_state = 32'h6C8E9CF5;
+     apb_read(ID_ADDRESS, identity);
+-    if (identity[31:8] != 24'h475301) fail($sformatf("ID reads %h", identity));
++    if (identity[31:8] != 24'h475302) fail($sformatf("ID reads %h", identity));
+     @(negedge apb_clk);
+     for (int group = 0; group < GROUPS; group++) begin
+       apb_shift_ns = real'(group);
+@@ -1907,6 +2069,7 @@ module grooming_switch_tb;
+     case (name)
+       "latency": return 60000;
+       "swap": return 32000;
++      "swap_done": return 70000;
+       "registers": return 80000;
+       "rotation": return 160000;
+       "vt_reset": return 60000;
+@@ -1957,6 +2120,7 @@ module grooming_switch_tb;
+         "latency": run_latency();
+         "same_bank": run_same_bank();
+         "swap": run_swap();
++        "swap_done": run_swap_done();
+         "refused": run_refused();
+         "core_reset": run_core_reset();
+         "apb_reset": run_apb_reset();
+diff --git a/tests/xcheck/xcheck_tb.sv b/tests/xcheck/xcheck_tb.sv
+index a095c61..3f46f9a 100644
+--- a/tests/xcheck/xcheck_tb.sv
++++ b/tests/xcheck/xcheck_tb.sv
+@@ -264,7 +264,7 @@ module xcheck_tb;
+     // read a few registers
+     phase = "reads";
+     apb_read(12'h000, rdata);
+-    if (rdata[31:8] !== 24'h475301) fail($sformatf("ID reads %h", rdata));
++    if (rdata[31:8] !== 24'h475302) fail($sformatf("ID reads %h", rdata));
+     apb_read(12'h008, rdata);
+     if (rdata[3:2] !== 2'b11) fail("STATUS shows no lock or no valid egress after the idle phase");
+     apb_read(12'h00C, rdata);
