@@ -21,12 +21,15 @@ What the patch holds
 
    * - File
      - Change
+   * - ``rtl/address_generator.sv``
+     - New output ``fill_page_change``, true in the cycle at whose end
+       ``fill_page`` takes a new value
    * - ``rtl/config_bridge.sv``
-     - New input ``active_page_next``, register ``swap_done`` on core_clk
+     - New input ``active_page_change``, register ``swap_done`` on core_clk
        with the core reset, STATUS bit 18, ID revision byte 0x02
    * - ``rtl/grooming_switch.sv``
-     - ``fill_page_next`` of the address generator drives
-       ``active_page_next``
+     - ``fill_page_change`` of the address generator drives
+       ``active_page_change``
    * - ``tb/grooming_switch_tb.sv``
      - Test ``swap_done``, ID checks at revision 0x02, SWAP_DONE left out of
        the STATUS checks of the other tests
@@ -38,12 +41,16 @@ What the patch holds
      - ``swap_done`` joined to the ``swap`` run, which keeps the bench at
        twelve runs
 
-ACTIVE_PAGE is ``fill_page`` of the address generator. ``fill_page_next`` is
-the register that holds the value that ``fill_page`` takes at the next edge,
-so the two differ in the cycle in which a swap takes effect and in no other.
-SWAP_DONE is set from that difference, and a clearing write in the same cycle
-leaves it set. A refused swap never changes ``fill_page``, so it never sets
-the bit.
+ACTIVE_PAGE is ``fill_page`` of the address generator, which loads
+``grant_page`` in lead slot 4. ``fill_page_change`` is that load condition
+with a different value, so it is true in the cycle at whose end ACTIVE_PAGE
+changes and in no other. SWAP_DONE is set from it, and a clearing write in
+the same cycle leaves it set. A refused swap never changes ``fill_page``, so
+it never sets the bit. A first version set the bit where ``fill_page_next``
+differs from ``fill_page``; at the first reload of the lead counter after a
+lock, which can jump from slot 3 to slot 10, the two differ six cycles before
+ACTIVE_PAGE changes (design review, section Review of the metal-only
+change).
 
 Applying it
 ===========

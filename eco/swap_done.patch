@@ -14,15 +14,38 @@ index ae10ceb..e606dcc 100644
        "+test=refused,concatenation",
        "+test=core_reset,core_reset_race",
        "+test=apb_reset",
+diff --git a/rtl/address_generator.sv b/rtl/address_generator.sv
+index ae941ef..74311ba 100644
+--- a/rtl/address_generator.sv
++++ b/rtl/address_generator.sv
+@@ -32,6 +32,7 @@ module address_generator
+   output logic        fill_vt_column,
+   output logic        fill_page,
+   output logic        fill_page_next,
++  output logic        fill_page_change,
+   output logic        fill_start
+ );
+ 
+@@ -127,6 +128,10 @@ module address_generator
+   end
+ 
+   assign fill_start = (lead_slot == 4'd5);
++
++  // the fill page takes a new value at the next edge
++  assign fill_page_change = (lead_slot == 4'd4) && (grant_page != fill_page);
++
+   // the page that the fill stage uses in the next cycle
+   always_ff @(posedge clock or negedge reset_n) begin
+     if (!reset_n) begin
 diff --git a/rtl/config_bridge.sv b/rtl/config_bridge.sv
-index 8ba7b97..f7193d5 100644
+index 8ba7b97..813d253 100644
 --- a/rtl/config_bridge.sv
 +++ b/rtl/config_bridge.sv
 @@ -30,6 +30,7 @@ module config_bridge
    output logic        swap_request,
    input  logic        live_page,
    input  logic        active_page,
-+  input  logic        active_page_next,
++  input  logic        active_page_change,
    input  logic        swap_pending,
    input  logic [2:0]  check_result,
    input  logic [6:0]  check_entry,
@@ -64,24 +87,40 @@ index 8ba7b97..f7193d5 100644
          misaligned_sticky <= misaligned | (misaligned_sticky & ~access_wdata[15:8]);
          missed_sticky <= (missed_valid && (missed_count != '0)) || (missed_sticky && !access_wdata[16]);
          realigned_sticky <= realigned || (realigned_sticky && !access_wdata[17]);
-+        swap_done <= (active_page_next != active_page) || (swap_done && !access_wdata[18]);
++        swap_done <= active_page_change || (swap_done && !access_wdata[18]);
        end else begin
          misaligned_sticky <= misaligned_sticky | misaligned;
          missed_sticky <= missed_sticky || (missed_valid && (missed_count != '0));
          realigned_sticky <= realigned_sticky || realigned;
-+        swap_done <= swap_done || (active_page_next != active_page);
++        swap_done <= swap_done || active_page_change;
        end
        missed_carry <= 1'b0;
        if (missed_clear) begin
 diff --git a/rtl/grooming_switch.sv b/rtl/grooming_switch.sv
-index de91ea4..81b5846 100644
+index de91ea4..c7ccec2 100644
 --- a/rtl/grooming_switch.sv
 +++ b/rtl/grooming_switch.sv
-@@ -418,6 +418,7 @@ module grooming_switch
+@@ -135,6 +135,7 @@ module grooming_switch
+   logic        fill_vt_column;
+   logic        fill_page;
+   logic        fill_page_next;
++  logic        fill_page_change;
+   logic        fill_start;
+ 
+   // swap one cycle before the first window of a frame is latched
+@@ -244,6 +245,7 @@ module grooming_switch
+     .fill_vt_column (fill_vt_column),
+     .fill_page      (fill_page),
+     .fill_page_next (fill_page_next),
++    .fill_page_change (fill_page_change),
+     .fill_start     (fill_start)
+   );
+ 
+@@ -418,6 +420,7 @@ module grooming_switch
      .swap_request      (swap_request),
      .live_page         (live_page),
      .active_page       (fill_page),
-+    .active_page_next  (fill_page_next),
++    .active_page_change (fill_page_change),
      .swap_pending      (swap_pending),
      .check_result      (check_result),
      .check_entry       (check_entry),
