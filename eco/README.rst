@@ -22,8 +22,10 @@ What the patch holds
    * - File
      - Change
    * - ``rtl/address_generator.sv``
-     - New output ``fill_page_change``, true in the cycle at whose end
-       ``fill_page`` takes a new value
+     - ``fill_page`` loads ``fill_page_load`` every cycle, which is
+       ``grant_page`` in lead slot 4 and ``fill_page`` otherwise, as before;
+       new output ``fill_page_change``, true where ``fill_page_load`` differs
+       from ``fill_page``
    * - ``rtl/config_bridge.sv``
      - New input ``active_page_change``, register ``swap_done`` on core_clk
        with the core reset, STATUS bit 18, ID revision byte 0x02
@@ -42,9 +44,12 @@ What the patch holds
        twelve runs
 
 ACTIVE_PAGE is ``fill_page`` of the address generator, which loads
-``grant_page`` in lead slot 4. ``fill_page_change`` is that load condition
-with a different value, so it is true in the cycle at whose end ACTIVE_PAGE
-changes and in no other. SWAP_DONE is set from it, and a clearing write in
+``grant_page`` in lead slot 4. ``fill_page_change`` compares the value that
+``fill_page`` loads with the one it holds, so it is true in the cycle at whose
+end ACTIVE_PAGE changes and in no other. Written so, the value that it loads
+is a net that the released netlist already has (the data input of the
+``fill_page`` register), and the spare logic needs only to compare it with the
+register's output. SWAP_DONE is set from it, and a clearing write in
 the same cycle leaves it set. A refused swap never changes ``fill_page``, so
 it never sets the bit. A first version set the bit where ``fill_page_next``
 differs from ``fill_page``; at the first reload of the lead counter after a

@@ -17,6 +17,7 @@ free_outputs = "^scan_out"
 # Spare cells of the released layout, and the masters that the patch may use
 spare_cells = "^spare_"
 spare_flop = "sky130_fd_sc_hd__dfrtp_1"
+spare_buffer = "sky130_fd_sc_hd__buf_4"
 spare_masters = [
   "sky130_fd_sc_hd__inv_2",
   "sky130_fd_sc_hd__nand2_2",

@@ -14,6 +14,7 @@ from eco_netlist import Netlist, Simulator, random_sources, read_liberty  # noqa
 
 
 REACH_PER_DRIVE = 140000
+BUFFER_FROM = 300000
 
 
 def tcl_word(text):
@@ -231,13 +232,58 @@ def main():
     assignment = best[1]
     for item, choice in assignment.items():
         position[item] = tuple(places[choice[0]])
-    for net in sorted(weight):
-        points = fixed.get(net, []) + [position[item] for item in net_pins.get(net, [])]
-        if len(points) > 1:
-            length = max(x for x, _ in points) - min(x for x, _ in points) + max(y for _, y in points) - min(y for _, y in points)
-            if length > REACH_PER_DRIVE * strengths.get(net, 1):
-                print(f"spares: net {net} spans {length / 1000:.0f} um, beyond the reach of its driver "
-                      f"(strength {strengths.get(net, 1)})", flush=True)
+
+    # Buffer the patch's own nets that run beyond their driver's reach
+    # A free spare buffer nearest the middle between the driver and its loads
+    # takes the loads, and the driver keeps only the wire to the buffer.
+    # Nets under BUFFER_FROM are left alone, since a far buffer would lengthen
+    # the wire more than it shortens the driver's load.
+    buffer_master = settings["spare_buffer"]
+    flop_output = {name: None for name in added_flops}
+    drivers = {}
+    for name, (master, pins) in patch.instances.items():
+        for pin, net in pins.items():
+            if net is not None and pin in cells[master].outputs:
+                drivers[net] = ("cell", name, pin)
+    for port, cut in plan["cuts"].items():
+        if "added" in cut:
+            drivers[port] = ("flop", cut["added"], "Q")
+    taken = {choice[0] for choice in assignment.values()}
+    buffered = 0
+    for net in sorted(drivers):
+        driver = drivers[net]
+        item = driver[:2]
+        loads = [position[other] for other in net_pins.get(net, []) if other != item]
+        loads += [point for root in plan["roots"].values() if root["port"] == net and not root["added"]
+                  for point in fixed.get(net, [])]
+        if not loads:
+            continue
+        points = loads + [position[item]]
+        length = max(x for x, _ in points) - min(x for x, _ in points) + max(y for _, y in points) - min(y for _, y in points)
+        reach = max(REACH_PER_DRIVE * strengths.get(net, 1), BUFFER_FROM)
+        if length <= reach:
+            continue
+        middle = ((position[item][0] + sum(x for x, _ in loads) / len(loads)) / 2,
+                  (position[item][1] + sum(y for _, y in loads) / len(loads)) / 2)
+        choices = [(spare_name, group) for group, members in groups.items() for spare_name, spare_master in members
+                   if spare_master == buffer_master and spare_name not in taken]
+        if not choices:
+            print(f"spares: ERROR: no free spare buffer is left for net {net}", flush=True)
+            sys.exit(1)
+        choice = nearest(middle, choices)
+        taken.add(choice[0])
+        buffered += 1
+        name = f"buffer_{buffered}"
+        driven = f"{net}_driven"
+        patch.instances[name] = (buffer_master, {"A": driven, "X": net})
+        if driver[0] == "cell":
+            patch.instances[driver[1]][1][driver[2]] = driven
+        else:
+            flop_output[driver[1]] = driven
+        assignment[("cell", name)] = choice
+        position[("cell", name)] = tuple(places[choice[0]])
+        print(f"spares: net {net} spans {length / 1000:.0f} um, beyond the {reach / 1000:.0f} um reach of its "
+              f"driver, so {choice[0]} drives its loads", flush=True)
 
     edits = []
     record = {"cells": [], "nets": {}, "registers": {}, "excluded": sorted(excluded)}
@@ -266,7 +312,10 @@ def main():
             print(f"spares: register {name} on {flop}", flush=True)
     for port, cut in plan["cuts"].items():
         if "added" in cut:
-            net_of[port] = new_net(cut["added"])
+            if flop_output[cut["added"]] is None:
+                net_of[port] = new_net(cut["added"])
+            else:
+                net_of[flop_output[cut["added"]]] = new_net(cut["added"])
         else:
             net_of[port] = cut["base"]
             extended.add(cut["base"])
