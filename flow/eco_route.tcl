@@ -11,15 +11,13 @@ foreach lef $::env(LEF_FILES) {
 }
 read_def $::env(ECO_DIR)/7_hold.def
 
-# Keep the changed nets off the held layers
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(ECO_TOP_LAYER)
-set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(ECO_TOP_LAYER) 0.1
-global_route -verbose
-
-# Route in detail
+# Route the changed nets in detail
 # The held wiring is fixed, so the router can only move the changed nets to
 # clear a violation. Antennas are mended by the router's own layer changes,
-# never by a diode, since no cell may be added.
+# never by a diode, since no cell may be added. No global route is run: the
+# router then keeps the wiring of a net that only gains a pin and adds the
+# branch, where a global route planned such nets afresh and the router
+# followed it.
 set report_dir $::env(ECO_DIR)/reports
 file mkdir $report_dir
 source $::env(ECO_DETAILED_ROUTE_TCL)
