@@ -1,7 +1,9 @@
 // Gated clock check
 module gated_clock_check (
   input logic gated_clock,
-  input logic core_clock
+  input logic gate_enable,
+  input logic core_clock,
+  input logic scan_enable
 );
 
   // Compare with the bench's core_clk rather than the pin of the cell, because a
@@ -13,11 +15,31 @@ module gated_clock_check (
     end
   end
 
+  // Latch GATE and the bench's scan_en while core_clk is low, as the cell latches
+  // GATE and SCE. The bench's scan_en stands in for SCE, because a test enable
+  // stuck at 1 on its way into the cell opens the gate on every edge.
+  logic enable_latched;
+
+  always_latch begin
+    if (!core_clock) begin
+      enable_latched = gate_enable || scan_enable;
+    end
+  end
+
+  // a closed gate passes no edge
+  always @(posedge gated_clock) begin
+    if ($time > 0 && enable_latched === 1'b0) begin
+      $error("%m: gated clock rose while its enable and scan_en were low");
+    end
+  end
+
 endmodule
 
 // Bound into the cell, because the cell is what is left of each clock_gate
 // wrapper once the design is flattened.
-bind sky130_fd_sc_hd__sdlclkp_1 gated_clock_check u_rise_check (
+bind sky130_fd_sc_hd__sdlclkp_1 gated_clock_check u_gate_check (
   .gated_clock (GCLK),
-  .core_clock  (grooming_switch_tb.core_clk)
+  .gate_enable (GATE),
+  .core_clock  (grooming_switch_tb.core_clk),
+  .scan_enable (grooming_switch_tb.scan_en)
 );
