@@ -178,3 +178,6 @@ signoff: layout
 
 clean:
 	rm -rf $(KIT) $(STAMPS) $(CLEAN_DIRS) $(FLOW)/early
+
+# Equivalence proofs of surviving mutants
+include tests/proofs/proofs.mk

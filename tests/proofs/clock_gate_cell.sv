@@ -1,0 +1,20 @@
+// Clock gate cell for the proofs
+module sky130_fd_sc_hd__sdlclkp_1 (
+  input  logic CLK,
+  input  logic GATE,
+  input  logic SCE,
+  output logic GCLK
+);
+
+  // latch GATE or SCE while the clock is low, as the cell's state table does
+  logic enable_latched;
+
+  always_latch begin
+    if (!CLK) begin
+      enable_latched = GATE || SCE;
+    end
+  end
+
+  assign GCLK = CLK && enable_latched;
+
+endmodule
