@@ -443,3 +443,27 @@ ran on, and the record that explains it.
      - 38,205 synthesized, 47,403 final
      - 533,188 cells
      - Release 1.3
+   * - mutants-gate-enable
+     - 5d8e8ee
+     - mutants check with the extended gated clock check: 27 of 30 caught,
+       survivors 3, 12 and 28; bench 16 of 16
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - Mutant survivors and the macro collision check
+   * - mutant-proofs
+     - 4e46eb7
+     - make proofs: mutants 3, 12 and 28 proved on their modules; make
+       proofs_broken: each proof fails on its broken copy
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - Mutant survivors and the macro collision check
