@@ -195,3 +195,6 @@ base_signoff: layout
 
 clean:
 	rm -rf $(KIT) $(STAMPS) $(CLEAN_DIRS) $(FLOW)/early
+
+# Equivalence proofs of surviving mutants
+include tests/proofs/proofs.mk
