@@ -96,7 +96,7 @@ $(ECO_LAYOUT)/7_eco.def: $(STAMPS)/eco_layout.sha256
 	done
 	grep -h "GRT-0018\|violation\|DRT-9" $(ECO_LAYOUT)/route.log | tail -8
 	$(PYTHON) scripts/eco_wires.py splice --def $(ECO_LAYOUT)/7_edit.def --routed $(ECO_LAYOUT)/7_routed_nets.def \
-		--nets $(ECO_LAYOUT)/rerouted_nets.txt --out $@.new
+		--nets $(ECO_LAYOUT)/rerouted_nets.txt --drc $(ECO_LAYOUT)/reports/eco_route_drc.rpt --out $@.new
 	mv -f $@.new $@
 
 # Checks of the changed layout, its database and netlist
