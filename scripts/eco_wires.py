@@ -173,6 +173,18 @@ def splice(arguments):
     text = Path(arguments.def_file).read_text()
     routed = Path(arguments.routed).read_text()
     changed = set(Path(arguments.nets).read_text().split())
+
+    # Refuse the routes where a violation that the router left touches a changed net
+    # The held nets' fixed shapes leave violations among themselves in the
+    # routing session, which the check of the spliced layout does not see.
+    violations = Path(arguments.drc).read_text().split("violation type:")[1:]
+    touching = [block.split("\n")[0].strip() for block in violations
+                if any(net.replace("\\", "") in changed for net in re.findall(r"net:(\S+)", block))]
+    print(f"wires: {len(violations)} violations left in the routing session, {len(touching)} on changed nets",
+          flush=True)
+    if touching:
+        print(f"wires: ERROR: violations on changed nets: {sorted(set(touching))}")
+        sys.exit(1)
     before, order, entries, after = split_sections(text)
     _, _, routed_entries, _ = split_sections(routed)
     for name in sorted(changed):
@@ -201,6 +213,7 @@ def main():
     splicing.add_argument("--def", dest="def_file", required=True)
     splicing.add_argument("--routed", required=True)
     splicing.add_argument("--nets", required=True)
+    splicing.add_argument("--drc", required=True, help="violations that the router left in the routing session")
     splicing.add_argument("--out", required=True)
     arguments = parser.parse_args()
     hold(arguments) if arguments.command == "hold" else splice(arguments)
