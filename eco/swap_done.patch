@@ -2,7 +2,7 @@ Release 1.4: STATUS bit 18 SWAP_DONE and ID revision 0x02.
 Written by make -C eco patch from a patched copy of the tree.
 
 diff --git a/design.json b/design.json
-index ae10ceb..e606dcc 100644
+index ae10ceb..b36e610 100644
 --- a/design.json
 +++ b/design.json
 @@ -40,7 +40,7 @@
@@ -10,7 +10,7 @@ index ae10ceb..e606dcc 100644
        "+test=latency",
        "+test=same_bank",
 -      "+test=swap",
-+      "+test=swap,swap_done",
++      "+test=swap,swap_done,swap_done_lock",
        "+test=refused,concatenation",
        "+test=core_reset,core_reset_race",
        "+test=apb_reset",
@@ -142,10 +142,10 @@ index de91ea4..c7ccec2 100644
      .check_result      (check_result),
      .check_entry       (check_entry),
 diff --git a/tb/README.rst b/tb/README.rst
-index aff83aa..025b2a0 100644
+index dcf48f6..4f15069 100644
 --- a/tb/README.rst
 +++ b/tb/README.rst
-@@ -89,6 +89,17 @@ Runs
+@@ -89,6 +89,26 @@ Runs
         exactly at the egress frame boundary, in both directions. A refused
         check while traffic runs leaves the switch alone.
       -
@@ -160,11 +160,20 @@ index aff83aa..025b2a0 100644
 +       reset with a checked swap waiting for the frame boundary clears it for
 +       good. Bits 23:19 read 0, and ID reads 0x47530208 at ``VT_CAPACITY`` 8.
 +     -
++   * - ``swap_done_lock``
++     - A swap checked between the lock and the first reload of the lead
++       counter, 398 cycles later, with the lock in each of the 12 lead slots
++       and a core reset before each try. STATUS is read back to back from
++       before the reload until egress runs on the new page. No read may show
++       SWAP_DONE without the new ACTIVE_PAGE, or SWAP_PENDING with it, and in
++       each lock phase the reads must pin the change of all three to one
++       core_clk edge. The run prints that edge for each phase.
++     -
     * - ``refused``
       - Page checks that fail for each result code, including the first failure
         of two, a page that passes only because its faulty entries are ignored,
 diff --git a/tb/grooming_switch_tb.sv b/tb/grooming_switch_tb.sv
-index f38f109..b8bc730 100644
+index f38f109..1dbf6f3 100644
 --- a/tb/grooming_switch_tb.sv
 +++ b/tb/grooming_switch_tb.sv
 @@ -588,6 +588,8 @@ module grooming_switch_tb;
@@ -185,7 +194,7 @@ index f38f109..b8bc730 100644
      if (int'(data[7:0]) != case_capacity) begin
        fail($sformatf("the cases were made for VT_CAPACITY %0d but ID gives %0d: run python3 model/make_cases.py --vt-capacity %0d",
                       case_capacity, data[7:0], data[7:0]));
-@@ -1042,6 +1044,166 @@ module grooming_switch_tb;
+@@ -1042,6 +1044,309 @@ module grooming_switch_tb;
      expect_status(new_page, 1'b1, 1'b1);
    endtask
  
@@ -349,10 +358,153 @@ index f38f109..b8bc730 100644
 +    expect_register(MISSED_COUNT_ADDRESS, 32'h0);
 +  endtask
 +
++  // Bench cycle of the count-th core_clk rising edge after the given time
++  function automatic longint core_edge_after(realtime when, int count);
++    longint last_edge = core_clk ? cycle : cycle - 1;
++    return last_edge + longint'($floor((when - core_rise) / period_ns)) + count;
++  endfunction
++
++  // Return the apb_clk edge that launches an access decoded on the edge of the given bench cycle, after moving
++  // apb_clk by whole nanoseconds where none of its edges falls in the core_clk period that the launch needs.
++  task automatic aim_launch(input longint decode_cycle, output realtime launch);
++    realtime first_launch;
++    realtime last_launch;
++
++    @(posedge core_clk);
++    first_launch = $realtime + real'(decode_cycle - cycle - 5) * period_ns + 1.0;
++    last_launch = first_launch + period_ns - 2.0;
++    if (first_launch - $realtime < 6.0 * APB_PERIOD) fail($sformatf("bench reached cycle %0d too late to aim an access", decode_cycle));
++    launch = apb_origin + APB_PERIOD * $ceil((first_launch - apb_origin) / APB_PERIOD);
++    if (launch > last_launch) begin
++      apb_shift_ns = $ceil(first_launch - (launch - APB_PERIOD));
++      repeat (2) @(posedge apb_clk);
++      launch = apb_origin + APB_PERIOD * $ceil((first_launch - apb_origin) / APB_PERIOD);
++    end
++    if (launch > last_launch) fail($sformatf("bench found no apb_clk edge to launch an access decoded in cycle %0d", decode_cycle));
++  endtask
++
++  // Until its first reload, at the end of the cycle 398 cycles after the lock, the lead counter runs on from the core
++  // reset and a checked swap is taken at once. Where that cycle is lead slot 3 and live_page flipped in the 12 cycles
++  // before the last but one load of window_page, fill_page_next takes the new page at the reload, six cycles before
++  // fill_page does. Every lock phase runs after a core reset of its own, with the swap decoded 278 cycles after the
++  // lock, in the middle of those 12 cycles, and with the first of the back-to-back STATUS reads moved by one cycle
++  // in each step. Steps past READ_STEPS aim the first read at the edge after the last read of page 0, until the
++  // change is pinned to one edge.
++  task automatic run_swap_done_lock();
++    localparam int LOCK_PHASES = 12;
++    localparam int READ_STEPS = 20;
++    localparam int EXTRA_STEPS = 4;
++    localparam int LOCK_AFTER = 264;
++    localparam int SWAP_DECODE = 278;
++    localparam int READ_FIRST = 360;
++    localparam int READ_LAST = 460;
++    localparam int EARLY_FIRST = 401;
++    localparam int EARLY_LAST = 406;
++    longint released;
++    longint target;
++    longint decode;
++    longint first_read;
++    longint last_old;
++    longint first_new;
++    realtime launch;
++    logic [31:0] data;
++    logic [31:0] expected;
++    bit error;
++    int waits;
++    int early_reads;
++    int train_reads;
++    int reads = 0;
++
++    load_registers("vt_reset");
++    load_table("vt_reset", 1);
++
++    for (int phase = 0; phase < LOCK_PHASES; phase++) begin
++      early_reads = 0;
++      last_old = -1;
++      first_new = READ_LAST + 100;
++      for (int step = 0; step < READ_STEPS || (first_new > last_old + 1 && step < READ_STEPS + EXTRA_STEPS); step++) begin
++        // core reset with the stream stopped
++        @(posedge core_clk);
++        #3 core_rst_n = 1'b0;
++        stream_on = 1'b0;
++        active_table = 0;
++        repeat (4) @(posedge core_clk);
++        #4 core_rst_n = 1'b1;
++        released = cycle;
++        wait_core_ready();
++
++        // Lock on the port 0 markers. The core leaves reset on the second edge after the release, so its cycle 0 is
++        // bench cycle released + 2 and the lock falls in lead slot phase.
++        target = released + 2 + LOCK_AFTER + phase;
++        if (cycle >= target - 1) fail($sformatf("bench reached cycle %0d too late to lock in cycle %0d", cycle, target));
++        wait_cycle(target - 1);
++        start_request = 1'b1;
++        while (lock_cycle < 0) @(posedge core_clk);
++        if (lock_cycle != target) fail($sformatf("time base locked in cycle %0d, expected %0d", lock_cycle, target));
++
++        // load page 1 and swap to it
++        for (int index = 0; register_ops[index][47:44] != OP_END; index++) begin
++          if (register_ops[index][47:44] == OP_WRITE) apb_write(register_ops[index][43:32], register_ops[index][31:0]);
++        end
++        aim_launch(lock_cycle + SWAP_DECODE, launch);
++        access_with_setup_at(launch - APB_PERIOD, 1'b1, CONTROL_ADDRESS, 32'h1, data, error, waits);
++        judge_access(1'b1, CONTROL_ADDRESS, data, error, waits, 1'b0);
++        active_table = 1;
++
++        // STATUS back to back from before the reload until egress runs on page 1
++        first_read = step < READ_STEPS ? READ_FIRST + step : last_old + 1;
++        if (step >= READ_STEPS) $display("%s: L mod 12 = %0d: first read aimed at %0d cycles after the lock, the next edge after page 0 was read", test, phase, first_read);
++        aim_launch(lock_cycle + first_read, launch);
++        while ($realtime < launch - 1.75 * APB_PERIOD) @(negedge apb_clk);
++        if ($realtime > launch - 1.25 * APB_PERIOD) fail($sformatf("bench missed the setup phase that ends at %0.3f ns", launch - APB_PERIOD));
++        apb_setup(1'b0, STATUS_ADDRESS, 32'h0);
++        train_reads = 0;
++        forever begin
++          @(posedge apb_clk);
++          decode = core_edge_after($realtime + APB_PERIOD, 5) - lock_cycle;
++          if (train_reads == 0 && decode != first_read) fail($sformatf("bench aimed a read at %0d cycles after the lock, decoded at %0d", first_read, decode));
++          apb_complete(data, error, waits, 1'b1);
++          judge_access(1'b0, STATUS_ADDRESS, data, error, waits, 1'b0);
++          reads++;
++          train_reads++;
++          if (decode >= EARLY_FIRST && decode <= EARLY_LAST) early_reads++;
++
++          if (data[18] != data[0] || data[1] == data[0]) begin
++            fail($sformatf("STATUS %h decoded %0d cycles after the lock: SWAP_DONE %0d with ACTIVE_PAGE %0d and SWAP_PENDING %0d",
++                           data, decode, data[18], data[0], data[1]));
++          end
++          expected = status_word(1'b0, 1'b0, 1'b1, decode >= LATENCY - 1, 0, 8'h00, 1'b0, 1'b0, 0);
++          if ((data & 32'hFFFBFFFC) != expected) begin
++            fail($sformatf("STATUS %h decoded %0d cycles after the lock, expected %h outside bits 18, 1 and 0", data, decode, expected));
++          end
++          if (!data[0] && decode > last_old) last_old = decode;
++          if (data[0] && decode < first_new) first_new = decode;
++
++          if (decode >= READ_LAST) break;
++          apb_setup(1'b0, STATUS_ADDRESS, 32'h0);
++        end
++        apb_psel = 1'b0;
++        apb_penable = 1'b0;
++      end
++
++      // The reads of all steps must meet on the edge at which page, SWAP_PENDING and SWAP_DONE change.
++      if (first_new != last_old + 1) fail($sformatf("the reads left the swap between %0d and %0d cycles after the lock", last_old, first_new));
++      if (early_reads == 0) fail($sformatf("no read decoded %0d to %0d cycles after the lock", EARLY_FIRST, EARLY_LAST));
++      $display("%s: L mod 12 = %0d in cycle %0d: page 1 and SWAP_DONE read from %0d cycles after the lock, page 0 without it up to %0d, %0d reads in %0d to %0d",
++               test, (lock_cycle - released - 2) % 12, cycle, first_new, last_old, early_reads, EARLY_FIRST, EARLY_LAST);
++    end
++
++    // one egress row on page 1, then the usual final reads
++    wait_cycle(lock_cycle + LATENCY + ROW_CYCLES);
++    $display("%s: %0d STATUS reads around the swap, %0d egress bytes checked", test, reads, bytes_checked);
++    expect_swap_done(1'b1, 1'b1, 1'b1, 1'b1, "after one egress row on page 1");
++    expect_register(MISSED_COUNT_ADDRESS, 32'h0);
++  endtask
++
    task automatic run_refused();
      logic [31:0] data;
      load_table("refused", 0);
-@@ -1053,7 +1215,7 @@ module grooming_switch_tb;
+@@ -1053,7 +1358,7 @@ module grooming_switch_tb;
      apb_read(STS_PAGE0 + 12'h0B0, data, 1'b1);
      apb_write(STS_PAGE1 + 12'h03C, 32'h1, 1'b1);
      apb_write(ID_ADDRESS, 32'h0, 1'b1);
@@ -361,7 +513,7 @@ index f38f109..b8bc730 100644
      expect_register(CONTROL_ADDRESS, 32'h0);
      apb_write(STS_PAGE1 + 12'h004, 32'h00000101, 1'b1);
  
-@@ -1108,7 +1270,7 @@ module grooming_switch_tb;
+@@ -1108,7 +1413,7 @@ module grooming_switch_tb;
      apb_write(STATUS_ADDRESS, 32'hFFFFFFFF);
      expect_status(1'b0, 1'b0, 1'b0);
      expect_register(MISSED_COUNT_ADDRESS, 32'h0);
@@ -370,7 +522,7 @@ index f38f109..b8bc730 100644
    endtask
  
    // twelve page pairs, one an egress frame, alternating between the pages
-@@ -1436,7 +1598,7 @@ module grooming_switch_tb;
+@@ -1436,7 +1741,7 @@ module grooming_switch_tb;
      foreach (phase_hits[bin]) phase_hits[bin] = 0;
      random_state = 32'h6C8E9CF5;
      apb_read(ID_ADDRESS, identity);
@@ -379,19 +531,21 @@ index f38f109..b8bc730 100644
      @(negedge apb_clk);
      for (int group = 0; group < GROUPS; group++) begin
        apb_shift_ns = real'(group);
-@@ -1907,6 +2069,7 @@ module grooming_switch_tb;
+@@ -1907,6 +2212,8 @@ module grooming_switch_tb;
      case (name)
        "latency": return 60000;
        "swap": return 32000;
 +      "swap_done": return 70000;
++      "swap_done_lock": return 240000;
        "registers": return 80000;
        "rotation": return 160000;
        "vt_reset": return 60000;
-@@ -1957,6 +2120,7 @@ module grooming_switch_tb;
+@@ -1957,6 +2264,8 @@ module grooming_switch_tb;
          "latency": run_latency();
          "same_bank": run_same_bank();
          "swap": run_swap();
 +        "swap_done": run_swap_done();
++        "swap_done_lock": run_swap_done_lock();
          "refused": run_refused();
          "core_reset": run_core_reset();
          "apb_reset": run_apb_reset();
