@@ -452,3 +452,66 @@ setup) and the inverse table enables held.
      - The source table is split by egress port, with a gate for each part,
        so each gate drives the 108 registers beside one reorder buffer.
      - sign-off clocks check (skew and slew)
+
+Review of the metal-only change
+===============================
+
+The change of release 1.4 (STATUS bit 18, SWAP_DONE, and ID revision 0x02)
+was reviewed from the requirements, the interface specification and the RTL
+diff before the first layout run of the reviewed RTL. The review worked a
+swap at the frame boundary with a clearing write decoded in the same cycle,
+one cycle before and one after, a refused swap and a swap request while one
+is pending, a core reset with a swap pending, an APB reset alone in
+mid-traffic with an access right after it, scan shift and capture, the read
+path of STATUS and ID, the crossing of the answer to apb_clk, and the
+comparison of ``fill_page_next`` with ``fill_page`` at every lead slot. It
+found no serious fault. The cases other than M1 held.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - M1
+     - The first RTL set SWAP_DONE where ``fill_page_next`` differs from
+       ``fill_page``. At the first reload of the lead counter after a lock,
+       which jumps from slot 3 to slot 10, ``fill_page_next`` takes the new
+       page six cycles before ``fill_page`` when the lock falls on slot 1
+       and the swap is taken 17 to 28 cycles before the reload, so a STATUS
+       read showed SWAP_DONE with the old page and the swap still pending.
+     - minor
+     - The address generator gives the value that ``fill_page`` loads and
+       its difference from ``fill_page``, and SWAP_DONE is set from that.
+     - testbench ``swap_done_lock``, which failed on the first RTL with 8
+       errors in that lock phase and passes on the fixed one
+   * - M2
+     - The interface specification did not say when a swap is taken in the
+       cycles after a lock and before egress is valid: before the first
+       reload of the lead counter it is taken at once, after it at the next
+       frame boundary, and ACTIVE_PAGE and SWAP_DONE follow the swap by 18
+       to 29 cycles.
+     - minor
+     - The interface specification, section Page swap, now says so.
+     - testbench ``swap_done_lock`` (before the reload); after the reload
+       not run
+   * - M3
+     - The SWAP_DONE register is a spare flip-flop with no scan input, so
+       the chains neither load nor observe it, and a capture that selects a
+       STATUS read loads an unknown into bit 18 of the answer register.
+     - remark
+     - None in the RTL, since a spare flip-flop has no scan twin. The
+       integration notes, section Test, say that the register is on no
+       chain; a tester must mask that bit or add a functional pattern.
+     - scan shift simulation of the changed netlist (the chains are those of
+       release 1.3)
+   * - M4
+     - The floorplan check fails on any spare that drives a load, which
+       every spare that the change uses does.
+     - remark
+     - The floorplan check runs on the placement of release 1.3, which the
+       change does not alter; the change's own checks cover the rewired
+       spares.
+     - ``make signoff`` (the floorplan check on the base placement)

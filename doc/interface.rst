@@ -518,7 +518,11 @@ frame boundary, and the first byte of that egress frame (q = 0 on the egress
 side) is the first byte switched with the new pages. ACTIVE_PAGE flips and
 SWAP_PENDING clears in one cycle, after the old pages have left the pipeline
 and before that byte is on ``egr_data``. If it passes while the time base is
-not locked, the swap is taken as soon as the check ends.
+not locked, the swap is taken as soon as the check ends. In the 432 cycles
+after a lock, before egress is valid, a swap whose check ends in the first
+398 cycles is also taken at once, and a later one waits for the first egress
+frame boundary. A swap that is taken at once reaches ACTIVE_PAGE, and sets
+SWAP_DONE, 18 to 29 cycles after its check ends.
 
 Resets
 ======
