@@ -204,3 +204,9 @@ $(ECO_PATH_TABLES) &: $(ECO_REPORTS) flow/eco_paths.tcl
 
 eco_paths: $(ECO_PATH_TABLES)
 .PHONY: eco_paths
+
+# Picture of the changed layout
+eco_picture: $(ECO_LAYOUT)/7_eco.def
+	$(PYTHON) scripts/layout_picture.py --def $< $(addprefix --lef ,$(LAYOUT_LEF_FILES)) --routed \
+		--out $(ECO_LAYOUT)/layout_routed.png --copy doc/layout_routed.png
+.PHONY: eco_picture
