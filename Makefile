@@ -185,7 +185,7 @@ RELEASE_CONFIG := signoff/grooming_switch_eco.toml
 # The floorplan check and the four-state check of the placed netlist run on
 # the placement of release 1.3, which the change keeps; the other checks run
 # on the changed RTL and netlist with the patched four-state testbench.
-signoff: layout eco_gds eco_paths eco_masks eco_equivalence
+signoff: layout eco_gds eco_paths eco_masks eco_equivalence eco_picture
 	$(MAKE) check_floorplan xcheck_placed xcheck_mutant
 	$(MAKE) check_trees check_trees_mutants xcheck_rtl xcheck_netlist scan_shift scan_shift_broken \
 		TREES_NETLIST=$(ECO_LAYOUT)/7_eco.v SCAN_DEF=$(ECO_LAYOUT)/7_eco.def SCAN_NETLIST=$(ECO_LAYOUT)/7_eco.v \

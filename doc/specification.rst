@@ -629,7 +629,8 @@ Test structures
 ===============
 
 Every flip-flop but the spare flip-flops is a scan flop on one of eight
-chains (``scan_in[7:0]``, ``scan_out[7:0]``). Chains 0 to 6 hold the core_clk
+chains (``scan_in[7:0]``, ``scan_out[7:0]``). In release 1.4 the SWAP_DONE
+register is one of the spare flip-flops, so it stands on no chain. Chains 0 to 6 hold the core_clk
 domain and are balanced by location. Chain 7 holds the apb_clk domain alone.
 No chain ends on the first stage of a synchronizer, to keep that stage off
 the port paths. The chains are
@@ -891,7 +892,13 @@ The cells are named ``spare_<region>_<group>_<cell>_<n>``, with
 counts the groups and cells of every region, and fails on a spare that is
 not fixed, stands in a halo, a blockage or a cleared channel, lies more than
 50 um from every instance of its region, has an input off its tie cell, has
-a flip-flop clocked from the wrong pin, drives a load or is a scan flop.
+a flip-flop clocked from the wrong pin, drives a load or is a scan flop. It
+checks the placement of release 1.3, which release 1.4 keeps.
+
+Release 1.4 takes 24 of the spares, in the groups ingress 4, middle 2,
+middle 3 and egress 1, for SWAP_DONE and the new read values of STATUS and
+ID (integration notes, section Metal-only changes). The other 656 gates,
+buffers and flip-flops stay tied as above.
 
 Pins
 ----

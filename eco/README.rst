@@ -358,10 +358,11 @@ Not covered
 
 Only ``swap_done`` and ``swap_done_lock`` judge SWAP_DONE. The other tests
 take swaps without following the bit, so their STATUS checks leave bit 18
-out. The four-state check ran on the patched RTL only. The netlist and placed
-runs of it, the scan shift simulation, the layout change and its sign-off need
-the metal-only netlist, which this patch does not make (integration notes,
-section Metal-only changes).
+out. ``make -C eco xcheck`` runs the four-state check on the patched RTL
+only; ``make signoff`` runs it on the changed RTL and on the netlist of the
+metal-only change, with the scan shift simulation, and signs the change off
+(integration notes, section Metal-only changes; run record Metal-only change
+of release 1.4).
 
 ``swap_done_lock`` has these limits:
 
