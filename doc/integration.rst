@@ -221,9 +221,10 @@ port is 0 ns, which the hold checks rest on. The constraints drive each input
 with a ``sky130_fd_sc_hd__buf_4`` and load each output with 20 fF.
 
 The insertion delay and port skew below were measured by ``make views`` on the
-routed database of commit 041eb0b, with the SPEF files of the views. The
-sign-off run of the same commit gave the same figures to within a
-picosecond in its clocks check (3.217 ns and 0.279 ns for core_clk at
+changed database of release 1.4, with the SPEF files of the views; they equal
+those of release 1.3 but for a picosecond on apb_clk, where the change moved
+a few wires. The sign-off run of the change gave the same figures to within
+a picosecond in its clocks check (3.217 ns and 0.279 ns for core_clk at
 ss_100C_1v60). The port skew is the largest distance of a register on a port
 path from the mean. It must stay within 0.5 ns on core_clk and 0.6 ns on
 apb_clk, the sign-off rule for a block with macros (3% of the period, at
@@ -250,12 +251,12 @@ least 0.5 ns).
      - 0.114 ns
    * - apb_clk
      - ss_100C_1v60
-     - 1.180 ns
-     - 0.097 ns
+     - 1.181 ns
+     - 0.096 ns
    * - apb_clk
      - tt_025C_1v80
      - 0.699 ns
-     - 0.051 ns
+     - 0.050 ns
    * - apb_clk
      - ff_n40C_1v95
      - 0.485 ns
@@ -324,21 +325,23 @@ steps are:
 #. Walk back from each changed register through the new netlist until a net
    of the released netlist is proven equal (by truth table or SAT), and keep
    the old data net where the new next state is it joined with one term.
-   Logic nets more than 250 um from the change are not taken, so that no
+   Logic nets more than 600 um from the change are not taken, so that no
    spare gate hangs on a far net.
 #. Remap the cut logic onto the spare masters alone in synthesis, with every
    other cell of the library barred.
 #. Place the remapped cells on free spares by a weighted wire measure that
-   keeps long nets on strong drivers, and the added register on a free spare
-   flip-flop whose clock is the same leaf clock (``scripts/eco_spares.py``).
+   keeps long nets on strong drivers, the added register on a free spare
+   flip-flop on the same clock, and a free spare buffer on each net of the
+   patch that runs beyond 300 um and its driver's reach
+   (``scripts/eco_spares.py``).
 #. Rewire the spares and the changed registers on the released database,
    lifting dont_touch only on what is rewired and setting it again after
    (``flow/eco_edit.tcl``). Nets that lose a pin lose their wiring, and nets
    that only gain a pin keep it for the router to extend.
-#. Route the changed nets on met1 to met3 in a session in which every other
-   net is a special net with its wiring fixed, and splice the new routes into
-   the edited DEF (``scripts/eco_wires.py``, ``flow/eco_route.tcl``). The
-   router mends antennas with metal alone.
+#. Route the changed nets in detail, without a global route, in a session in
+   which every other net is a special net with its wiring fixed, and splice
+   the new routes into the edited DEF (``scripts/eco_wires.py``,
+   ``flow/eco_route.tcl``). The router mends antennas with metal alone.
 #. Check placement, rules, antennas and wiring, extract, time every mode and
    corner, list the change's own paths (``flow/eco_paths.tcl``), merge the
    GDS and compare it with the release layer by layer
@@ -367,12 +370,12 @@ start:
    layers = ["via4", "met5"]
 
 ``base_layers`` holds every cell, fill included, with the same master in
-the same place, so the masks below mcon are reused. New wiring keeps to met1
-to met3. Of the nets that only gain a pin, the global router planned five
-long ones afresh on met1 to met3, and they gave up the met4 pieces they had,
-so met4 and via3 differ from release 1.3 while via4 and met5 do not. Holding
-met4 as well was tried and cost setup and slew (run record Metal-only change
-of release 1.4, which gives the layers that differ).
+the same place, so the masks below mcon are reused. The nets that only gain a
+pin keep their wiring, met4 included. New wiring is held to met1 to met3
+where the router can, but it took one long new net up to met4, so met4 and
+via3 differ from release 1.3 while via4 and met5 do not. Holding met4 as well
+was tried and broke the slew limit (run record Metal-only change of release
+1.4, which gives the layers that differ).
 
 Frame reference
 ===============

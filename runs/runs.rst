@@ -467,3 +467,56 @@ ran on, and the record that explains it.
      - --
      - --
      - Mutant survivors and the macro collision check
+   * - eco-1 to eco-10
+     - b6a7ec5 to e682d14
+     - metal-only change on the rebuilt release 1.3 in the work tree, ten
+       runs of the rewiring and routing (Attempts table); the last, as
+       committed: 24 spares, no router, antenna or wiring fault, no slew or
+       load miss
+     - +1.257 (layout report)
+     - 0
+     - +0.076
+     - --
+     - 0
+     - 47,403 final, 24 spares rewired
+     - --
+     - Metal-only change of release 1.4
+   * - eco-masks
+     - aa091da
+     - GDS of the change against release 1.3, layer by layer: mcon to met4
+       differ, li1 and below, via4 and met5 the same; MASKS PASS
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - Metal-only change of release 1.4
+   * - eco-bench-mutants
+     - aa091da
+     - bench, 16 of 16, and mutants on the patched copy: 26 of 30 by the
+       design's bench (27 with the gated clock bench), survivors 3, 12
+       and 28, 20 of 20 in control logic
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - Metal-only change of release 1.4
+   * - signoff-12
+     - df02660
+     - make signoff SIGNOFF_FLAGS=--record from a clean clone: release 1.3
+       rebuilt byte for byte, the metal-only change on it, the project's
+       checks on the changed netlist, SIGNOFF PASS with lock and frozen, 30
+       passed, 87 minutes
+     - +1.259
+     - 0
+     - +0.076
+     - 0 (derated)
+     - 0
+     - 38,380 synthesized, 47,403 final
+     - 533,188 cells
+     - Metal-only change of release 1.4
