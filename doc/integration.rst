@@ -352,8 +352,9 @@ No cell is added, moved or resized, fill and taps included, and the spares
 that the change does not use keep their tie connections. A spare cell with
 a pin that the fixed wiring shuts in is left out and the spares are chosen
 again. The spare flip-flops are clocked by free leaves of the tree, so a
-register built from one that stands for a gated register needs a spare 2:1
-multiplexer or gates as its load enable, as SWAP_DONE has. The spare
+register built from one loads every cycle and holds its value through spare
+logic, as SWAP_DONE does; one that stands for a gated register needs such a
+load enable in spare gates. The spare
 flip-flops are not scan flops, so a register built from one is on no scan
 chain.
 

@@ -385,3 +385,31 @@ chain reaches the SWAP_DONE register (design review M3). ``swap_done_lock``
 runs one swap time in each lock phase, and its aim at the window rests on a
 probe run that is not kept. The masks were compared as layers of the merged
 GDS, not as mask data. No density fill is drawn, as in release 1.3.
+
+Release run, commit 94fc4ba
+===========================
+
+Commit 94fc4ba carries the README, this record, the integration notes' clock
+table, the picture of the changed layout and ``runs/signoff.csv``. Against
+df02660 it changes documents, ``runs/signoff.csv`` and the rule that draws the
+picture only. The clone of the sign-off run, brought to 94fc4ba, ran
+``signoff run signoff/grooming_switch_eco.toml --release`` with HOME set to an
+empty folder and ``signoff/pending`` empty:
+
+.. code-block:: text
+
+   PASS  lock         1 of 1 items passed, 0 s
+   PASS  frozen       7 of 7 items passed, 816 s
+   PASS  mutants      2 of 2 items passed, 1223 s
+   PASS  drc          3 of 3 items passed, 4232 s
+   PASS  record       24 of 24 items passed, 0 s
+   SIGNOFF PASS grooming_switch_eco: 31 passed; not applicable: rebuilt, levels, faults
+
+It took 71 minutes, with the same figures as the sign-off run (setup
++1.258505 ns, hold +0.075829 ns, 121.598 mW, 533,188 um2, skew 0.708 ns), and
+mutants at 86.7% by the design's own bench, which binds at a release.
+``make views`` in the same clone built every hand-off view from the changed
+database in 7.7 minutes and printed ``VIEWS CHECK PASS``; its clock arrivals
+equal those of the integration notes. ``.ci/run`` on a clean clone of
+df02660 with HOME unset passed in 32.7 minutes while the sign-off run shared
+the machine.

@@ -438,3 +438,21 @@ Still open
   12 minutes, most of it in one induction step.
 * The netlist simulations were not run again, because they run the design's
   own bench alone, which is unchanged.
+
+Release 1.4
+===========
+
+The RTL of release 1.4 is the patched copy of the metal-only change, whose
+bridge and address generator differ from release 1.3. The mutants check of
+its sign-off run (clean clone of df02660, configuration
+``signoff/grooming_switch_eco.toml``) drew the same 30 mutants over all
+modules with the same verdicts: 27 of 30 caught (3 others proved equivalent),
+26 of 30 by the design's own bench, mutant 5 by the second bench, and 3, 12
+and 28 surviving, each on the line that the table above names, with 20 of 20
+in control logic. Of the modules that ``tests/proofs`` proves, only the
+address generator is in the patch. Its proof of mutant 12 was run by hand on
+the patched copy (``tests/proofs/mutate.py valid_slot_bit1 --rtl
+build/eco/source/rtl`` and the rule's Yosys script): it passed, and the same
+run with bit 2 inverted failed on ``decoded_valid``. The proofs of mutants 3
+and 28 read ``ring_bank`` and ``sts_map``, which the patch leaves as they
+are.

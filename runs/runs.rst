@@ -520,3 +520,16 @@ ran on, and the record that explains it.
      - 38,380 synthesized, 47,403 final
      - 533,188 cells
      - Metal-only change of release 1.4
+   * - release-1.4
+     - 94fc4ba
+     - signoff --release on the change's configuration in the clone of the
+       signoff-12 run, brought to 94fc4ba, SIGNOFF PASS with nothing
+       pending, 31 passed; make views, VIEWS CHECK PASS
+     - +1.259
+     - 0
+     - +0.076
+     - 0 (derated)
+     - 0
+     - 38,380 synthesized, 47,403 final
+     - 533,188 cells
+     - Metal-only change of release 1.4
