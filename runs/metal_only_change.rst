@@ -413,3 +413,29 @@ database in 7.7 minutes and printed ``VIEWS CHECK PASS``; its clock arrivals
 equal those of the integration notes. ``.ci/run`` on a clean clone of
 df02660 with HOME unset passed in 32.7 minutes while the sign-off run shared
 the machine.
+
+Release run repeated, commit 26966fe
+====================================
+
+A clean clone of 26966fe in the project's parent folder, with HOME set to an
+empty folder and ``build`` linked to an empty folder, ran ``make signoff
+SIGNOFF_FLAGS=--release`` with the installed sign-off command at version 1.6d,
+in 43 minutes. It rebuilt release 1.3's final DEF (``build/layout/6_final.def:
+OK`` against ``6a36369bf7a9...``), made the change (DEF ``ba97950c4e90...``, as
+in the sign-off run), passed the change's own paths, MASKS PASS, eqcheck's
+EQUIVALENT and the project's floorplan, tree, four-state and scan checks on
+the changed netlist, and gave:
+
+.. code-block:: text
+
+   PASS  lock         1 of 1 items passed, 0 s
+   PASS  frozen       7 of 7 items passed, 343 s
+   PASS  goals        12 of 12 items passed, 0 s
+   PASS  record       24 of 24 items passed, 0 s
+   SIGNOFF PASS grooming_switch_eco: 31 passed; not applicable: rebuilt, levels, faults
+
+Its figures equal those of the sign-off run above (setup +1.258505 ns, hold
++0.075829 ns, 121.598 mW, 533,188 um2, skew 0.708 ns, mutants 86.7%).
+``make views`` in the same clone printed ``VIEWS CHECK PASS``; each corner's
+timing view is written in a session of its own. ``.ci/run`` on a clean clone
+of 26966fe with HOME unset passed in 19.9 minutes.
