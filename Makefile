@@ -18,7 +18,7 @@ RTL_FILES = $(shell sed -e 's://.*$$::' -e 's/\#.*$$//' rtl/files.f)
 FUNC_SDC := constraints/func.sdc constraints/common.sdc
 SHIFT_SDC := constraints/shift.sdc constraints/common.sdc
 
-.PHONY: all kit early floorplan place clean FORCE model_test bench mutants coverage early_place ci signoff base_signoff \
+.PHONY: all kit early floorplan place clean FORCE model_test bench mutants coverage early_place ci signoff \
 	check_supplies_bad
 
 all: synth
@@ -115,16 +115,14 @@ SIGNOFF_OUT := $(BUILD)/signoff
 model_test:
 	$(PYTHON) -m unittest discover -s model -p 'test_*.py' -v
 
-# The bench, mutants and coverage run on the release, whose RTL and testbench
-# are the patched copy of the metal-only change.
-bench: eco_source
-	signoff run $(RELEASE_CONFIG) --only lock,design,bench --out $(SIGNOFF_OUT)/bench
+bench:
+	signoff run $(CONFIG) --only lock,design,bench --out $(SIGNOFF_OUT)/bench
 
-mutants: eco_source
-	signoff run $(RELEASE_CONFIG) --only mutants --out $(SIGNOFF_OUT)/mutants
+mutants:
+	signoff run $(CONFIG) --only mutants --out $(SIGNOFF_OUT)/mutants
 
-coverage: eco_source
-	signoff run $(RELEASE_CONFIG) --only coverage --out $(SIGNOFF_OUT)/coverage
+coverage:
+	signoff run $(CONFIG) --only coverage --out $(SIGNOFF_OUT)/coverage
 
 early_place: $(BUILD)/layout/3_place.def
 	signoff run $(CONFIG) --early $< --out $(BUILD)/layout/early
@@ -173,30 +171,25 @@ grid_current_signoff:
 		$(foreach net,VPWR VGND,--net $(net) $(SIGNOFF_OUT)/$(TOP)/ir/$(net).current.csv) \
 		--report $(SIGNOFF_OUT)/grid_current.rpt
 
-# Whole sign-off of the release from a clean checkout: the layout of release
-# 1.3 to GDS from its committed RTL and scripts, the metal-only change on it,
-# the sign-off command on the change's configuration, and the project's own
-# checks on the changed netlist. After a change that moves the recorded
+# Whole sign-off of the release from a clean checkout: the layout to GDS from
+# the committed RTL and scripts, the project's own checks on the routed
+# netlist, and the sign-off command. After a change that moves the recorded
 # figures, run it as make signoff SIGNOFF_FLAGS=--record and commit
-# runs/signoff.csv. make base_signoff signs off the base layout alone.
+# runs/signoff.csv. Magic, which the sign-off's lvs check runs, stops on a
+# segmentation fault when HOME is unset, so the rule stops first.
 SIGNOFF_FLAGS :=
-RELEASE_CONFIG := signoff/grooming_switch_eco.toml
 
-# The floorplan check and the four-state check of the placed netlist run on
-# the placement of release 1.3, which the change keeps; the other checks run
-# on the changed RTL and netlist with the patched four-state testbench.
-signoff: layout eco_gds eco_paths eco_masks eco_equivalence eco_picture
-	$(MAKE) check_floorplan xcheck_placed xcheck_mutant
-	$(MAKE) check_trees check_trees_mutants xcheck_rtl xcheck_netlist scan_shift scan_shift_broken \
-		TREES_NETLIST=$(ECO_LAYOUT)/7_eco.v SCAN_DEF=$(ECO_LAYOUT)/7_eco.def SCAN_NETLIST=$(ECO_LAYOUT)/7_eco.v \
-		XCHECK_NETLIST=$(ECO_LAYOUT)/7_eco.v XCHECK_RTL_FILES="$(ECO_RTL_FILES)" \
-		XCHECK_BENCH=$(ECO_SOURCE)/tests/xcheck/xcheck_tb.sv
-	signoff run $(RELEASE_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/grooming_switch_eco
+signoff_home:
+	@test -n "$$HOME" || { echo "make: HOME is unset; sign-off's LVS needs it, set it (an empty folder will do)" >&2; exit 1; }
+	@test -d "$$HOME" -a -w "$$HOME" || { echo "make: HOME ($$HOME) is not a writable folder; sign-off's LVS needs one" >&2; exit 1; }
 
-base_signoff: layout
+signoff: signoff_home
+	$(MAKE) layout
 	$(MAKE) check_floorplan check_trees check_trees_mutants checks SCAN_STAGE=6_final \
 		XCHECK_NETLIST=$(LAYOUT_DIR)/6_final.v
 	signoff run $(CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(TOP)
+
+.PHONY: signoff_home
 
 clean:
 	rm -rf $(KIT) $(STAMPS) $(CLEAN_DIRS) $(FLOW)/early

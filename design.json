@@ -40,7 +40,7 @@
       "+test=workload",
       "+test=latency",
       "+test=same_bank",
-      "+test=swap",
+      "+test=swap,swap_done,swap_done_lock",
       "+test=refused,concatenation",
       "+test=core_reset,core_reset_race",
       "+test=apb_reset",

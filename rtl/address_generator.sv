@@ -32,6 +32,7 @@ module address_generator
   output logic        fill_vt_column,
   output logic        fill_page,
   output logic        fill_page_next,
+  output logic        fill_page_change,
   output logic        fill_start
 );
 
@@ -101,6 +102,8 @@ module address_generator
     end
   end
 
+  logic        fill_page_load;
+
   // pass the window on to the grant and fill stages
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
@@ -121,12 +124,17 @@ module address_generator
       if (lead_slot == 4'd4) begin
         fill_parity <= grant_parity;
         fill_vt_column <= grant_vt_column;
-        fill_page <= grant_page;
       end
+      fill_page <= fill_page_load;
     end
   end
 
   assign fill_start = (lead_slot == 4'd5);
+
+  // the fill page takes a new value at the next edge
+  assign fill_page_load = (lead_slot == 4'd4) ? grant_page : fill_page;
+  assign fill_page_change = fill_page_load != fill_page;
+
   // the page that the fill stage uses in the next cycle
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin

@@ -30,6 +30,7 @@ module config_bridge
   output logic        swap_request,
   input  logic        live_page,
   input  logic        active_page,
+  input  logic        active_page_change,
   input  logic        swap_pending,
   input  logic [2:0]  check_result,
   input  logic [6:0]  check_entry,
@@ -41,7 +42,7 @@ module config_bridge
   input  logic [4:0]  missed_count
 );
 
-  localparam logic [31:0] IDENTITY = {16'h4753, 8'h01, 8'(VT_CAPACITY)};
+  localparam logic [31:0] IDENTITY = {16'h4753, 8'h02, 8'(VT_CAPACITY)};
 
   typedef enum logic [2:0] {
     BRIDGE_IDLE,
@@ -70,6 +71,7 @@ module config_bridge
   logic [7:0]  misaligned_sticky;
   logic        missed_sticky;
   logic        realigned_sticky;
+  logic        swap_done;
   logic [31:0] missed_total;
   logic [16:0] missed_low_sum;
   logic        missed_carry;
@@ -125,7 +127,7 @@ module config_bridge
   assign vt_access_address = access_address[7:0];
   assign vt_access_wdata = access_wdata;
 
-  assign status = {1'b0, check_entry, 6'd0, realigned_sticky, missed_sticky, misaligned_sticky, 1'b0, check_result, egress_running, locked, swap_pending, active_page};
+  assign status = {1'b0, check_entry, 5'd0, swap_done, realigned_sticky, missed_sticky, misaligned_sticky, 1'b0, check_result, egress_running, locked, swap_pending, active_page};
 
   // serve one access a handshake
   always_ff @(posedge clock or negedge reset_n) begin
@@ -229,6 +231,7 @@ module config_bridge
       misaligned_sticky <= '0;
       missed_sticky <= 1'b0;
       realigned_sticky <= 1'b0;
+      swap_done <= 1'b0;
       missed_total <= '0;
       missed_carry <= 1'b0;
     end else begin
@@ -236,10 +239,12 @@ module config_bridge
         misaligned_sticky <= misaligned | (misaligned_sticky & ~access_wdata[15:8]);
         missed_sticky <= (missed_valid && (missed_count != '0)) || (missed_sticky && !access_wdata[16]);
         realigned_sticky <= realigned || (realigned_sticky && !access_wdata[17]);
+        swap_done <= active_page_change || (swap_done && !access_wdata[18]);
       end else begin
         misaligned_sticky <= misaligned_sticky | misaligned;
         missed_sticky <= missed_sticky || (missed_valid && (missed_count != '0));
         realigned_sticky <= realigned_sticky || realigned;
+        swap_done <= swap_done || active_page_change;
       end
       missed_carry <= 1'b0;
       if (missed_clear) begin

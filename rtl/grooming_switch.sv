@@ -135,6 +135,7 @@ module grooming_switch
   logic        fill_vt_column;
   logic        fill_page;
   logic        fill_page_next;
+  logic        fill_page_change;
   logic        fill_start;
 
   // swap one cycle before the first window of a frame is latched
@@ -244,6 +245,7 @@ module grooming_switch
     .fill_vt_column (fill_vt_column),
     .fill_page      (fill_page),
     .fill_page_next (fill_page_next),
+    .fill_page_change (fill_page_change),
     .fill_start     (fill_start)
   );
 
@@ -418,6 +420,7 @@ module grooming_switch
     .swap_request      (swap_request),
     .live_page         (live_page),
     .active_page       (fill_page),
+    .active_page_change (fill_page_change),
     .swap_pending      (swap_pending),
     .check_result      (check_result),
     .check_entry       (check_entry),

@@ -264,7 +264,7 @@ module xcheck_tb;
     // read a few registers
     phase = "reads";
     apb_read(12'h000, rdata);
-    if (rdata[31:8] !== 24'h475301) fail($sformatf("ID reads %h", rdata));
+    if (rdata[31:8] !== 24'h475302) fail($sformatf("ID reads %h", rdata));
     apb_read(12'h008, rdata);
     if (rdata[3:2] !== 2'b11) fail("STATUS shows no lock or no valid egress after the idle phase");
     apb_read(12'h00C, rdata);
