@@ -1,13 +1,16 @@
 # Metal-only change rules (gatesyn, laypnr)
 
-ECO_NAME := swap_done
+# A change is named on the command line, make eco_layout ECO_NAME=NAME, and
+# brings eco/NAME.patch (the RTL and testbench change, a unified diff against
+# the tree) and eco/NAME.toml (its settings). None is made by make signoff.
+ECO_NAME ?=
 ECO_DIR := $(BUILD)/eco
 ECO_SOURCE := $(ECO_DIR)/source
 ECO_SYNTH := $(ECO_DIR)/synth
 ECO_LAYOUT := $(ECO_DIR)/layout
 ECO_NETLIST := $(ECO_SYNTH)/$(TOP).v
 ECO_SETTINGS := eco/$(ECO_NAME).toml
-ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_PATCHES := $(if $(ECO_NAME),eco/$(ECO_NAME).patch)
 ECO_COPIED := rtl constraints tb tests/xcheck design.json
 ECO_RTL_FILES = $(addprefix $(ECO_SOURCE)/,$(shell sed -e 's://.*$$::' -e 's/\#.*$$//' rtl/files.f))
 CLEAN_DIRS += $(ECO_DIR)
@@ -16,6 +19,8 @@ CLEAN_DIRS += $(ECO_DIR)
 
 # Patched copy of the sources
 $(STAMPS)/eco_source.sha256: FORCE
+	@test -n "$(ECO_NAME)" || { echo "make: name the change, make $(MAKECMDGOALS) ECO_NAME=NAME" >&2; exit 1; }
+	@test -f $(ECO_SETTINGS) -a -f $(ECO_PATCHES) || { echo "make: eco/$(ECO_NAME).patch and $(ECO_SETTINGS) must exist" >&2; exit 1; }
 	$(call write_digest,$(ECO_PATCHES) $$(find $(ECO_COPIED) -type f | sort) scripts/eco_design.py)
 
 $(ECO_DIR)/design.json: $(STAMPS)/eco_source.sha256

@@ -166,9 +166,9 @@ signoff_partial: $(LAYOUT_DIR)/6_final.def
 		--out $(BUILD)/signoff_partial
 
 # Hand-off views
-# Every view is built from the routed database of the release, which is the
-# metal-only change in ECO_LAYOUT (tools/eco.mk), and its extraction of each
-# corner. VIEW_SOURCE=$(LAYOUT_DIR)/6_final builds them from the base layout.
+# Every view is built from the routed database of the release and its
+# extraction of each corner. VIEW_SOURCE=$(BUILD)/eco/layout/7_eco builds
+# them from a metal-only change (tools/eco.mk).
 # The abstract and the netlists take one session, and each corner's timing
 # view another.
 VIEW_DIR := $(BUILD)/views
@@ -186,7 +186,7 @@ VIEW_EXTRACTION_ss_100C_1v60 := ss
 VIEW_EXTRACTION_tt_025C_1v80 := tt
 VIEW_EXTRACTION_ff_n40C_1v95 := ff
 
-VIEW_SOURCE ?= $(BUILD)/eco/layout/7_eco
+VIEW_SOURCE ?= $(LAYOUT_DIR)/6_final
 VIEW_ENV = $(LAYOUT_ENV) VIEW_DIR=$(VIEW_DIR) VIEW_THREADS=$(VIEW_THREADS) VIEW_ODB=$(VIEW_SOURCE).odb
 VIEW_STAMP := $(STAMPS)/views.sha256
 VIEW_LIBS := $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/grooming_switch_$(corner).lib)
