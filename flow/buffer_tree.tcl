@@ -58,7 +58,7 @@ proc split_points {points size span} {
 proc insert_driver {loads cell x y name} {
   set block [ord::get_db_block]
   set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-  set index [incr ::tree_cells]
+  set index [incr ::tree_cell_count]
   set inst [odb::dbInst_create $block [[ord::get_db] findMaster $cell] ${name}_$index]
   set net [[lindex $loads 0] getNet]
   set output_net [odb::dbNet_create $block ${name}_${index}_net]
@@ -106,17 +106,12 @@ proc build_levels {loads levels} {
   return $loads
 }
 
-# Carry a net from its port to a far load through a chain of cells
-# The cells stand on the straight line from the port to the load, one each
-# stage length at most and the first beside the port. With inverters the
+# Carry a net from its port or driver to a far load through a chain of cells
+# The cells stand on the straight line from the source to the load, one each
+# stage length at most and the first beside the source. With inverters the
 # chain takes one more cell where its count would not have the given parity.
-# Returns the cells from the port on, as {instance x y}.
-proc build_trunk {port_name load cell stage name {parity -1}} {
-  set block [ord::get_db_block]
-  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-  set box [[$block findBTerm $port_name] getBBox]
-  set x0 [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
-  set y0 [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+# Returns the cells from the source on, as {instance x y}.
+proc build_chain {x0 y0 load cell stage name parity} {
   lassign $load iterm x1 y1
   set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
   set stages [expr {max(1, int(ceil($length / $stage)))}]
@@ -133,6 +128,15 @@ proc build_trunk {port_name load cell stage name {parity -1}} {
   }
   puts [format "  %-24s %5d cells over %.0f um" $name $stages $length]
   return $cells
+}
+
+proc build_trunk {port_name load cell stage name {parity -1}} {
+  set block [ord::get_db_block]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set box [[$block findBTerm $port_name] getBBox]
+  set x0 [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+  set y0 [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+  return [build_chain $x0 $y0 $load $cell $stage $name $parity]
 }
 
 # Move tree cells to the centres of their loads

@@ -35,7 +35,7 @@ foreach gate $gates {
   }
 }
 
-# Build the free part of the core_clk tree
+# Build the free part of the core_clk tree up to the branches
 set clock_net [$block findNet core_clk]
 set gate_pins [lmap gate $gates {$gate findITerm CLK}]
 set free_loads {}
@@ -45,11 +45,135 @@ foreach load [net_loads $clock_net] {
   }
 }
 puts "core_clk: [llength $free_loads] registers and macro pins outside the gates"
-build_levels $free_loads [list $leaf_level $branch_level $region_level]
+set free_branches [build_levels $free_loads [list $leaf_level $branch_level]]
 
-# Join the regions and gates of each half of the core up to a root
-# The upper levels invert, and the trunk gives each root's input the phase
-# that takes the clock to the gates and region buffers in its own phase.
+# Lay out the H-tree
+# The tree spans the band between the ring bank rows, where no macro stands
+# in the way of its nodes. Each node stands at the centre of its rectangle
+# and drives the centres of the two halves, so the nodes of one level see the
+# same wire. The rectangles of the last level own the core above or below
+# the band as well.
+set core [$block getCoreArea]
+set core_box [lmap value [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]] {expr {$value / double($dbu)}}]
+set core_middle [expr {([lindex $core_box 1] + [lindex $core_box 3]) / 2.0}]
+set band_low [lindex $core_box 1]
+set band_high [lindex $core_box 3]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock] || ![string match $::env(CLOCK_HTREE_MACROS) [$inst getName]]} {
+    continue
+  }
+  set box [$inst getBBox]
+  if {[$box yMax] / double($dbu) < $core_middle} {
+    set band_low [expr {max($band_low, [$box yMax] / double($dbu))}]
+  } else {
+    set band_high [expr {min($band_high, [$box yMin] / double($dbu))}]
+  }
+}
+set rectangles [list [list [lindex $core_box 0] $band_low [lindex $core_box 2] $band_high]]
+set htree_levels [list $rectangles]
+foreach axis $::env(CLOCK_HTREE_SPLITS) {
+  set halves {}
+  foreach rectangle $rectangles {
+    lassign $rectangle x0 y0 x1 y1
+    if {$axis eq "x"} {
+      set middle [expr {($x0 + $x1) / 2.0}]
+      lappend halves [list $x0 $y0 $middle $y1] [list $middle $y0 $x1 $y1]
+    } else {
+      set middle [expr {($y0 + $y1) / 2.0}]
+      lappend halves [list $x0 $y0 $x1 $middle] [list $x0 $middle $x1 $y1]
+    }
+  }
+  set rectangles $halves
+  lappend htree_levels $rectangles
+}
+proc rectangle_centre {rectangle} {
+  lassign $rectangle x0 y0 x1 y1
+  return [list [expr {($x0 + $x1) / 2.0}] [expr {($y0 + $y1) / 2.0}]]
+}
+puts [format "H-tree band y %.1f to %.1f um, %d levels, %d end rectangles" $band_low $band_high \
+  [llength $htree_levels] [llength $rectangles]]
+
+# Give each gate and each group of free branches to the end rectangle that holds it
+# Points above or below the band go to the rectangle of their column.
+proc end_rectangle {rectangles x y} {
+  set best 0
+  set best_distance 1e12
+  set index 0
+  foreach rectangle $rectangles {
+    lassign $rectangle x0 y0 x1 y1
+    set dx [expr {$x < $x0 ? $x0 - $x : ($x > $x1 ? $x - $x1 : 0)}]
+    set dy [expr {$y < $y0 ? $y0 - $y : ($y > $y1 ? $y - $y1 : 0)}]
+    if {$dx + $dy < $best_distance} {
+      set best $index
+      set best_distance [expr {$dx + $dy}]
+    }
+    incr index
+  }
+  return $best
+}
+set end_count [llength $rectangles]
+set owned [lrepeat $end_count {}]
+set owned_branches [lrepeat $end_count {}]
+foreach gate $gates {
+  set load [list [$gate findITerm CLK] {*}[pin_center [$gate findITerm CLK]]]
+  set index [end_rectangle $rectangles [lindex $load 1] [lindex $load 2]]
+  lset owned $index [concat [lindex $owned $index] [list $load]]
+}
+foreach branch $free_branches {
+  set index [end_rectangle $rectangles [lindex $branch 1] [lindex $branch 2]]
+  lset owned_branches $index [concat [lindex $owned_branches $index] [list $branch]]
+}
+for {set index 0} {$index < $end_count} {incr index} {
+  set branches [lindex $owned_branches $index]
+  if {[llength $branches]} {
+    set regions [build_levels $branches [list $region_level]]
+    lset owned $index [concat [lindex $owned $index] $regions]
+  }
+}
+
+# Build the H-tree from its end rectangles up
+# A node drives the nodes of its two halves, or its gates and region
+# buffers at the last level. Rectangles without loads get no node.
+set htree_cell [lindex $::env(CLOCK_HTREE) 0]
+set loads $owned
+set level [expr {[llength $htree_levels] - 1}]
+set htree_nets {}
+while {$level >= 0} {
+  set nodes {}
+  set index 0
+  foreach rectangle [lindex $htree_levels $level] {
+    set node_loads [lindex $loads $index]
+    if {[llength $node_loads]} {
+      lassign [rectangle_centre $rectangle] x y
+      set input [insert_driver [lmap load $node_loads {lindex $load 0}] $htree_cell $x $y clock_htree$level]
+      lappend nodes [list [list $input $x $y]]
+      lappend htree_nets [[[$input getInst] findITerm Y] getNet]
+    } else {
+      lappend nodes {}
+    }
+    incr index
+  }
+  puts [format "  %-24s %5d cells of %s" clock_htree$level [llength [concat {*}$nodes]] $htree_cell]
+  set loads {}
+  foreach {first second} $nodes {
+    lappend loads [concat $first $second]
+  }
+  incr level -1
+}
+set htree_root [lindex [concat {*}$nodes] 0]
+
+# Carry core_clk from its pin to the root
+# Every H-tree node, branch and leaf inverts and the gates and region
+# buffers do not, so the trunk makes the count of inversions even.
+set inversions [expr {[llength $htree_levels] + 2}]
+lassign $::env(CLOCK_TRUNK) trunk_cell trunk_stage
+set trunk [build_trunk core_clk $htree_root $trunk_cell $trunk_stage clock_trunk [expr {$inversions % 2}]]
+foreach cell $trunk {
+  lappend htree_nets [[[lindex $cell 0] findITerm Y] getNet]
+}
+set ::clock_upper_nets [lmap net $htree_nets {$net getName}]
+
+# Join nodes level by level up to a root
 proc build_upper {nodes name upper} {
   set levels 1
   while {[llength $nodes] > [lindex $upper 1]} {
@@ -59,82 +183,6 @@ proc build_upper {nodes name upper} {
   set root [build_levels $nodes [list [list [lindex $upper 0] 1000000 1e9 ${name}_root]]]
   return [list [lindex $root 0] $levels]
 }
-set core [$block getCoreArea]
-set middle [expr {([$core xMin] + [$core xMax]) / 2.0 / $dbu}]
-set west_nodes {}
-set east_nodes {}
-foreach node [net_loads $clock_net] {
-  if {[lindex $node 1] < $middle} {
-    lappend west_nodes $node
-  } else {
-    lappend east_nodes $node
-  }
-}
-lassign [build_upper $east_nodes clock_east $::env(CLOCK_UPPER)] east_root east_levels
-lassign [build_upper $west_nodes clock_west $::env(CLOCK_UPPER)] west_root west_levels
-
-# Carry core_clk from its pin to the east root
-lassign $::env(CLOCK_TRUNK) trunk_cell trunk_stage
-set trunk [build_trunk core_clk $east_root $trunk_cell $trunk_stage clock_trunk [expr {$east_levels % 2}]]
-
-# Hang the west root from the trunk
-# The west half's clock leaves the trunk at the cell of the right phase whose
-# tap gives the west registers the mean arrival nearest that of the east
-# registers, so that it does not travel to the east root and back.
-proc mean_arrival {pins} {
-  set arrivals {}
-  foreach pin $pins {
-    with_output_to_variable text {report_arrival -scene func_ss -digits 4 $pin}
-    if {[regexp {\(core_clk \^\) r (\S+):(\S+)} $text -> early late]} {
-      lappend arrivals $late
-    }
-  }
-  return [mean $arrivals]
-}
-set west_pins {}
-set east_pins {}
-set count 0
-foreach inst [$block getInsts] {
-  set iterm [$inst findITerm CLK]
-  if {$iterm eq "NULL" || $iterm eq "" || [incr count] % 10} {
-    continue
-  }
-  if {[lindex [pin_center $iterm] 0] < $middle} {
-    lappend west_pins [get_pins [$inst getName]/CLK]
-  } else {
-    lappend east_pins [get_pins [$inst getName]/CLK]
-  }
-}
-set taps [list $clock_net]
-foreach cell $trunk {
-  foreach iterm [[lindex $cell 0] getITerms] {
-    if {[$iterm isOutputSignal]} {
-      lappend taps [$iterm getNet]
-    }
-  }
-}
-set west_input [lindex $west_root 0]
-set best ""
-set best_difference 1e9
-set inversions 0
-foreach net $taps {
-  if {$inversions % 2 == $west_levels % 2} {
-    $west_input disconnect
-    $west_input connect $net
-    propagate_clocks
-    estimate_parasitics -placement
-    set difference [expr {[mean_arrival $west_pins] - [mean_arrival $east_pins]}]
-    puts [format "  west root on %s: west registers %+.3f ns from the east ones" [$net getName] $difference]
-    if {abs($difference) < abs($best_difference)} {
-      set best $net
-      set best_difference $difference
-    }
-  }
-  incr inversions
-}
-$west_input disconnect
-$west_input connect $best
-puts "  west root hangs from [$best getName]"
 
 # Build the apb_clk tree
 # Its leaves, upper levels and root invert, and the trunk makes their count
@@ -175,13 +223,15 @@ foreach inst [$block getInsts] {
 }
 puts "Leaves made $::env(CLOCK_LEAF_STRONG): $strong of $leaves"
 
-# Give the nets above the regions their routing rule
-# Wider spacing takes most of the coupling off the long upper nets.
+# Give the trunk and the H-tree down to its last level their routing rule
+# Wider spacing takes most of the coupling off the long upper nets. The
+# last level's nets reach down into the macro channels, where the doubled
+# spacing helped overflow the gcells at the macro corners.
 set spacing *$::env(CLOCK_TRUNK_SPACING)
 create_ndr -name clock_trunk -spacing [list met3 $spacing met4 $spacing]
 set ruled 0
 foreach net [$block getNets] {
-  if {[regexp {^clock_((west|east)_)?(trunk|root|upper\d+)_\d+_net$} [$net getName]]} {
+  if {[regexp {^clock_(trunk|htree[0-3])_\d+_net$} [$net getName]]} {
     assign_ndr -ndr clock_trunk -net [$net getName]
     incr ruled
   }

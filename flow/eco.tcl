@@ -33,9 +33,36 @@ foreach mode {func shift} {
 }
 puts [format "Worst hold slack %.3f ns against a margin of %.3f ns" $worst_hold $::env(HOLD_SLACK_MARGIN)]
 
+# Find the tree cells that drive a pin over the slew limit at ss
+# The reset and scan enable trees are kept from the repairs, so a leaf whose
+# pins just miss the limit on the extracted routes is made one size larger
+# here, as part of the edit below.
+set tree_pattern {^(reset|scan_en|scan_mode)_(leaf|level\d+|root|trunk)_\d+$}
+set slow_tree_cells {}
+foreach mode {func shift} {
+  set limits [open $::env(LAYOUT_DIR)/reports/6_1_route_limits_${mode}_ss.rpt]
+  foreach line [split [read $limits] "\n"] {
+    if {![regexp {^(\S+)\s+\S+\s+\S+\s+\S+ \(VIOLATED\)} $line -> pin_name]} {
+      continue
+    }
+    set pin [get_pins -quiet $pin_name]
+    if {$pin eq ""} {
+      continue
+    }
+    foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+      set cell_name [get_full_name [get_cells -of_objects $driver]]
+      if {[regexp $tree_pattern $cell_name] && $cell_name ni $slow_tree_cells} {
+        lappend slow_tree_cells $cell_name
+      }
+    }
+  }
+  close $limits
+}
+puts "Tree cells over the slew limit on the routes: [llength $slow_tree_cells]"
+
 # Repair hold where a mode and corner miss the margin
 # The repair times all four scenes together, with each corner's extraction.
-if {$worst_hold < $::env(HOLD_SLACK_MARGIN)} {
+if {$worst_hold < $::env(HOLD_SLACK_MARGIN) || [llength $slow_tree_cells]} {
   foreach {scene corner} {func_ss ss shift_ss ss func_ff ff shift_ff ff} {
     read_spef -corner $scene $::env(LAYOUT_DIR)/6_1_route_$corner.spef
   }
@@ -55,6 +82,15 @@ if {$worst_hold < $::env(HOLD_SLACK_MARGIN)} {
   }
   puts "Took out $fillers fill and decap cells"
   set ::routed_edit {
+    foreach cell_name $::slow_tree_cells {
+      set cell [get_cells $cell_name]
+      set master [get_property $cell ref_name]
+      set larger [dict get $::env(TREE_CELL_LARGER) $master]
+      unset_dont_touch $cell
+      replace_cell $cell $larger
+      set_dont_touch $cell
+      puts "  $cell_name: $master made $larger"
+    }
     repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
     set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
   }
@@ -78,7 +114,7 @@ if {$worst_hold < $::env(HOLD_SLACK_MARGIN)} {
     error "the wiring check did not run"
   }
   set wiring $::wiring_faults
-  puts "After the hold repair: router violations $violations, antenna violations $antennas, wiring faults $wiring"
+  puts "After the edit: router violations $violations, antenna violations $antennas, wiring faults $wiring"
   if {$violations > 0 || $antennas > 0 || $wiring > 0} {
     error "hold repair left $violations router and $antennas antenna violations, $wiring wiring faults"
   }

@@ -54,15 +54,15 @@ write_db $::env(LAYOUT_DIR)/2_global_place.odb
 # and the tree nets may not be buffered, so each level above the leaves is
 # moved to the centre of the buffers that it drives. A root left near its
 # driver gave 1.8 ns of slew at the far end of its net.
-set tree_cells {}
+set moved_cells {}
 foreach level {level1 level2 level3 level4 root} {
   foreach inst [[ord::get_db_block] getInsts] {
     if {[regexp "^(reset|scan_en|scan_mode)_${level}_\\d+\$" [$inst getName]]} {
-      lappend tree_cells [$inst getName]
+      lappend moved_cells [$inst getName]
     }
   }
 }
-center_cells $tree_cells
+center_cells $moved_cells
 
 # Take out the placer's buffers
 # The timing-driven placement buffers nets while the cells are still
@@ -79,6 +79,41 @@ puts "Taking out [llength $placer_buffers] buffers of the placer"
 if {[llength $placer_buffers] > 0} {
   remove_buffers [get_cells $placer_buffers]
 }
+
+# Carry each reset from its synchronizer to the root of its tree
+# Left to the repair, the core reset's wire from the bypass mux to its root
+# took nine buffers and 2.6 ns at ss. The chain and the short net from the
+# synchronizer are kept from the repairs like the tree.
+lassign $::env(RESET_TRUNK) reset_trunk_cell reset_trunk_stage
+set kept_cells {}
+set kept_nets {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![regexp {^reset_root_\d+$} [$inst getName]]} {
+    continue
+  }
+  set input [$inst findITerm A]
+  set source ""
+  foreach iterm [[$input getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set source $iterm
+    }
+  }
+  if {$source eq ""} {
+    continue
+  }
+  lassign [pin_center $source] x0 y0
+  unset_dont_touch [get_cells [$inst getName]]
+  lappend kept_cells [$inst getName]
+  set chain [build_chain $x0 $y0 [list $input {*}[pin_center $input]] $reset_trunk_cell $reset_trunk_stage reset_trunk -1]
+  lappend kept_nets [[$source getNet] getName]
+  foreach cell $chain {
+    set inst [lindex $cell 0]
+    lappend kept_cells [$inst getName]
+    lappend kept_nets [[[$inst findITerm X] getNet] getName]
+  }
+}
+set_dont_touch [get_cells $kept_cells]
+set_dont_touch [get_nets $kept_nets]
 
 # Give every constant load a tie cell of its own
 # Synthesis leaves one tie cell for each constant, and its wire crossed up to

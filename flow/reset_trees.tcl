@@ -36,7 +36,7 @@ foreach inst [$block getInsts] {
   }
 }
 foreach {name count} $reset_loads {
-  if {$count >= [lindex $leaf_level 1]} {
+  if {$count >= $::env(RESET_TREE_MIN_LOADS)} {
     build_reset_tree [$block findNet $name] reset
   }
 }

@@ -26,7 +26,11 @@ set ::env(NOTCH_WIDTH_DIVISOR) 5
 set ::env(NOTCH_HEIGHT_DIVISOR) 3
 set ::env(NOTCH_CELL_CLEARANCE) 40
 set ::env(MACRO_PLACE_HALO) {2 2}
-set ::env(MACRO_CELL_HALO) 20
+# The ring of soft blockage round the macros is 40 um wide. At 20 um the
+# global routes of release 1.5 overflowed at the north-east corner of the
+# east bottom bank macro, where wires from the band turn down to the STS map
+# registers below it.
+set ::env(MACRO_CELL_HALO) 40
 set ::env(MACRO_PLACE_CHANNEL) 60
 set ::env(MACRO_BANK_CHANNEL) 120
 set ::env(MACRO_OUTER_CHANNEL) 80
@@ -71,12 +75,23 @@ set ::env(GPL_TIMING_DRIVEN) 1
 set ::env(GPL_ROUTABILITY_DRIVEN) 1
 set ::env(SCAN_CHAINS_CORE) 7
 # Reset and scan enable trees
-# A leaf buf_8 drives up to 32 reset or scan enable pins (about 0.1 pF of
-# pins and 0.1 pF of wire within 400 um, 0.3 ns of slew at ss), and each
-# upper buf_16 drives six buffers.
-set ::env(RESET_TREE_LEAF) {sky130_fd_sc_hd__buf_8 32 400}
+# A leaf buf_8 drives up to 64 reset or scan enable pins within 600 um
+# (about 0.2 pF of pins and 0.2 pF of wire, under 1 ns of slew at ss), and
+# each upper buf_16 drives six buffers. Every reset net of 32 pins or more
+# gets a tree.
+set ::env(RESET_TREE_LEAF) {sky130_fd_sc_hd__buf_8 64 600}
+set ::env(RESET_TREE_MIN_LOADS) 32
+# A tree cell that misses the slew limit on the extracted routes takes the
+# next size in the routed edit.
+set ::env(TREE_CELL_LARGER) {
+  sky130_fd_sc_hd__buf_8 sky130_fd_sc_hd__buf_12
+  sky130_fd_sc_hd__buf_12 sky130_fd_sc_hd__buf_16
+}
 set ::env(RESET_TREE_UPPER) {sky130_fd_sc_hd__buf_16 6}
 set ::env(RESET_TREE_TRUNK_STAGE) 900
+# A reset synchronizer drives its tree's root through a chain of buf_16,
+# one beside the synchronizer and then one each 600 um at most.
+set ::env(RESET_TRUNK) {sky130_fd_sc_hd__buf_16 600}
 # The router keeps this share of each layer's tracks free, and the placer
 # reads the same values. On met1 and met2 it stands for pin access: in the
 # routed layout of commit 46e00d9, segments of 2 um or less took at most 18%
@@ -111,23 +126,30 @@ set ::env(SPARE_UNITS_APB) {u_apb_interface.* u_apb_reset.*}
 # drives up to 24 register clock pins within 250 um, about 0.1 pF. It is a
 # clkinv_8, which loads its branch half as much as a clkinv_16, unless its
 # registers would see more than 0.16 ns of slew at ss, which stands for the
-# 150 ps that sign-off allows at tt. The gates, which cannot invert, sit with
-# the buf_16 region buffers one level above the branches. A gate's branches
-# are clkinv_8, since a gate with four clkinv_16 branches took 0.78 ns at ss
-# and its registers saw the clock last. The trunk carries
-# core_clk from its pin to the root of the east half in stages of at most
-# 900 um. apb_clk's registers are few and spread, so its upper levels take
-# six loads.
+# 150 ps that sign-off allows at tt. The gates, which cannot invert, sit
+# with the buf_16 region buffers one level above the branches. A gate's
+# branches are clkinv_8, since a gate with four clkinv_16 branches took
+# 0.78 ns at ss and its registers saw the clock last.
 set ::env(CLOCK_LEAF) {sky130_fd_sc_hd__clkinv_8 24 250}
 set ::env(CLOCK_LEAF_STRONG) sky130_fd_sc_hd__clkinv_16
 set ::env(CLOCK_LEAF_SLEW) 0.16
 set ::env(CLOCK_BRANCH) {sky130_fd_sc_hd__clkinv_16 4 1e9}
 set ::env(CLOCK_GATE_BRANCH) {sky130_fd_sc_hd__clkinv_8 4 1e9}
 set ::env(CLOCK_REGION) {sky130_fd_sc_hd__buf_16 4 1e9}
-set ::env(CLOCK_UPPER) {sky130_fd_sc_hd__clkinv_16 4 1e9}
-set ::env(CLOCK_APB_UPPER) {sky130_fd_sc_hd__clkinv_16 6 1e9}
-set ::env(CLOCK_TRUNK) {sky130_fd_sc_hd__clkinv_16 900}
 set ::env(CLOCK_GATE_CELL) sky130_fd_sc_hd__sdlclkp_4
+
+# Above the gates and region buffers core_clk runs in an H-tree over the
+# band between the ring bank rows (y 484 to 1459 um), split first across the
+# band and then three times along it, which gives 16 end nodes in columns
+# 361 um wide. The trunk is one inverter beside the pin, which drives the
+# root 1.65 mm away.
+set ::env(CLOCK_HTREE) sky130_fd_sc_hd__clkinv_16
+set ::env(CLOCK_HTREE_SPLITS) {y x x x}
+set ::env(CLOCK_HTREE_MACROS) {u_ring_buffer.*}
+set ::env(CLOCK_TRUNK) {sky130_fd_sc_hd__clkinv_16 1800}
+
+# apb_clk's registers are few and spread, so its upper levels take six loads.
+set ::env(CLOCK_APB_UPPER) {sky130_fd_sc_hd__clkinv_16 6 1e9}
 # The nets above the regions take twice the spacing on met3 and met4.
 set ::env(CLOCK_TRUNK_SPACING) 2
 
