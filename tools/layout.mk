@@ -265,3 +265,19 @@ check_views_bad: $(VIEW_WORK)/abstract.lef $(VIEW_DIR)/grooming_switch.v
 	grep -n "FAIL .*installed" $(VIEW_WORK)/bad_sdc.log
 
 .PHONY: views check_views_bad
+
+# Stages of the core_clk tree at ss
+# The clock tree stage is read on the placement estimate and the routed
+# layout on its extraction at ss.
+CLOCK_LEVELS_ENV = $(LAYOUT_ENV) LEVELS_LIB_FILES="$(SLOW_LIB) $(MACRO_LIB)"
+
+clock_levels: $(LAYOUT_DIR)/4_cts.odb $(LAYOUT_DIR)/6_final_ss.spef
+	mkdir -p $(LAYOUT_DIR)/reports
+	$(CLOCK_LEVELS_ENV) LEVELS_STAGE=4_cts LEVELS_REPORT=$(LAYOUT_DIR)/reports/clock_levels_4_cts.txt \
+		laypnr -exit flow/clock_levels.tcl > $(LAYOUT_DIR)/clock_levels_4_cts.log 2>&1
+	$(CLOCK_LEVELS_ENV) LEVELS_STAGE=6_final LEVELS_SPEF=$(LAYOUT_DIR)/6_final_ss.spef \
+		LEVELS_REPORT=$(LAYOUT_DIR)/reports/clock_levels_6_final.txt \
+		laypnr -exit flow/clock_levels.tcl > $(LAYOUT_DIR)/clock_levels_6_final.log 2>&1
+	cat $(LAYOUT_DIR)/reports/clock_levels_4_cts.txt $(LAYOUT_DIR)/reports/clock_levels_6_final.txt
+
+.PHONY: clock_levels
