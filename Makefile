@@ -96,14 +96,16 @@ include tools/eco.mk
 .PHONY: check_trees check_trees_mutants
 
 TREES_NETLIST ?= $(LAYOUT_DIR)/6_final.v
+TREES_DEF ?= $(LAYOUT_DIR)/6_final.def
 
-check_trees: $(TREES_NETLIST)
-	$(PYTHON) scripts/check_trees.py --netlist $< --lib $(SLOW_LIB) --lib $(MACRO_LIB)
+check_trees: $(TREES_NETLIST) $(TREES_DEF)
+	$(PYTHON) scripts/check_trees.py --netlist $(TREES_NETLIST) --def $(TREES_DEF) \
+		--lib $(SLOW_LIB) --lib $(MACRO_LIB)
 
-# The same check, seen to fail on mutated copies of the routed netlist
-check_trees_mutants: $(TREES_NETLIST)
-	$(PYTHON) tests/trees/tree_mutants.py --netlist $< --lib $(SLOW_LIB) --lib $(MACRO_LIB) \
-		--work $(LAYOUT_DIR)/tree_mutants
+# The same check, seen to fail on mutated copies of the routed netlist and DEF
+check_trees_mutants: $(TREES_NETLIST) $(TREES_DEF)
+	$(PYTHON) tests/trees/tree_mutants.py --netlist $(TREES_NETLIST) --def $(TREES_DEF) \
+		--lib $(SLOW_LIB) --lib $(MACRO_LIB) --work $(LAYOUT_DIR)/tree_mutants
 
 # The supply check of the placement, seen to fail on a cut supply pin
 check_supplies_bad: $(BUILD)/layout/3_place.def

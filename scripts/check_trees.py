@@ -9,6 +9,11 @@ from collections import Counter
 CLOCKS = ["core_clk", "apb_clk"]
 SCAN_PORTS = ["scan_en", "scan_mode"]
 TREE_ROOT = re.compile(r"(reset|scan_en|scan_mode)_root_\d+$")
+HTREE_NODE = re.compile(r"clock_htree(\d+)_\d+$")
+HTREE_LAST = 4
+# Legalization spreads the node to load distances of one level by about 10 um,
+# and 30 um of clock wire adds about 4 ps to a clkinv_16 stage at ss.
+HTREE_SPREAD = 30.0
 RESET_PINS = {"RESET_B", "SET_B"}
 RESET_FANOUT = 32
 LISTED_PINS = 20
@@ -267,8 +272,15 @@ def check_tree(root, netlist, library, driven, check):
     if prefix in SCAN_PORTS:
         check.expect(source == prefix, f"{root}: the tree starts at pin {prefix}")
 
+    # Reject a repair cell ahead of the trunk
+    origin_kind = library.get(instances[origin][0], {}).get("kind") if origin in instances else None
+    check.expect(origin_kind not in ("buffer", "inverter"),
+                 f"{root}: the tree's source {source} is not driven by a buffer or inverter",
+                 [f"{origin} ({short(instances[origin][0])})"] if origin in instances else [])
+
     # Walk forward through buffers to the loads
-    loads, seen = [], set()
+    loads, seen, foreign = [], set(), []
+    own_cell = re.compile(rf"{prefix}_(leaf|level\d+|root|trunk)_\d+")
     queue = [(source, 0)]
     while queue:
         net, depth = queue.pop()
@@ -285,8 +297,11 @@ def check_tree(root, netlist, library, driven, check):
                 continue
             elif cell["kind"] == "buffer" and pins.get(cell["output"]) in netlist["nets"]:
                 queue.append((pins[cell["output"]], depth + 1))
+                if not own_cell.fullmatch(name):
+                    foreign.append(f"{name} ({short(cell_name)}) on {net}")
             else:
                 loads.append((f"{name}/{pin}", depth))
+    check.expect(not foreign, f"{root}: every buffer of the tree is a {prefix} tree cell", sorted(foreign))
     if not check.expect(loads, f"{root}: the tree has loads"):
         return seen
     print(f"  info  {len(loads)} loads ({distribution(pin.split('/')[-1] for pin, _ in loads)})")
@@ -295,6 +310,104 @@ def check_tree(root, netlist, library, driven, check):
     uneven = [f"{pin} sees {depth} buffers" for pin, depth in loads if depth != common]
     check.expect(not uneven, f"{root}: every load sees {common} buffers", uneven)
     return seen
+
+
+def read_def(path, check):
+    places = {}
+    units = None
+    statement = []
+    inside = False
+    declared = parsed = 0
+    with open(path) as lines:
+        for line in lines:
+            words = line.split()
+            if not inside:
+                if words[:3] == ["UNITS", "DISTANCE", "MICRONS"]:
+                    units = float(words[3])
+                elif words[:1] == ["COMPONENTS"]:
+                    declared = int(words[1])
+                    inside = True
+                continue
+            if words[:2] == ["END", "COMPONENTS"]:
+                break
+            statement += words
+            if not statement or statement[-1] != ";":
+                continue
+            parsed += 1
+            name = statement[1] if statement[0] == "-" and len(statement) > 2 else None
+            if name is None:
+                check.expect(False, f"{path}: component statement parsed", [" ".join(statement)])
+            elif HTREE_NODE.match(name):
+                places[name] = None
+                for index, word in enumerate(statement[:-4]):
+                    if word in ("PLACED", "FIXED", "COVER") and statement[index + 1] == "(":
+                        places[name] = (float(statement[index + 2]), float(statement[index + 3]))
+            statement = []
+    check.expect(units is not None, f"{path}: the DEF gives its distance units")
+    check.expect(inside and parsed == declared, f"{path}: {parsed} of {declared} components read")
+    if units is None:
+        return {}
+    return {name: place and (place[0] / units, place[1] / units) for name, place in places.items()}
+
+
+def check_htree(netlist, library, places, check):
+    print("Measuring the core_clk H-tree")
+    instances = netlist["instances"]
+    nodes = {name: int(HTREE_NODE.match(name).group(1)) for name in instances if HTREE_NODE.match(name)}
+    levels = sorted(set(nodes.values()))
+    counts = Counter(nodes.values())
+    print("  info  cells by level  " + ", ".join(f"{level}: {counts[level]}" for level in levels))
+    check.expect(levels and levels == list(range(levels[-1] + 1)),
+                 f"H-tree levels run from 0 without a gap ({', '.join(map(str, levels)) or 'none'})")
+    check.expect(levels and levels[-1] == HTREE_LAST, f"H-tree has its last level at {HTREE_LAST}")
+    unplaced = sorted(name for name in nodes if not places.get(name))
+    check.expect(not unplaced, "every H-tree cell is placed in the DEF", unplaced)
+    masters = Counter(short(instances[name][0]) for name in nodes)
+    check.expect(len(masters) == 1, f"every H-tree cell is one master ({distribution(masters.elements())})")
+
+    # Collect the H-tree loads of each node
+    distances = {}
+    crowded, strays = [], []
+    for name, level in sorted(nodes.items(), key=lambda item: (item[1], item[0])):
+        if level >= HTREE_LAST:
+            continue
+        cell_name, pins = instances[name]
+        cell = library.get(cell_name, {})
+        output = pins.get(cell.get("output"))
+        if cell.get("kind") not in ("buffer", "inverter") or output not in netlist["nets"]:
+            check.expect(False, f"{name}: {short(cell_name)} is an inverter or buffer with a connected output")
+            continue
+        children = sorted({load for load, _ in netlist["nets"][output] if load in nodes and load != name})
+        if len(children) > 2:
+            crowded.append(f"{name} drives {', '.join(children)}")
+        for child in children:
+            if nodes[child] != level + 1:
+                strays.append(f"{name} drives {child}")
+            elif places.get(name) and places.get(child):
+                # Measure from cell origin to cell origin, which for cells of one
+                # master is the distance between their centres whatever the flip.
+                (x0, y0), (x1, y1) = places[name], places[child]
+                distances.setdefault(level, []).append((abs(x1 - x0) + abs(y1 - y0), name, child))
+    check.expect(not crowded, "no H-tree node drives more than two H-tree cells", crowded)
+    check.expect(not strays, "every H-tree node drives cells of the next level only", strays)
+
+    # Compare the wires of each level
+    print("  info  level  count  shortest  longest  spread (um)")
+    for level in sorted(distances):
+        values = sorted(distances[level])
+        spread = values[-1][0] - values[0][0]
+        print(f"  info  {level:5d}  {len(values):5d}  {values[0][0]:8.1f}  {values[-1][0]:7.1f}  {spread:6.1f}")
+    for level in range(HTREE_LAST):
+        values = sorted(distances.get(level, []))
+        if not check.expect(values, f"H-tree level {level} has loads at level {level + 1}"):
+            continue
+        spread = values[-1][0] - values[0][0]
+        middle = values[len(values) // 2][0]
+        outliers = sorted(values, key=lambda value: -abs(value[0] - middle))
+        check.expect(spread <= HTREE_SPREAD,
+                     f"H-tree level {level}: spread of {spread:.1f} um in the node to load distances "
+                     f"is within {HTREE_SPREAD:.0f} um",
+                     [f"{parent} to {child}: {distance:.1f} um" for distance, parent, child in outliers])
 
 
 def check_resets(netlist, library, check):
@@ -324,6 +437,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--lib", action="append", required=True)
+    parser.add_argument("--def", dest="def_file")
     args = parser.parse_args()
     check = Check()
 
@@ -334,6 +448,10 @@ def main():
         library = read_liberty(args.lib)
         print(f"Reading {args.netlist}", flush=True)
         netlist = read_netlist(args.netlist)
+        places = None
+        if args.def_file:
+            print(f"Reading {args.def_file}", flush=True)
+            places = read_def(args.def_file, check)
     except OSError as error:
         check.expect(False, f"cannot read {error.filename}")
         netlist = None
@@ -358,6 +476,10 @@ def main():
                 if pin in pins and f"{name}/{pin}" not in reached:
                     stray.append(f"{name}/{pin} on {pins[pin]}")
         check.expect(not stray, f"every connected clock pin is on the {' or '.join(CLOCKS)} tree", stray)
+        if places is not None:
+            check_htree(netlist, library, places, check)
+        else:
+            print("  info  no DEF given, the H-tree is not measured")
         check_resets(netlist, library, check)
 
     print(f"Tree check: {check.failures} failure(s)")
