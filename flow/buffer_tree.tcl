@@ -157,3 +157,101 @@ proc center_cells {names} {
     $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
   }
 }
+
+# Clock arrival and registers of a gate or region buffer
+proc late_arrival {pin_name} {
+  with_output_to_variable text {report_arrival -scene func_ss -digits 4 [get_pins $pin_name]}
+  if {[regexp {\(core_clk \^\) r (\S+):(\S+) f (\S+):(\S+)} $text -> rise_early rise_late fall_early fall_late]} {
+    if {[string is double -strict $rise_late]} {
+      return $rise_late
+    }
+    return $fall_late
+  }
+  return ""
+}
+
+proc group_leaves {inst} {
+  set leaves {}
+  set nets {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      lappend nets [$iterm getNet]
+    }
+  }
+  while {[llength $nets]} {
+    set next {}
+    foreach net $nets {
+      foreach iterm [$net getITerms] {
+        set load [$iterm getInst]
+        if {[$iterm isOutputSignal] || ![string match clock_* [$load getName]]} {
+          continue
+        }
+        if {[string match clock_leaf_* [$load getName]]} {
+          lappend leaves [$load getName]/Y
+        } else {
+          lappend next [[$load findITerm Y] getNet]
+        }
+      }
+    }
+    set nets $next
+  }
+  return $leaves
+}
+
+proc group_arrival {leaves} {
+  set arrivals [lmap pin $leaves {late_arrival $pin}]
+  return [expr {[tcl::mathop::+ {*}$arrivals] / double([llength $arrivals])}]
+}
+
+# Sizes that bring the registers of every gate and region buffer to one arrival
+# Each head is tried at every size of its kind in CLOCK_HEAD_SIZES and left
+# as it was. The aim is the arrival that the given share of the groups
+# reaches at their fastest size. Returns {cell master ...} and prints a
+# summary.
+proc head_sizes {gates share} {
+  set heads {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match clock_region_* [$inst getName]] || $inst in $gates} {
+      set leaves [group_leaves $inst]
+      if {[llength $leaves] && [late_arrival [lindex $leaves 0]] ne ""} {
+        lappend heads [list $inst $leaves [[$inst getMaster] getName]]
+      }
+    }
+  }
+  set choices {}
+  set fastest {}
+  set before {}
+  foreach head $heads {
+    lassign $head inst leaves original
+    set kept [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+    lappend before [group_arrival $leaves]
+    set family [regsub {_\d+$} $original ""]
+    set arrivals {}
+    foreach master [lsearch -all -inline -regexp $::env(CLOCK_HEAD_SIZES) "^${family}_\\d+\$"] {
+      replace_cell [get_cells [$inst getName]] $master
+      lappend arrivals [list $master [group_arrival $leaves]]
+    }
+    replace_cell [get_cells [$inst getName]] $original
+    $inst setDoNotTouch $kept
+    lappend choices $arrivals
+    lappend fastest [tcl::mathfunc::min {*}[lmap pair $arrivals {lindex $pair 1}]]
+  }
+  set aim [lindex [lsort -real $fastest] [expr {int([llength $fastest] * $share)}]]
+  set result {}
+  set counts [dict create]
+  set after {}
+  foreach head $heads arrivals $choices {
+    set best [lindex [lsort -real -index 1 [lmap pair $arrivals {
+      list [lindex $pair 0] [expr {abs([lindex $pair 1] - $aim)}]
+    }]] 0]
+    lappend result [[lindex $head 0] getName] [lindex $best 0]
+    dict incr counts [string map {sky130_fd_sc_hd__ ""} [lindex $best 0]]
+    lappend after [lindex [lsearch -inline -index 0 $arrivals [lindex $best 0]] 1]
+  }
+  puts [format "Gates and region buffers: group means %.3f to %.3f ns, aim %.3f ns, sized to %.3f to %.3f ns: %s" \
+    [tcl::mathfunc::min {*}$before] [tcl::mathfunc::max {*}$before] $aim \
+    [tcl::mathfunc::min {*}$after] [tcl::mathfunc::max {*}$after] \
+    [join [lmap {master count} $counts {format "%s x%d" $master $count}] ", "]]
+  return $result
+}

@@ -143,14 +143,21 @@ while {$level >= 0} {
   set index 0
   foreach rectangle [lindex $htree_levels $level] {
     set node_loads [lindex $loads $index]
-    if {[llength $node_loads]} {
-      lassign [rectangle_centre $rectangle] x y
-      set input [insert_driver [lmap load $node_loads {lindex $load 0}] $htree_cell $x $y clock_htree$level]
-      lappend nodes [list [list $input $x $y]]
-      lappend htree_nets [[[$input getInst] findITerm Y] getNet]
-    } else {
-      lappend nodes {}
+    set groups [list $node_loads]
+    if {$level == [llength $htree_levels] - 1} {
+      set groups [split_points $node_loads $::env(CLOCK_HTREE_END_LOADS) 1e9]
     }
+    set drivers {}
+    foreach group $groups {
+      if {![llength $group]} {
+        continue
+      }
+      lassign [rectangle_centre $rectangle] x y
+      set input [insert_driver [lmap load $group {lindex $load 0}] $htree_cell $x $y clock_htree$level]
+      lappend drivers [list $input $x $y]
+      lappend htree_nets [[[$input getInst] findITerm Y] getNet]
+    }
+    lappend nodes $drivers
     incr index
   }
   puts [format "  %-24s %5d cells of %s" clock_htree$level [llength [concat {*}$nodes]] $htree_cell]
@@ -222,6 +229,17 @@ foreach inst [$block getInsts] {
   }
 }
 puts "Leaves made $::env(CLOCK_LEAF_STRONG): $strong of $leaves"
+
+# Bring the registers of every gate and region buffer to a common arrival
+# The groups below the H-tree differ in load and wire, and the registers of
+# one group see nearly the same clock, so each gate and region buffer takes
+# the size that brings the mean clock at its leaves nearest the aim. The aim
+# is the middle of the groups' means at their largest sizes, so the late
+# groups keep the largest cell and the early ones are slowed.
+set sizes [head_sizes $gates $::env(CLOCK_HEAD_AIM_SHARE)]
+foreach {name master} $sizes {
+  replace_cell [get_cells $name] $master
+}
 
 # Give the trunk and the H-tree down to its last level their routing rule
 # Wider spacing takes most of the coupling off the long upper nets. The

@@ -1,8 +1,9 @@
-# Hold repair on the extracted routes of grooming_switch
+# Repairs on the extracted routes of grooming_switch
 
 set flow_dir [file dirname [info script]]
 source $flow_dir/settings.tcl
 source $flow_dir/scenes.tcl
+source $flow_dir/buffer_tree.tcl
 
 # Read the routed layout
 read_db $::env(LAYOUT_DIR)/6_1_route.odb
@@ -36,7 +37,9 @@ puts [format "Worst hold slack %.3f ns against a margin of %.3f ns" $worst_hold 
 # Find the tree cells that drive a pin over the slew limit at ss
 # The reset and scan enable trees are kept from the repairs, so a leaf whose
 # pins just miss the limit on the extracted routes is made one size larger
-# here, as part of the edit below.
+# here, as part of the edit below. The edit moves and reroutes a few cells,
+# so it also repairs the nets within a margin of their limits, which the
+# moves could push over.
 set tree_pattern {^(reset|scan_en|scan_mode)_(leaf|level\d+|root|trunk)_\d+$}
 set slow_tree_cells {}
 foreach mode {func shift} {
@@ -60,15 +63,35 @@ foreach mode {func shift} {
 }
 puts "Tree cells over the slew limit on the routes: [llength $slow_tree_cells]"
 
-# Repair hold where a mode and corner miss the margin
-# The repair times all four scenes together, with each corner's extraction.
-if {$worst_hold < $::env(HOLD_SLACK_MARGIN) || [llength $slow_tree_cells]} {
-  foreach {scene corner} {func_ss ss shift_ss ss func_ff ff shift_ff ff} {
-    read_spef -corner $scene $::env(LAYOUT_DIR)/6_1_route_$corner.spef
+# Read each corner's extraction of the routes
+# The repairs time all four scenes together.
+foreach {scene corner} {func_ss ss shift_ss ss func_ff ff shift_ff ff} {
+  read_spef -corner $scene $::env(LAYOUT_DIR)/6_1_route_$corner.spef
+}
+read_modes
+propagate_clocks
+report_scenes "extraction of the routes"
+
+# Size the gates and region buffers again on the extraction
+# The clock tree stage sized them on the placement estimate, which reads
+# the groups' clock otherwise than the routes do.
+set gates {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match sky130_fd_sc_hd__sdlclkp_* [[$inst getMaster] getName]]} {
+    lappend gates $inst
   }
-  read_modes
-  propagate_clocks
-  report_scenes "extraction of the routes"
+}
+set head_changes {}
+foreach {name master} [head_sizes $gates $::env(CLOCK_HEAD_AIM_SHARE)] {
+  if {[get_property [get_cells $name] ref_name] ne $master} {
+    lappend head_changes $name $master
+  }
+}
+puts "Gates and region buffers to size again: [expr {[llength $head_changes] / 2}]"
+
+# Repair where a mode and corner miss hold, a tree cell misses the slew
+# limit or a gate or region buffer takes another size
+if {$worst_hold < $::env(HOLD_SLACK_MARGIN) || [llength $slow_tree_cells] || [llength $head_changes]} {
 
   # Take out the fill and decap cells
   # remove_fillers leaves the decap cells, which fill the rows as well, and
@@ -82,6 +105,12 @@ if {$worst_hold < $::env(HOLD_SLACK_MARGIN) || [llength $slow_tree_cells]} {
   }
   puts "Took out $fillers fill and decap cells"
   set ::routed_edit {
+    foreach {cell_name master} $::head_changes {
+      set cell [get_cells $cell_name]
+      unset_dont_touch $cell
+      replace_cell $cell $master
+      set_dont_touch $cell
+    }
     foreach cell_name $::slow_tree_cells {
       set cell [get_cells $cell_name]
       set master [get_property $cell ref_name]
@@ -91,7 +120,10 @@ if {$worst_hold < $::env(HOLD_SLACK_MARGIN) || [llength $slow_tree_cells]} {
       set_dont_touch $cell
       puts "  $cell_name: $master made $larger"
     }
-    repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+    repair_design -slew_margin $::env(ECO_LIMIT_MARGIN) -cap_margin $::env(ECO_LIMIT_MARGIN)
+    if {$::worst_hold < $::env(HOLD_SLACK_MARGIN)} {
+      repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+    }
     set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
   }
   source $::env(ECO_ROUTE_TCL)
@@ -119,7 +151,7 @@ if {$worst_hold < $::env(HOLD_SLACK_MARGIN) || [llength $slow_tree_cells]} {
     error "hold repair left $violations router and $antennas antenna violations, $wiring wiring faults"
   }
 } else {
-  puts "No hold repair needed"
+  puts "No repair needed"
 }
 
 # Save the final database, DEF and netlist

@@ -63,12 +63,14 @@ set ::env(PDN_MET5_PITCH) 54.4
 set ::env(PDN_MET5_OFFSET) 27.2
 
 # Placement
-# The logic takes about 0.5 mm2 of cells and about 6.3 m of routed wire, and
+# The logic takes about 0.5 mm2 of cells and about 5 m of routed wire, and
 # the derated met1 to met4 tracks carry about 4 um of wire per um2. At a
-# density of 0.32 the logic spreads over about 1.6 mm2 of the middle band and
-# the channels. The routability pass aims below the full capacity because
-# the clock tree and the repairs add wires after placement.
-set ::env(PLACE_DENSITY) 0.32
+# density of 0.38 the logic spreads over about 1.4 mm2 of the middle band and
+# the channels. Against 0.32 this took 2,400 um2 of repair buffers and
+# placer inverters out at the global route stage. The routability pass aims
+# below the full capacity because the clock tree and the repairs add wires
+# after placement.
+set ::env(PLACE_DENSITY) 0.38
 set ::env(GPL_ROUTABILITY_TARGET) 0.8
 set ::env(STS_MAP_PADDING) 2
 set ::env(GPL_TIMING_DRIVEN) 1
@@ -83,6 +85,7 @@ set ::env(RESET_TREE_LEAF) {sky130_fd_sc_hd__buf_8 64 600}
 set ::env(RESET_TREE_MIN_LOADS) 32
 # A tree cell that misses the slew limit on the extracted routes takes the
 # next size in the routed edit.
+set ::env(ECO_LIMIT_MARGIN) 5
 set ::env(TREE_CELL_LARGER) {
   sky130_fd_sc_hd__buf_8 sky130_fd_sc_hd__buf_12
   sky130_fd_sc_hd__buf_12 sky130_fd_sc_hd__buf_16
@@ -123,14 +126,16 @@ set ::env(SPARE_UNITS_APB) {u_apb_interface.* u_apb_reset.*}
 # Clock trees
 # Each level is {cell, most loads, largest span in um}. The clock inverters
 # are about twice as fast as clock buffers of the same drive at ss. A leaf
-# drives up to 24 register clock pins within 250 um, about 0.1 pF. It is a
+# drives up to 24 register clock pins within 450 um, about 0.15 pF. A span
+# of 250 um gave 634 leaves, and the gates, which drive a branch for every
+# four leaves, were slower by the extra branches. It is a
 # clkinv_8, which loads its branch half as much as a clkinv_16, unless its
 # registers would see more than 0.16 ns of slew at ss, which stands for the
 # 150 ps that sign-off allows at tt. The gates, which cannot invert, sit
 # with the buf_16 region buffers one level above the branches. A gate's
 # branches are clkinv_8, since a gate with four clkinv_16 branches took
 # 0.78 ns at ss and its registers saw the clock last.
-set ::env(CLOCK_LEAF) {sky130_fd_sc_hd__clkinv_8 24 250}
+set ::env(CLOCK_LEAF) {sky130_fd_sc_hd__clkinv_8 24 450}
 set ::env(CLOCK_LEAF_STRONG) sky130_fd_sc_hd__clkinv_16
 set ::env(CLOCK_LEAF_SLEW) 0.16
 set ::env(CLOCK_BRANCH) {sky130_fd_sc_hd__clkinv_16 4 1e9}
@@ -146,7 +151,17 @@ set ::env(CLOCK_GATE_CELL) sky130_fd_sc_hd__sdlclkp_4
 set ::env(CLOCK_HTREE) sky130_fd_sc_hd__clkinv_16
 set ::env(CLOCK_HTREE_SPLITS) {y x x x}
 set ::env(CLOCK_HTREE_MACROS) {u_ring_buffer.*}
+set ::env(CLOCK_HTREE_END_LOADS) 1000
 set ::env(CLOCK_TRUNK) {sky130_fd_sc_hd__clkinv_16 1800}
+
+# Each gate and region buffer takes the size among these that brings the
+# clock at its leaves nearest the arrival that this share of the groups
+# reaches at the largest size.
+set ::env(CLOCK_HEAD_SIZES) {
+  sky130_fd_sc_hd__buf_1 sky130_fd_sc_hd__buf_2 sky130_fd_sc_hd__buf_4 sky130_fd_sc_hd__buf_6 sky130_fd_sc_hd__buf_8 sky130_fd_sc_hd__buf_12
+  sky130_fd_sc_hd__buf_16 sky130_fd_sc_hd__sdlclkp_1 sky130_fd_sc_hd__sdlclkp_2 sky130_fd_sc_hd__sdlclkp_4
+}
+set ::env(CLOCK_HEAD_AIM_SHARE) 0.5
 
 # apb_clk's registers are few and spread, so its upper levels take six loads.
 set ::env(CLOCK_APB_UPPER) {sky130_fd_sc_hd__clkinv_16 6 1e9}
