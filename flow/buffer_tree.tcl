@@ -158,6 +158,15 @@ proc center_cells {names} {
   }
 }
 
+# Output pin of a cell
+proc output_pin {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+}
+
 # Clock arrival and registers of a gate or region buffer
 proc late_arrival {pin_name} {
   with_output_to_variable text {report_arrival -scene func_ss -digits 4 [get_pins $pin_name]}
@@ -242,12 +251,57 @@ proc head_sizes {gates share} {
   set counts [dict create]
   set after {}
   foreach head $heads arrivals $choices {
+    lassign $head inst leaves
     set best [lindex [lsort -real -index 1 [lmap pair $arrivals {
       list [lindex $pair 0] [expr {abs([lindex $pair 1] - $aim)}]
     }]] 0]
-    lappend result [[lindex $head 0] getName] [lindex $best 0]
+    lappend result [$inst getName] [lindex $best 0]
     dict incr counts [string map {sky130_fd_sc_hd__ ""} [lindex $best 0]]
-    lappend after [lindex [lsearch -inline -index 0 $arrivals [lindex $best 0]] 1]
+    set arrival [lindex [lsearch -inline -index 0 $arrivals [lindex $best 0]] 1]
+
+    # Slow the branches of a group that its smallest head leaves early
+    if {$arrival < $aim - $::env(CLOCK_HEAD_TOLERANCE)} {
+      set kept [$inst isDoNotTouch]
+      $inst setDoNotTouch 0
+      set original [[$inst getMaster] getName]
+      replace_cell [get_cells [$inst getName]] [lindex $best 0]
+      set branches {}
+      foreach iterm [[[output_pin $inst] getNet] getITerms] {
+        if {![$iterm isOutputSignal] && [string match clock_branch_* [[$iterm getInst] getName]]} {
+          lappend branches [$iterm getInst]
+        }
+      }
+      set originals {}
+      foreach branch $branches {
+        lappend originals [list $branch [[$branch getMaster] getName] [$branch isDoNotTouch]]
+        $branch setDoNotTouch 0
+      }
+      set pick ""
+      foreach master $::env(CLOCK_BRANCH_SLOW) {
+        foreach branch $branches {
+          replace_cell [get_cells [$branch getName]] $master
+        }
+        set slowed [group_arrival $leaves]
+        if {abs($slowed - $aim) < abs($arrival - $aim)} {
+          set pick $master
+          set arrival $slowed
+        }
+      }
+      foreach entry $originals {
+        lassign $entry branch master branch_kept
+        replace_cell [get_cells [$branch getName]] $master
+        $branch setDoNotTouch $branch_kept
+      }
+      replace_cell [get_cells [$inst getName]] $original
+      $inst setDoNotTouch $kept
+      if {$pick ne ""} {
+        foreach branch $branches {
+          lappend result [$branch getName] $pick
+        }
+        dict incr counts "branches [string map {sky130_fd_sc_hd__ ""} $pick]" [llength $branches]
+      }
+    }
+    lappend after $arrival
   }
   puts [format "Gates and region buffers: group means %.3f to %.3f ns, aim %.3f ns, sized to %.3f to %.3f ns: %s" \
     [tcl::mathfunc::min {*}$before] [tcl::mathfunc::max {*}$before] $aim \

@@ -162,6 +162,10 @@ set ::env(CLOCK_HEAD_SIZES) {
   sky130_fd_sc_hd__buf_16 sky130_fd_sc_hd__sdlclkp_1 sky130_fd_sc_hd__sdlclkp_2 sky130_fd_sc_hd__sdlclkp_4
 }
 set ::env(CLOCK_HEAD_AIM_SHARE) 0.5
+# A group still earlier than the aim by this much at its smallest head has
+# its branches made the one of these that brings it nearest.
+set ::env(CLOCK_HEAD_TOLERANCE) 0.05
+set ::env(CLOCK_BRANCH_SLOW) {sky130_fd_sc_hd__clkinv_4 sky130_fd_sc_hd__clkinv_2}
 
 # apb_clk's registers are few and spread, so its upper levels take six loads.
 set ::env(CLOCK_APB_UPPER) {sky130_fd_sc_hd__clkinv_16 6 1e9}
