@@ -111,6 +111,14 @@ check_trees_mutants: $(TREES_NETLIST) $(TREES_DEF)
 check_supplies_bad: $(BUILD)/layout/3_place.def
 	LEF_FILES="$(LAYOUT_LEF_FILES)" PLACED_DEF=$< openroad -no_splash -exit tests/supplies/open_supply.tcl
 
+# Picture of the core_clk upper levels over the floorplan
+clock_picture: $(LAYOUT_DIR)/6_final.def scripts/clock_picture.py
+	$(KLAYOUT_PYTHON) scripts/clock_picture.py --def $< --lef $(KIT)/platform/lef/sky130_fd_sc_hd_merged.lef \
+		--lef $(KIT)/sram/lef/sky130_sram_1kbyte_1rw1r_32x256_8.lef --out $(LAYOUT_DIR)/clock_upper_levels.png \
+		--copy doc/clock_upper_levels.png
+
+.PHONY: clock_picture
+
 # Checks of every landing
 SIGNOFF_OUT := $(BUILD)/signoff
 

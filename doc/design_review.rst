@@ -515,3 +515,79 @@ found no serious fault. The cases other than M1 held.
        change does not alter; the change's own checks cover the rewired
        spares.
      - ``make signoff`` (the floorplan check on the base placement)
+
+Review of the release 1.5 layout plan
+=====================================
+
+The plan of release 1.5 (an H-tree for the upper levels of core_clk, a
+scripted trunk from each reset synchronizer to the root of its tree, and the
+cell area attempts) was reviewed from the requirements, the specification
+and the plan before its first layout run. The review worked the farthest
+and nearest register of each half of the core, a gate with 168 registers
+against one with 3, scan shift at 25 MHz across the columns of the tree,
+hold at ff on the shortest leaves and a core reset released in mid-traffic,
+with delays from the slow and fast cell views and lumped loads. It found two
+serious faults, both of them targets that the plan would miss, and three
+minor ones. The H-tree geometry, the stage count and parity and the reset
+trunk held.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - The spread of core_clk arrival lies mostly below the H-tree. A gate
+       with 168 registers over 700 um takes 0.53 ns, its ``clkinv_8``
+       branch 0.47 ns and the leaf 0.28 ns at ss, while a gate with 3
+       registers takes 0.67 ns and a region buffer with light loads about
+       0.25 ns. End nodes of the H-tree carry from 0.04 to 0.34 pF. The
+       review put the earliest register at about 2.4 ns and the latest at
+       3.3 ns, 0.65 ns at sign-off against the 0.5 ns target.
+     - serious
+     - Each gate and region buffer is sized so that the mean clock at its
+       leaves comes nearest the middle group's, on the placement estimate
+       and again on the extraction of the routes, and a group that is still
+       early at the smallest size has its branches made smaller. Leaves may
+       span 450 um, which takes branches off the large gates. Sizing every
+       stage toward one arrival, splitting the end nodes and larger gate
+       branches were tried and widened the spread (run record Release 1.5,
+       Clock tree). The skew target is not reached and is listed.
+     - per-level report of the tree (``make clock_levels``); sign-off
+       clocks
+   * - R2
+     - The plan's area figures leave about 14,000 um2 with no source: the
+       reset leaves of 64 pins save at most about 6,100 um2, the new tree
+       saves nothing, and the pool large enough is the 33,717 um2 of
+       placement repair buffers and placer inverters.
+     - serious
+     - Three attempts are recorded with their figures (run record Release
+       1.5, Cell area), and the area target is listed as missed.
+     - sign-off placement (cell area); added-cell table at placement
+   * - R3
+     - The straight trunk from the core_clk pin to the root and the straight
+       reset trunk cross the VT macros, which no signal wire crosses, so the
+       router takes them round the macros and their wire is longer than
+       planned.
+     - minor
+     - None in the plan. The routed lengths are in the per-level report of
+       the routed layout.
+     - ``make clock_levels`` on the routed layout
+   * - R4
+     - Every H-tree level below the root lies on the rows at y 727 and
+       1215 um, so three doubly spaced clock nets share one gcell row in
+       the busy middle band.
+     - minor
+     - None; the global route of the layout has no overflow against the
+       derated capacity there.
+     - routing stage of the layout (overflow check)
+   * - R5
+     - Chains stitched by placement cross the column boundaries of the tree
+       many times, and in shift at ff a hop between columns can see up to
+       0.35 ns of skew and need hold buffers.
+     - minor
+     - None; hold repair covers it, and the hold buffer count is recorded.
+     - sign-off hold in shift at ff; hold buffers in the run record

@@ -2,13 +2,14 @@
 Integration notes
 =================
 
-You place ``grooming_switch`` as one hard block. Release 1.4 is a
-metal-only change of release 1.3 (section Metal-only changes), so its layout
-is that of release 1.3 rewired from the spare cells. After ``make layout
-eco_layout``, ``make views`` builds everything that chip integration takes
-from the changed database in ``build/eco/layout`` into ``build/views``, and
-checks it. ``make views VIEW_SOURCE=build/layout/6_final`` builds the views
-of release 1.3 instead.
+You place ``grooming_switch`` as one hard block. Release 1.5 is laid out
+anew from its RTL, which holds the function of release 1.4, so the block
+keeps the outline, the macros and the edge of every pin, but the pins stand
+at other places along their edges than in releases 1.3 and 1.4 (219 of 281
+moved; ``core_clk`` stays where it was), and you must take the abstract and
+every other view of release 1.5 together. After ``make layout``, ``make
+views`` builds everything that chip integration takes from the routed
+database into ``build/views`` and checks it.
 
 Views
 =====
@@ -221,10 +222,9 @@ port is 0 ns, which the hold checks rest on. The constraints drive each input
 with a ``sky130_fd_sc_hd__buf_4`` and load each output with 20 fF.
 
 The insertion delay and port skew below were measured by ``make views`` on the
-changed database of release 1.4, with the SPEF files of the views; they equal
-those of release 1.3 but for a picosecond on apb_clk, where the change moved
-a few wires. The sign-off run of the change gave the same figures to within
-a picosecond in its clocks check (3.217 ns and 0.279 ns for core_clk at
+routed database of release 1.5, with the SPEF files of the views. The
+sign-off run gave the same figures for core_clk at ss in its clocks check
+(3.214 ns and 0.259 ns for core_clk at
 ss_100C_1v60). The port skew is the largest distance of a register on a port
 path from the mean. It must stay within 0.5 ns on core_clk and 0.6 ns on
 apb_clk, the sign-off rule for a block with macros (3% of the period, at
@@ -239,28 +239,28 @@ least 0.5 ns).
      - Port skew
    * - core_clk
      - ss_100C_1v60
-     - 3.217 ns
-     - 0.278 ns
+     - 3.213 ns
+     - 0.258 ns
    * - core_clk
      - tt_025C_1v80
-     - 1.831 ns
-     - 0.166 ns
+     - 1.829 ns
+     - 0.123 ns
    * - core_clk
      - ff_n40C_1v95
-     - 1.246 ns
-     - 0.114 ns
+     - 1.240 ns
+     - 0.083 ns
    * - apb_clk
      - ss_100C_1v60
-     - 1.181 ns
-     - 0.096 ns
+     - 1.140 ns
+     - 0.194 ns
    * - apb_clk
      - tt_025C_1v80
-     - 0.699 ns
-     - 0.050 ns
+     - 0.667 ns
+     - 0.118 ns
    * - apb_clk
      - ff_n40C_1v95
-     - 0.485 ns
-     - 0.036 ns
+     - 0.464 ns
+     - 0.083 ns
 
 The table gives the functional mode. Shift mode, whose port paths include the
 scan ports and every flop with a reset, has the same insertion delays and a
@@ -295,28 +295,28 @@ are open from ``scan_in[k]`` to ``scan_out[k]``: chains 0 to 6 on core_clk
 (1,167 or 1,168 flip-flops each) and chain 7 on apb_clk (138). Every chain ends
 on a flip-flop with a reset.
 
-The chains are those of release 1.3. The SWAP_DONE register that release 1.4
-adds is a spare flip-flop, which has no scan input, so it is on no scan chain
-and the chains neither load nor observe it. Its reset is the core reset, and
-a test program reaches it only through the APB registers.
+The SWAP_DONE register (STATUS bit 18) is an ordinary scan flip-flop on one
+of the core_clk chains. In release 1.4 it was a spare flip-flop on no chain.
 
 Metal-only changes
 ==================
 
 The block holds 34 groups of spare cells (inverters, NAND, NOR, AND-OR and
 OR-AND gates, 2:1 multiplexers, buffers and flip-flops with reset) spread
-over its logic, as the specification describes under Spare cells. A logic
-change found after the base layers are made is built from them with a change
-to the metal and via layers alone. Release 1.4 is such a change: it adds
-STATUS bit 18 (SWAP_DONE) and moves the ID revision to 0x02 on the released
-layout of release 1.3 (run record Metal-only change of release 1.4).
+over its logic, as the Grooming Switch Specification describes in section
+Spare cells. A logic change found after the base layers of release 1.5 are
+made can be built from them with a change to the metal and via layers alone.
+The guide Metal-only changes in ``eco/`` gives the files that a change
+brings, the make targets in their order and the change's sign-off.
 
-The change is kept as a patch of the RTL and testbench in ``eco/``, which make
-applies to a copy under ``build/eco/source``, with its settings in
-``eco/swap_done.toml``. ``rtl/`` and the layout scripts stay those of release
-1.3, so ``make layout`` rebuilds the released database, and the change
-starts only from a DEF whose SHA-256 is the one that the settings give. The
-steps are:
+A change is made on the database of release 1.5 with the flow that made
+release 1.4. ``make layout`` rebuilds that database from ``rtl/`` and the
+layout scripts of the release, so they stay as released while the change is
+made. The change's RTL and testbench are a patch in ``eco/`` that make
+applies to a copy under ``build/eco/source``, and its settings name the
+changed registers, the spare masters and the held layers. The change starts
+only from a final DEF whose SHA-256 is the one that the settings give, which
+is that of release 1.5's final DEF. The steps are:
 
 #. Synthesize the patched RTL with the synthesis script of the release.
 #. Compare the new netlist with the released one register by register, on
@@ -330,7 +330,7 @@ steps are:
 #. Remap the cut logic onto the spare masters alone in synthesis, with every
    other cell of the library barred.
 #. Place the remapped cells on free spares by a weighted wire measure that
-   keeps long nets on strong drivers, the added register on a free spare
+   keeps long nets on strong drivers, an added register on a free spare
    flip-flop on the same clock, and a free spare buffer on each net of the
    patch that runs beyond 300 um and its driver's reach
    (``scripts/eco_spares.py``).
@@ -351,32 +351,31 @@ steps are:
 No cell is added, moved or resized, fill and taps included, and the spares
 that the change does not use keep their tie connections. A spare cell with
 a pin that the fixed wiring shuts in is left out and the spares are chosen
-again. The spare flip-flops are clocked by free leaves of the tree, so a
-register built from one loads every cycle and holds its value through spare
-logic, as SWAP_DONE does; one that stands for a gated register needs such a
-load enable in spare gates. The spare
-flip-flops are not scan flops, so a register built from one is on no scan
-chain.
+again. The spare flip-flops take their clock from the tree like any other
+register, so a register built from one loads every cycle and holds its
+value through spare logic. One that stands for a gated register needs such
+a load enable in spare gates. The spare flip-flops are not scan flops, so a
+register built from one is on no scan chain.
 
-The change is signed off with ``signoff/grooming_switch_eco.toml``, which
-includes the same locked limits, points at the patched design and the
-changed layout, and adds a ``[frozen]`` table with the rebuilt release as its
-start:
+The change is signed off with a configuration of its own, which includes
+the same locked limits, points at the patched design and the changed layout,
+and adds a ``[frozen]`` table with the rebuilt release as its start. The
+table keeps the base layers, pins, pin order, outline and clock tree of the
+release and the layers via4 and met5. ``base_layers`` holds every cell, fill
+included, with the same master in the same place, so the masks below mcon
+are reused. ``make views VIEW_SOURCE=build/eco/layout/7_eco ECO_NAME=NAME``
+then builds the hand-off views from the changed database.
 
-.. code-block:: toml
+New wiring is held to met1 to met3 where the router can, and nets that only
+gain a pin keep their wiring, met4 included. met4 is not held.
 
-   [frozen]
-   start = "build/layout/6_final.def"
-   keep = ["base_layers", "pins", "pin_order", "outline", "clock_tree"]
-   layers = ["via4", "met5"]
-
-``base_layers`` holds every cell, fill included, with the same master in
-the same place, so the masks below mcon are reused. The nets that only gain a
-pin keep their wiring, met4 included. New wiring is held to met1 to met3
-where the router can, but it took one long new net up to met4, so met4 and
-via3 differ from release 1.3 while via4 and met5 do not. Holding met4 as well
-was tried and broke the slew limit (run record Metal-only change of release
-1.4, which gives the layers that differ).
+Release 1.4 was a metal-only change of release 1.3. It added STATUS bit 18
+(SWAP_DONE) and moved the ID revision to 0x02 with 24 spare cells. The
+router took one long new net of that change up to met4, so met4 and via3
+differed from release 1.3 while via4 and met5 did not. Holding met4 as well
+was tried there and broke the slew limit (run record Metal-only change of
+release 1.4, which gives the layers that differ). Release 1.5 carries that
+change in its RTL and is laid out anew.
 
 Frame reference
 ===============

@@ -476,46 +476,54 @@ stages.
    * - Level
      - Cell
      - Drives
-   * - trunk
+   * - trunk (core_clk)
      - ``clkinv_16``
-     - the next trunk cell, 900 um away at most, or the root of the east half
-   * - root of each half, and upper levels
+     - the root of the H-tree, 1.65 mm away
+   * - H-tree levels 0 to 3 (core_clk)
      - ``clkinv_16``
-     - up to four cells of the level below
+     - the two cells at the centres of its rectangle's halves
+   * - H-tree level 4 (core_clk)
+     - ``clkinv_16``
+     - the gates and region buffers of its column
+   * - trunk, root and upper level (apb_clk)
+     - ``clkinv_16``
+     - up to six cells of the level below
    * - region, or clock gate
-     - ``buf_16``, or ``sdlclkp_4``
-     - up to four branches, or the branches of the gate
+     - ``buf_1`` to ``buf_16``, or ``sdlclkp_1`` to ``sdlclkp_4``, sized
+       to the group's arrival
+     - up to four branches of its column, or the branches of the gate
    * - branch
      - ``clkinv_16``, or ``clkinv_8`` below a clock gate
      - up to four leaves
    * - leaf
      - ``clkinv_8``, or ``clkinv_16`` for a slow edge
-     - up to 24 register or macro clock pins within 250 um
+     - up to 24 register or macro clock pins within 450 um
 
 At the slow corner a ``clkinv_16`` that drives 0.23 pF switches in 0.22 ns,
 while a ``clkbuf_16`` takes 0.41 ns for 0.18 pF, so the trees are built of
-inverters. A leaf drives 24 clock pins of about 2.4 fF each and up to 250 um
-of wire at about 0.15 fF/um, about 0.1 pF in all. A leaf is a ``clkinv_8``,
-whose input takes 0.022 pF against the 0.041 pF of a ``clkinv_16``, which
-saves about 2 mW of clock power over some 600 leaves. Where the registers of
-a leaf would see more than 0.16 ns of slew at the slow corner, as estimated
-from the placement, the leaf is made a ``clkinv_16``, so that every register
-stays within the 150 ps that sign-off allows at the typical corner. About
-four leaves in ten take the larger cell.
+inverters. A leaf drives 24 clock pins of about 2.4 fF each and up to 450 um
+of wire at about 0.15 fF/um, about 0.15 pF in all. A leaf is a ``clkinv_8``,
+whose input takes 0.022 pF against the 0.041 pF of a ``clkinv_16``. Where
+the registers of a leaf would see more than 0.16 ns of slew at the slow
+corner, as estimated from the placement, the leaf is made a ``clkinv_16``,
+so that every register stays within the 150 ps that sign-off allows at the
+typical corner. About two leaves in three take the larger cell. A span of
+250 um gave about 630 leaves, and a gate whose registers spread over 600 um
+then drove five branches and took 0.72 ns at the slow corner.
 
 A clock gate cannot invert, so the gates stand at the level of the region
 buffers, which do not invert either, and the branches and leaves below both
 invert once each. The trunk takes an extra stage where needed, so that the
 number of inverters from the pin to every gate and region buffer is even.
-Each of the 67 gates is a ``sdlclkp_4``, the largest gate cell of the
-library and the only cell above the leaves that is weaker than a
-``clkinv_8``. Its branches stand beside it at the centre of its leaves, so
-the gate drives only their inputs and the branches drive the long wires to
-the leaves. The branches of a gate are ``clkinv_8``, whose input takes half
-the load of a ``clkinv_16``. With four ``clkinv_16`` branches a gate took
-0.78 ns at the slow corner, and its registers saw the clock last. The
-registers behind a gate are spread over up to 700 um, because they are placed
-with the logic that reads them.
+Each of the 67 gates is built as a ``sdlclkp_4``, the largest gate cell of the
+library and the only cell above the leaves that is weaker than a ``clkinv_8``,
+and the sizing below may make it smaller. Its branches stand beside it at the
+centre of its leaves, so the gate drives only their inputs and the branches
+drive the long wires to the leaves. The branches of a gate are ``clkinv_8``,
+whose input takes half the load of a ``clkinv_16``. With four ``clkinv_16``
+branches a gate took 0.78 ns at the slow corner, and its registers saw the
+clock last. The registers behind a gate are spread over up to 700 um, because
+they are placed with the logic that reads them.
 
 The macro clock pins are grouped with the registers near them like any other
 clock pin. The read data registers of each macro port sit behind their own
@@ -526,37 +534,57 @@ its read data after the falling edge, so the half-cycle read keeps more than
 leaves, and it is not among the paths that set the worst slack (run record
 Power and area recovery).
 
-The regions and gates of the west and the east half of the core are joined
-into a tree of their own. core_clk enters on the west edge, and the trunk
-carries it about 1.9 mm east to the root of the east half in three or four
-stages. The root of the west half hangs from the trunk cell of the right
-phase whose tap brings the mean clock arrival of the west registers nearest
-that of the east registers, so that the clock of the west half does not
-travel to the east root and back. The nets of the trunk, the roots and the
-upper levels are routed on met3 and met4 with twice the normal spacing (rule
-``clock_trunk``). Every other clock net above the leaves is routed on met3
-and met4 with the normal rule. apb_clk has its own tree of leaves, an upper
-level of up to six loads and a root, fed from its pin on the south edge,
-because its registers are few and spread over about 1 mm. The trees and the
-gates are marked so that no later repair changes them.
+Above the gates and region buffers, core_clk runs in an H-tree over the
+band between the two rows of ring bank macros (y 484 to 1459 um), where no
+macro stands in the way of its cells. The root stands at the centre of the
+band and drives two cells 244 um above and below it. Each cell of the tree
+stands at the centre of its rectangle and drives the cells at the centres of
+the two halves, split three times along the band, so the two loads of a cell
+are equally far from it, and every cell of a level drives the same length of
+wire. The 16 cells of the last level stand at y 727 and 1215 um in columns
+361 um wide, and each drives the gates and region buffers of its column,
+above or below the middle of the core. The free registers' branches are
+grouped into region buffers within each column. The trunk is one
+``clkinv_16`` beside the core_clk pin on the west edge, which drives the root
+1.65 mm away, so the tree has nine stages to every register and an even
+number of inverters. The nets of the trunk and the H-tree are routed on met3
+and met4 with twice the normal spacing (rule ``clock_trunk``). Every other
+clock net above the leaves is routed on met3 and met4 with the normal rule.
+apb_clk has its own tree of leaves, an upper level of up to six loads and a
+root, fed from its pin on the south edge, because its registers are few and
+spread over about 1 mm. The trees and the gates are marked so that no later
+repair changes them.
+
+The H-tree evens out the clock only down to its last level. Below it, a gate
+or region buffer with its branches and leaves forms a group whose registers
+see nearly the same clock, but the groups differ by up to 0.9 ns, because a
+gate with 168 registers drives several branches while a region buffer with
+one branch runs light. Each gate and region buffer is therefore given the
+size (``sdlclkp_1`` to ``sdlclkp_4``, or ``buf_1`` to ``buf_16``) that brings
+the mean clock at its leaves nearest the middle group's arrival at the
+largest size, and a group that is still more than 50 ps early at the smallest
+size has its branches made ``clkinv_4`` or ``clkinv_2``. The clock tree
+stage sizes them on the placement estimate, and the repair on the extracted
+routes sizes them again on the extraction (run record Release 1.5, Clock
+tree).
 
 The aim for the mean insertion delay at the slow corner is 2.5 ns, and the
-layout does not reach it. The three trunk stages and a root take about
-1.3 ns, and the five stages below the root take 0.2 to 0.55 ns each at the
-slow corner, because their nets carry up to 0.5 pF across the 2.9 x 1.9 mm
-core. The run record Clock and reset distribution gives the figures of the
-built trees at each corner.
+layout does not reach it. The trunk and the H-tree take about 2.1 ns at the
+slow corner before the last level, and the four stages below it take 0.1 to
+0.75 ns each. The run record Release 1.5 gives the figures of each stage.
 
 The resets of both domains, after their synchronizers and bypass muxes, and
 the scan_en and scan_mode pins reach their loads through balanced buffer
 trees that the flow builds on the first placement (``flow/reset_trees.tcl``),
 before the timing-driven placement and every repair, and are marked so that
-the repairs leave them as built. A leaf ``buf_8`` drives up to 32 reset, set
-or scan enable pins within 400 um, and each upper ``buf_16`` drives up to six
+the repairs leave them as built. A leaf ``buf_8`` drives up to 64 reset, set
+or scan enable pins within 600 um, and each upper ``buf_16`` drives up to six
 buffers. The timing-driven placement moves the leaves with their loads, and
 the levels above the leaves are then moved to the centre of the buffers that
 they drive. The wire from each synchronizer's bypass mux to the root of its
-tree is not part of the tree and is buffered by the repairs.
+tree is then built as a chain of ``buf_16`` on the straight line, one beside
+the mux and then one each 600 um at most, and the chain is marked like the
+tree, so no repair adds a buffer on a reset or scan enable tree net.
 
 Modes and constraints
 =====================
@@ -756,7 +784,7 @@ overflowed by 6,921 tracks against about 330 with them at the west edge.
 Macros keep at least 40 um between one another for pin access and routing.
 The layout uses 60 um inside a bank and 120 um between banks, and places each
 macro's top edge 0.8 um above a multiple of 6.9 um, where the router reaches
-the macro pins. A ring of soft placement blockage 20 um wide surrounds every
+the macro pins. A ring of soft placement blockage 40 um wide surrounds every
 macro. The macros block met1 to met3, so the gcells along their edges keep few
 tracks, and these carry the wires to the macro pins.
 
@@ -875,7 +903,7 @@ the middle band and two at the west side.
 
 The spares are placed right after the tie cells are separated and before
 the first repair. Each cell takes the nearest free sites to its group's
-centre. The spares keep out of the 20 um halo ring round every macro, the
+centre. The spares keep out of the 40 um halo ring round every macro, the
 channels inside the macro pairs, the notch and its 40 um clearance, and the
 60 um east strip that holds the egress output registers and the ends of the
 egress pin stretches. They are fixed in place, and the gates, buffers, tie

@@ -533,3 +533,52 @@ ran on, and the record that explains it.
      - 38,380 synthesized, 47,403 final
      - 533,188 cells
      - Metal-only change of release 1.4
+   * - htree-1
+     - 36d10f5
+     - clock tree stage of the folded RTL with the H-tree above the lower
+       levels of release 1.4: registers 3.546 ns mean, 1.107 ns spread in the
+       placement estimate (1.189 for the tree of release 1.4)
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - Release 1.5
+   * - ring-40
+     - 36d10f5
+     - global route with the macro ring at 40 um: no overflow, where 20, 30 and
+       50 um overflowed by 1 to 9 tracks at one macro corner
+     - +1.260 (global routes)
+     - 0
+     - --
+     - 0 (derated)
+     - --
+     - --
+     - --
+     - Release 1.5
+   * - heads-1
+     - 7211843
+     - layout to GDS in the work tree, gates and region buffers sized to one
+       arrival: registers 2.994 to 3.737 ns at ss on the extraction
+     - +1.480
+     - 0
+     - +0.055
+     - 0 (derated)
+     - 0
+     - 38,380 synthesized, 46,734 final
+     - 524,721 cells
+     - Release 1.5
+   * - signoff-13
+     - 7211843
+     - make signoff with record from a clean clone, HOME set to an empty
+       folder: SIGNOFF PASS, 29 passed with lock, 36 minutes
+     - +1.481
+     - 0
+     - +0.055
+     - 0 (derated)
+     - 0
+     - 38,380 synthesized, 46,734 final
+     - 524,721 cells
+     - Release 1.5
