@@ -521,15 +521,16 @@ Review of the release 1.5 layout plan
 
 The plan of release 1.5 (an H-tree for the upper levels of core_clk, a
 scripted trunk from each reset synchronizer to the root of its tree, and the
-cell area attempts) was reviewed from the requirements, the specification
-and the plan before its first layout run. The review worked the farthest
-and nearest register of each half of the core, a gate with 168 registers
-against one with 3, scan shift at 25 MHz across the columns of the tree,
-hold at ff on the shortest leaves and a core reset released in mid-traffic,
-with delays from the slow and fast cell views and lumped loads. It found two
-serious faults, both of them targets that the plan would miss, and three
-minor ones. The H-tree geometry, the stage count and parity and the reset
-trunk held.
+cell area attempts) was reviewed from the requirements, the specification and
+the plan. The review was under way while the first clock tree stage trials of
+the H-tree ran, so those trials came before its findings; every layout that
+was routed and kept came after them. The review worked the farthest and
+nearest register of each half of the core, a gate with 168 registers against
+one with 3, scan shift at 25 MHz across the columns of the tree, hold at ff on
+the shortest leaves and a core reset released in mid-traffic, with delays from
+the slow and fast cell views and lumped loads. It found two serious faults,
+both of them targets that the plan would miss, and three minor ones. The
+H-tree geometry, the stage count and parity and the reset trunk held.
 
 .. list-table::
    :header-rows: 1

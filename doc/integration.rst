@@ -140,16 +140,17 @@ chip grid can join the straps only at their ends, on met5: at the west edge
 for all of them and at the east edge for those below the notch. The abstract
 leaves met5 open between each strap end and the outline for these joins.
 
-Fed at the strap ends only, as the chip must feed it, the block drops 0.535%
-of the supply on VPWR and 0.464% on VGND at 121.58 mW, at the typical corner
+Fed at the strap ends only, as the chip must feed it, the block drops 0.526%
+of the supply on VPWR and 0.456% on VGND at 120.04 mW, at the typical corner
 with every macro at its Liberty power plus the listed 5 mW. Every grid
 segment and via then stays within the technology LEF's average-current limit
 at 90 C; the worst, a VGND via4 at the west strap ends (27.07, 1664.64 um),
-carries 5.20 mA, 70% of its limit (``make ir_strap_ends`` on the layout of
-commit 041eb0b; run record Grid fed at the strap ends for the method).
-Sign-off, which feeds every strap over its whole length, measured 0.051% and
-0.050%. The block and the chip grid share the limit of 3% of the supply,
-because their drops add, so with strap-end feeding the block uses 18% of that
+carries 5.13 mA, 69% of its limit (``make ir_strap_ends`` on the layout of
+release 1.5, whose final DEF is that of its sign-off run; run record Grid
+fed at the strap ends for the method). Sign-off, which feeds every strap
+over its whole length, measured 0.051%. The block and the chip grid share
+the limit of 3% of the supply, because their drops add, so with strap-end
+feeding the block uses 18% of that
 limit and the chip grid may use the rest, up to 2.46% of the supply at the
 strap ends. Join every strap end, west and east, with a ring or straps on
 met5 at least as wide as the straps; a strap left unjoined at its west end

@@ -2,9 +2,9 @@
 Release history
 ===============
 
-The grooming switch has been released five times on the same outline, pins
-and macros. Releases 1.0 to 1.3 were each laid out anew from the RTL, and
-release 1.4 is a metal-only change of release 1.3. A release is named by its
+The grooming switch has been released six times on the same outline and
+macros. Releases 1.0 to 1.3 and 1.5 were each laid out anew from the RTL,
+and release 1.4 is a metal-only change of release 1.3. A release is named by its
 commit. The tags ``v1.0`` to ``v1.3`` stand beside the release commits
 in the repository where the releases were made, and a clone carries none.
 
@@ -72,6 +72,15 @@ empty. ``make views`` in the same clone built the hand-off views.
      - 47,403
      - 3.217
      - 0.708
+   * - 1.5
+     - c4e71e7
+     - +1.481
+     - +0.055
+     - 120.04
+     - 524,721
+     - 46,734
+     - 3.214
+     - 0.707
 
 Each row comes from the sign-off run of its release, named in the section of
 that release below. The insertion delay and skew of releases 1.1 and 1.2 come
@@ -360,4 +369,4 @@ the cell area (524,721 um2) stay short of their targets of 0.5 ns, 3.144 ns
 and 518,000 um2, while setup rose to +1.481 ns and the power outside the
 macros fell to 40.06 mW. The pins keep their edges but not their places
 along them. The run record Release 1.5 gives its design and its sign-off,
-and the README names its commit.
+and it is commit c4e71e7.

@@ -473,6 +473,26 @@ aside by the check's rule, and mutant 5 (a gate's test enable stuck at 1)
 was caught by the gated clock bench, so the design's own bench caught 27 of
 30 (90.0%), the figure that binds at a release.
 
+Release run, commit c4e71e7
+===========================
+
+The same clone, brought to c4e71e7, whose commits after 7211843 change
+documents, ``runs/signoff.csv``, the tools README and the rule and script
+that draw the clock picture, ran ``signoff run signoff/grooming_switch.toml
+--release`` with ``signoff/pending`` empty: SIGNOFF PASS, 30 checks passed
+with lock and record (24 of 24 figures as recorded), in 30 minutes. Every
+figure equals that of the sign-off run but the mutants figure, which at a
+release counts the design's own bench alone: 27 of 30 (90.0%), with
+survivors 3, 5 and 12. ``make views`` in the same clone built every hand-off
+view and printed ``VIEWS CHECK PASS``, with core_clk at 3.213 ns mean and
+0.258 ns of port skew at ss (``build/views/clock_arrival_func.rpt``).
+
+.. code-block:: text
+
+   PASS  mutants      90 % (at least 85), 27 of 30 caught (3 others proved equivalent, 1 set aside)
+   PASS  record       24 of 24 items passed, 0 s
+   SIGNOFF PASS grooming_switch: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
 Before and after
 ================
 
@@ -549,6 +569,15 @@ of release 1.4), release 1.5 the sign-off run above.
      - 0
      - 0
 
+Grid fed at the strap ends
+==========================
+
+``make ir_strap_ends`` on the work tree's layout, whose final DEF is that of
+the sign-off run, gave a drop of 0.526% on VPWR and 0.456% on VGND with the
+grid fed at its strap ends only (0.535% and 0.464% on release 1.3), and
+``GRID CURRENT PASS``: the worst segment is a VGND via4 at the west strap
+ends (27.07, 1664.64 um), 5.13 mA against its limit of 7.47 mA.
+
 What was not done
 =================
 
@@ -558,8 +587,6 @@ What was not done
 * The pins keep their edges, but 219 of the 281 stand at other places along
   them than in release 1.4, because the pin placer ran on the changed
   netlist and floorplan. ``core_clk`` keeps its place.
-* The drop and the grid current with the grid fed at its strap ends were not
-  analyzed again on this layout (``make ir_strap_ends``).
 * The trunk and the H-tree are placed and sized by script and routed by the
   router under the ``clock_trunk`` rule; their wires are not drawn by
   script.

@@ -582,3 +582,16 @@ ran on, and the record that explains it.
      - 38,380 synthesized, 46,734 final
      - 524,721 cells
      - Release 1.5
+   * - release-1.5
+     - c4e71e7
+     - signoff --release in the clone of the signoff-13 run, brought to
+       c4e71e7, SIGNOFF PASS with nothing pending, 30 passed; make views,
+       VIEWS CHECK PASS
+     - +1.481
+     - 0
+     - +0.055
+     - 0 (derated)
+     - 0
+     - 38,380 synthesized, 46,734 final
+     - 524,721 cells
+     - Release 1.5
