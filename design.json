@@ -42,9 +42,9 @@
       "+test=same_bank",
       "+test=swap,swap_done,swap_done_lock",
       "+test=refused,concatenation",
-      "+test=core_reset,core_reset_race",
+      "+test=core_reset,core_reset_race,core_reset_answers",
       "+test=apb_reset",
-      "+test=markers,silent_port",
+      "+test=markers,silent_port,origin_row",
       "+test=registers,back_to_back",
       "+test=rotation",
       "+test=vt_reset",

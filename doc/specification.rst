@@ -418,7 +418,10 @@ access crosses as a four-phase request and acknowledge through two-flop
 synchronizers. The address, write data and direction that go with it are held
 in registers that have no reset and load only when a request is launched, so
 a reset of the APB side cannot change them under a request that the core is
-serving. The APB side launches a request only when its synchronized
+serving. In the same way the answer on the core side, read data and error,
+has no reset and loads only in the cycle in which the acknowledge rises, so
+a core reset cannot change it while the APB side may still see that
+acknowledge through its synchronizer and load the answer. The APB side launches a request only when its synchronized
 acknowledge is low and its synchronized core-ready flag is high. Otherwise it
 answers PSLVERR without sending anything.
 

@@ -134,8 +134,6 @@ module config_bridge
     if (!reset_n) begin
       state <= BRIDGE_IDLE;
       acknowledge <= 1'b0;
-      answer_rdata <= '0;
-      answer_error <= 1'b0;
       wait_count <= '0;
     end else begin
       case (state)
@@ -149,45 +147,11 @@ module config_bridge
         end
         BRIDGE_DECODE: begin
           if (decode) begin
-            answer_rdata <= '0;
-            answer_error <= 1'b0;
-            if (region_vt) begin
-              if (access_write && map_write_refused) begin
-                answer_error <= 1'b1;
-                acknowledge <= 1'b1;
-                state <= BRIDGE_ANSWERED;
-              end else begin
-                state <= BRIDGE_VT_ACCESS;
-              end
-            end else if (region_sts) begin
-              acknowledge <= 1'b1;
-              state <= BRIDGE_ANSWERED;
-              if (!sts_slot_valid || (access_write && map_write_refused)) begin
-                answer_error <= 1'b1;
-              end else if (!access_write) begin
-                answer_rdata <= {12'd0, sts_read_data[13:10], 4'd0, sts_read_data[9:6], 1'b0, sts_read_data[5:3], 1'b0, sts_read_data[2:0]};
-              end
+            if (region_vt && !(access_write && map_write_refused)) begin
+              state <= BRIDGE_VT_ACCESS;
             end else begin
               acknowledge <= 1'b1;
               state <= BRIDGE_ANSWERED;
-              case (register_index)
-                8'd0: begin
-                  answer_error <= access_write;
-                  answer_rdata <= access_write ? 32'd0 : IDENTITY;
-                end
-                8'd1: begin
-                  answer_error <= access_write && access_wdata[0] && swap_pending;
-                end
-                8'd2: begin
-                  answer_rdata <= access_write ? 32'd0 : status;
-                end
-                8'd3: begin
-                  answer_rdata <= access_write ? 32'd0 : missed_total;
-                end
-                default: begin
-                  answer_error <= 1'b1;
-                end
-              endcase
             end
           end
         end
@@ -198,7 +162,6 @@ module config_bridge
         BRIDGE_VT_WAIT: begin
           wait_count <= wait_count + 2'd1;
           if (wait_count == 2'd2) begin
-            answer_rdata <= access_write ? 32'd0 : vt_access_rdata;
             acknowledge <= 1'b1;
             state <= BRIDGE_ANSWERED;
           end
@@ -210,6 +173,50 @@ module config_bridge
           end
         end
       endcase
+    end
+  end
+
+  // The answer is loaded in the cycle in which the acknowledge rises, and the
+  // APB side reads it only while it sees the acknowledge high. It has no
+  // reset, like the held access on the APB side: a core reset clears the
+  // acknowledge, but the APB side may still see it high through its
+  // synchronizer for up to two apb_clk edges and load the answer then.
+  always_ff @(posedge clock) begin
+    if (decode) begin
+      answer_rdata <= '0;
+      answer_error <= 1'b0;
+      if (region_vt) begin
+        if (access_write && map_write_refused) begin
+          answer_error <= 1'b1;
+        end
+      end else if (region_sts) begin
+        if (!sts_slot_valid || (access_write && map_write_refused)) begin
+          answer_error <= 1'b1;
+        end else if (!access_write) begin
+          answer_rdata <= {12'd0, sts_read_data[13:10], 4'd0, sts_read_data[9:6], 1'b0, sts_read_data[5:3], 1'b0, sts_read_data[2:0]};
+        end
+      end else begin
+        case (register_index)
+          8'd0: begin
+            answer_error <= access_write;
+            answer_rdata <= access_write ? 32'd0 : IDENTITY;
+          end
+          8'd1: begin
+            answer_error <= access_write && access_wdata[0] && swap_pending;
+          end
+          8'd2: begin
+            answer_rdata <= access_write ? 32'd0 : status;
+          end
+          8'd3: begin
+            answer_rdata <= access_write ? 32'd0 : missed_total;
+          end
+          default: begin
+            answer_error <= 1'b1;
+          end
+        endcase
+      end
+    end else if ((state == BRIDGE_VT_WAIT) && (wait_count == 2'd2)) begin
+      answer_rdata <= access_write ? 32'd0 : vt_access_rdata;
     end
   end
 

@@ -47,7 +47,7 @@ module time_base
   assign current = lock_now ? '0 : position;
   assign at_row_start = (current[10:4] == 7'd0) && (current[3:0] == 4'd0);
   assign at_origin = at_row_start && (current[14:11] == 4'd0) && (current[16:15] == 2'd0);
-  assign misplaced = locked && (lock_now ? (position != '0) : ((row_marker && !at_row_start) || mfr_marker));
+  assign misplaced = locked && (lock_now ? (position != '0) : ((row_marker && !at_row_start) || (mfr_marker && !at_origin)));
 
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin

@@ -179,3 +179,16 @@ Not checked
   simulation, where no synchronizer goes metastable.
 * Mutants, coverage, the gate-level runs and the rest of the sign-off were not
   run.
+
+Later finding
+=============
+
+The sweep reset the core only under writes that were legal before the
+reset, and those end OKAY whichever row applies, so it could not show a
+fault that a later test found: the core reset also cleared the answer
+registers, which the APB side could still load for up to two apb_clk edges
+after the acknowledge fell. A refused access whose acknowledge arrived as
+the core-ready flag fell then ended OKAY, and an ID read returned 0. The
+sentence above on an acknowledge that arrives in the cycle in which the flag
+falls held for the handshake only, not for the answer. The run record
+Release 1.6 gives the fault, the test ``core_reset_answers`` and the mend.

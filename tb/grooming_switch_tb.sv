@@ -160,6 +160,8 @@ module grooming_switch_tb;
   logic [7:0] silent_ports = '0;
   bit     drop_row0_request = 1'b0;
   longint dropped_row0_cycle = -1;
+  bit     drop_origin_row_request = 1'b0;
+  longint dropped_origin_row_cycle = -1;
   longint jump_cycle = -1;
 
   // expected time base
@@ -304,6 +306,11 @@ module grooming_switch_tb;
         row[0] = 1'b0;
         drop_row0_request = 1'b0;
         dropped_row0_cycle = cycle;
+      end
+      if (drop_origin_row_request && row_level && mfr_level) begin
+        row[0] = 1'b0;
+        drop_origin_row_request = 1'b0;
+        dropped_origin_row_cycle = cycle;
       end
       row &= ~silent_ports;
       spe &= ~silent_ports;
@@ -790,6 +797,7 @@ module grooming_switch_tb;
     silent_ports = '0;
     jump_cycle = -1;
     dropped_row0_cycle = -1;
+    dropped_origin_row_cycle = -1;
     active_table = 0;
     swap_armed = 1'b0;
     power_on_reset();
@@ -1713,6 +1721,41 @@ module grooming_switch_tb;
     expect_register(MISSED_COUNT_ADDRESS, 32'h0);
   endtask
 
+  // A multiframe marker of port 0 at q = 0 without its row marker is a missing row marker, so the time base runs on:
+  // LOCKED and EGRESS_VALID stay 1, only MISALIGNED[0] is set and REALIGNED stays 0. Every egress byte is judged
+  // through the next multiframe marker and the egress frame that it starts, and STATUS is read every 4,000 cycles.
+  task automatic run_origin_row();
+    longint dropped;
+    longint checked_before;
+    longint judged_cycles;
+    load_table("traffic", 0);
+    run_registers("traffic");
+    start_stream(1'b0);
+    wait_cycle(lock_cycle + LATENCY + 200);
+    expect_status(1'b1, 1'b1, 1'b1);
+
+    drop_origin_row_request = 1'b1;
+    while (dropped_origin_row_cycle < 0) @(posedge core_clk);
+    dropped = dropped_origin_row_cycle;
+    checked_before = bytes_checked;
+    $display("%s: port 0 row marker dropped at q 0 in cycle %0d", test, dropped);
+    wait_cycle(dropped + 20);
+    if (expected_misaligned != 8'h01 || expected_realigned || !tb_locked || lock_cycle >= dropped) begin
+      fail("bench did not drop the port 0 row marker alone at q 0");
+    end
+    expect_status(1'b1, 1'b1, 1'b1);
+    clear_sticky(32'h00000100);
+    expect_status(1'b1, 1'b1, 1'b1);
+    while (cycle < dropped + MULTIFRAME_CYCLES + LATENCY + 200) begin
+      wait_cycle(cycle + 4000);
+      expect_status(1'b1, 1'b1, 1'b1);
+    end
+    judged_cycles = (bytes_checked - checked_before) / PORTS;
+    $display("%s: %0d egress cycles judged after the dropped marker", test, judged_cycles);
+    if (judged_cycles < longint'(MULTIFRAME_CYCLES + LATENCY)) fail("egress was not judged through the next multiframe");
+    expect_register(MISSED_COUNT_ADDRESS, 32'h0);
+  endtask
+
   // phase of an apb_clk rising edge after the last core_clk rising edge, in 1 ns bins
   function automatic int phase_bin();
     return int'($floor($realtime - core_rise)) % PHASE_BINS;
@@ -2145,6 +2188,127 @@ module grooming_switch_tb;
     expect_register(MISSED_COUNT_ADDRESS, 32'h0);
   endtask
 
+  // Core resets under accesses whose answer does not depend on the reset: an unmapped read (0x33C), a write to ID
+  // and a write to the active STS page are refused whatever the reset does, and an ID read that ends OKAY carries
+  // the identity. The reset is asserted 0.5 to 315.5 ns after the setup phase ended, in quarter apb_clk cycles,
+  // from before the core takes the access to after the access has ended, and held for 1 to 4 core_clk cycles.
+  // The four kinds take turns, and the setup phase ends at one of three phases of core_clk, which moves on after
+  // every turn.
+  task automatic run_core_reset_answers();
+    localparam int STEPS = 64;
+    localparam int KINDS = 4;
+    localparam int PHASES = 3;
+    real phases [PHASES] = '{1.5, 5.5, 9.5};
+    string names [KINDS] = '{"unmapped read", "ID read", "ID write", "active page write"};
+    logic [11:0] addresses [KINDS] = '{12'h33C, ID_ADDRESS, ID_ADDRESS, STS_PAGE0 + 12'(4 * (16 * 3 + 5))};
+    bit writes [KINDS] = '{1'b0, 1'b0, 1'b1, 1'b1};
+    bit usual_errors [KINDS] = '{1'b1, 1'b0, 1'b1, 1'b1};
+    logic [31:0] identity;
+    int answered_after [KINDS];
+    int answered_in_flight [KINDS];
+    int refused_in_flight [KINDS];
+    int wrong_answers = 0;
+    int effects = 0;
+
+    // the capacity that the cases were made for gives the identity
+    load_registers("traffic");
+    for (int index = 0; index < 1024 && register_ops[index][47:44] != OP_END; index++) begin
+      if (register_ops[index][47:44] == OP_CAPACITY) case_capacity = int'(register_ops[index][31:0]);
+    end
+    identity = {24'h475302, 8'(case_capacity)};
+    check_identity();
+
+    foreach (answered_after[kind]) begin
+      answered_after[kind] = 0;
+      answered_in_flight[kind] = 0;
+      refused_in_flight[kind] = 0;
+    end
+    watch_answers = 1'b1;
+
+    for (int iteration = 0; iteration < KINDS * STEPS; iteration++) begin
+      int kind = iteration % KINDS;
+      int step = iteration / KINDS;
+      real phase = phases[iteration % PHASES];
+      real delay = 0.5 + real'(step) * APB_PERIOD / 4.0;
+      int hold = 1 + (iteration / 2) % 4;
+      logic [31:0] data = writes[kind] ? {12'h000, 4'(step), 4'h0, 4'(step % SLOTS), 1'b0, 3'(step / 8), 1'b0, 3'd1} : 32'h0;
+      string where = $sformatf("%s, core reset %0.1f ns after the setup phase for %0d cycles, phase %0.1f ns", names[kind],
+                               delay, hold, phase);
+      logic [31:0] read_data;
+      bit error;
+      int waits;
+      longint ready_edge;
+      bit wrong;
+
+      // launch the access and reset the core under it
+      wait_apb_phase(phase);
+      apb_setup(writes[kind], addresses[kind], data);
+      fork
+        apb_complete(read_data, error, waits);
+        begin
+          @(posedge apb_clk);
+          #(delay) core_rst_n = 1'b0;
+          asserted_edge = apb_edges;
+          hold_core_reset(hold, ready_edge);
+        end
+      join
+
+      // an access answered before the reset gets its usual answer, one in flight a row of the reset rules, and
+      // either answer is the usual one for a refused access
+      wrong = 1'b0;
+      if (waits < 0) begin
+        wrong = 1'b1;
+      end else if (answered_edge <= asserted_edge) begin
+        answered_after[kind]++;
+        if (error != usual_errors[kind]) begin
+          fail($sformatf("%s: PSLVERR %0d before the core reset", where, error));
+          wrong = 1'b1;
+        end
+      end else if (!judge_in_flight(where, error, waits, usual_errors[kind], ready_edge)) begin
+        wrong = 1'b1;
+      end else if (error) begin
+        refused_in_flight[kind]++;
+      end else begin
+        answered_in_flight[kind]++;
+        if (usual_errors[kind]) begin
+          fail($sformatf("%s: OKAY on apb_clk edge %0d after the core reset, expected PSLVERR", where,
+                         answered_edge - asserted_edge));
+          wrong = 1'b1;
+        end
+      end
+      if (waits >= 0 && !writes[kind]) begin
+        if (error && read_data != 32'h0) begin
+          fail($sformatf("%s: refused read returned %h", where, read_data));
+          wrong = 1'b1;
+        end else if (!error && !usual_errors[kind] && read_data != identity) begin
+          fail($sformatf("%s: read %h, expected %h", where, read_data, identity));
+          wrong = 1'b1;
+        end
+      end
+      if (wrong) wrong_answers++;
+
+      // the core answers as usual after the reset
+      expect_after_reset(where, ID_ADDRESS, identity, effects);
+      expect_after_reset(where, addresses[3], 32'h0, effects);
+      if (iteration % 32 == 31) begin
+        $display("%s: up to %0.1f ns after the setup phase done in cycle %0d, %0d wrong answers, %0d faults after the reset",
+                 test, delay, cycle, wrong_answers, effects);
+      end
+    end
+    watch_answers = 1'b0;
+
+    for (int kind = 0; kind < KINDS; kind++) begin
+      $display("%s: %s: %0d answered before the reset, %0d in flight answered as usual, %0d in flight refused", test, names[kind],
+               answered_after[kind], answered_in_flight[kind], refused_in_flight[kind]);
+      if (answered_after[kind] == 0 || refused_in_flight[kind] == 0 || (!usual_errors[kind] && answered_in_flight[kind] == 0)) begin
+        fail($sformatf("the %s sweep did not reach every row", names[kind]));
+      end
+    end
+    $display("%s: %0d resets, %0d wrong answers, %0d faults after the reset, %0d answers with no access", test,
+             KINDS * STEPS, wrong_answers, effects, stray_answers);
+    expect_status(1'b0, 1'b0, 1'b0);
+  endtask
+
   // Refused STS-3c and STS-12c pages, then a page whose STS-12c has a source slot field and whose ignored member
   // entries reuse live VT indices, with traffic.
   task automatic run_concatenation();
@@ -2219,6 +2383,8 @@ module grooming_switch_tb;
       "vt_reset": return 60000;
       "apb_reset_race": return 30000;
       "core_reset_race": return 110000;
+      "core_reset_answers": return 100000;
+      "origin_row": return 100000;
       "silent_port": return 24000;
       default: return 16000;
     endcase
@@ -2276,6 +2442,8 @@ module grooming_switch_tb;
         "vt_reset": run_vt_reset();
         "apb_reset_race": run_apb_reset_race();
         "core_reset_race": run_core_reset_race();
+        "core_reset_answers": run_core_reset_answers();
+        "origin_row": run_origin_row();
         "concatenation": run_concatenation();
         "silent_port": run_silent_port();
         default: fail($sformatf("unknown test %s", test));
