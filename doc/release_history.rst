@@ -269,9 +269,8 @@ Lasting decisions
 The decisions below stand for the releases that follow.
 
 Size ceiling
-   The specification sets a ceiling of 74,000 synthesized cells, twice the
-   estimate of about 37,000, because synthesis settings alone move the count
-   by about half. The RTL of release 1.4 synthesized to 38,380 cells and that
+   The bar on the synthesized cell count is the specification's (section
+   Size estimate). The RTL of release 1.4 synthesized to 38,380 cells and that
    of release 1.3 to 38,205 (sign-off run of release 1.4 from a clean clone
    of commit df02660).
 

@@ -1050,13 +1050,11 @@ This is the estimate at ``VT_CAPACITY`` 12, made before the first synthesis.
      - 8,100
      - 37,000
 
-The estimate is a planning figure. The synthesized netlist may hold at most
-74,000 cells, twice the estimate, because synthesis settings alone (register
-policy, adder forms, the wire estimate) were seen to move the count of one
-RTL by about half. The cell count after synthesis is compared with the
-estimate of 37,000 in the size row of the README, and a count under the
-ceiling but far above the estimate calls for a look at the RTL, not for a
-new ceiling.
+The estimate is a planning figure. The sign-off bar is 1.5 times the
+estimate: the synthesized netlist may hold at most 55,500 cells. The cell
+count after synthesis is compared with the estimate of 37,000 in the size
+row of the README, and a count under the bar but far above the estimate
+calls for a look at the RTL, not for a new bar.
 
 Rebank onto 256x32 macros
 =========================
