@@ -204,8 +204,8 @@ which nothing is output. The ring is written in every state.
      - a marker of port 0 missing where it is expected
      - Flywheel. The position runs on and only MISALIGNED[0] is set.
 
-EGRESS_VALID is set 432 cycles after the lock. If the locking marker is on the
-pins in cycle n, cycle n + 432 is the first egress cycle with data, and it
+If the locking marker is on the pins in cycle n, EGRESS_VALID reads 1 from
+cycle n + 431, and cycle n + 432 is the first egress cycle with data, which
 carries egress position q = 0 (``egr_row`` and ``egr_mfr`` high). Before
 that, and whenever the time base is not locked, all ``egr_*`` outputs are 0.
 After a misplacement on the pins in cycle n they are 0 from cycle n + 3, and
@@ -336,7 +336,8 @@ STATUS
    * - 6:4
      - CHECK_RESULT
      - RO
-     - result of the last page check, see Page check results
+     - result of the last page check, see Page check results; 0 while a
+       check runs
    * - 15:8
      - MISALIGNED[7:0]
      - W1C
@@ -356,10 +357,16 @@ STATUS
    * - 30:24
      - CHECK_ENTRY
      - RO
-     - 16p + s of the first failing entry, valid when CHECK_RESULT is not 0
+     - 16p + s of the first failing entry, valid when CHECK_RESULT is not
+       0; 0 while a check runs
 
 Bits 7, 23:19 and 31 read 0. A write to STATUS clears each sticky bit written
 with 1 and leaves every other bit as it is.
+
+After an event on the pins in cycle n, LOCKED reads its new value from cycle
+n + 2, and MISALIGNED and REALIGNED from cycle n + 3; EGRESS_VALID reads 1
+from cycle n + 431 after the locking marker, one cycle before the first
+egress byte, and SWAP_DONE changes with ACTIVE_PAGE.
 
 SWAP_DONE is set in the cycle in which ACTIVE_PAGE changes, so it is set by
 every swap that is taken, at a frame boundary or straight after the check when
@@ -489,8 +496,9 @@ PSLVERR and have no effect, and a refused read returns 0.
 
 The APB inputs and outputs are registered. An access that the APB side does
 not launch (inside a reset window, or while the acknowledge of an earlier
-access is still high) ends with PSLVERR after one wait state, or after three
-when it is first seen in its access phase after an APB reset. Every other
+access is still high) ends with PSLVERR after one wait state, or, when it is
+first seen in its access phase after an APB reset, it ends on edge B3 (see
+APB reset). Every other
 access crosses to core_clk and back, and takes 12 to 15 apb_clk cycles with
 its setup phase, also when the core refuses it by the access rules above. ``apb_pready`` rises only after the handshake has fully ended,
 so the next access never finds the previous one still in flight.
@@ -513,16 +521,21 @@ SWAP_DONE can stand in for the comparison in step 4. Clear it before step 3,
 and once SWAP_PENDING is 0 it reads 1 only if the new pages were taken.
 
 The check takes about 100 cycles. If it fails, SWAP_PENDING clears when it
-ends. If it passes while egress is valid, both maps switch at the next egress
-frame boundary, and the first byte of that egress frame (q = 0 on the egress
-side) is the first byte switched with the new pages. ACTIVE_PAGE flips and
-SWAP_PENDING clears in one cycle, after the old pages have left the pipeline
-and before that byte is on ``egr_data``. If it passes while the time base is
-not locked, the swap is taken as soon as the check ends. In the 432 cycles
-after a lock, before egress is valid, a swap whose check ends in the first
-398 cycles is also taken at once, and a later one waits for the first egress
-frame boundary. A swap that is taken at once reaches ACTIVE_PAGE, and sets
-SWAP_DONE, 18 to 29 cycles after its check ends.
+ends. If it passes while egress is valid, both maps switch at an egress frame
+boundary, and the first byte of that egress frame (r = 0, c = 0 and s = 0 on
+the egress side, in any frame) is the first byte switched with the new pages.
+A passing check is taken at the first egress frame boundary whose first byte
+is on ``egr_data`` at least 33 cycles after the check ends. ACTIVE_PAGE flips
+and SWAP_PENDING clears in one cycle, after the old pages have left the
+pipeline and before that byte is on ``egr_data``. If it passes while the time
+base is not locked, the swap is taken as soon as the check ends. After a
+locking marker on the pins in cycle n, a check that ends by edge n + 398 is
+also taken at once, and one that ends later than edge n + 399 waits for the
+boundary at the end of the first egress frame. A swap that waits for a
+boundary is taken at once when a misplaced port 0 marker resets the time
+base, also when port 0 locks again in the same cycle. A swap
+that is taken at once reaches ACTIVE_PAGE, and sets SWAP_DONE, 18 to 29
+cycles after its check ends.
 
 Resets
 ======
@@ -563,7 +576,8 @@ the time base is in SEARCH and page 0 is active. The APB side is not reset.
        the reset.
 
 Edges A1 and A2 are counted from the release. The core leaves reset on the
-second core_clk rising edge after ``core_rst_n`` rises (C2). It then writes 0
+second core_clk rising edge after ``core_rst_n`` rises (C2), and the ingress
+takes its first word and markers on edge C3. It then writes 0
 to all 256 words of both VT pages, one word a cycle, and flags itself ready on
 C259. A1 is the first apb_clk rising edge after C259 and A2 the next one. These counts hold in simulation, where no synchronizer goes metastable. In
 silicon the synchronizers can add one apb_clk cycle to the start and the end of
