@@ -581,8 +581,9 @@ the scan_en and scan_mode pins reach their loads through balanced buffer
 trees that the flow builds on the first placement (``flow/reset_trees.tcl``),
 before the timing-driven placement and every repair, and are marked so that
 the repairs leave them as built. A leaf ``buf_8`` drives up to 64 reset, set
-or scan enable pins within 600 um, and each upper ``buf_16`` drives up to six
-buffers. The timing-driven placement moves the leaves with their loads, and
+or scan enable pins within 600 um, each upper ``buf_16`` drives up to six
+buffers, and the root, whose net spans the whole tree, drives at most two,
+one at the centre of each half. The timing-driven placement moves the leaves with their loads, and
 the levels above the leaves are then moved to the centre of the buffers that
 they drive. The wire from each synchronizer's bypass mux to the root of its
 tree is then built as a chain of ``buf_16`` on the straight line, one beside

@@ -114,6 +114,9 @@ if {$worst_hold < $::env(HOLD_SLACK_MARGIN) || [llength $slow_tree_cells] || [ll
     foreach cell_name $::slow_tree_cells {
       set cell [get_cells $cell_name]
       set master [get_property $cell ref_name]
+      if {![dict exists $::env(TREE_CELL_LARGER) $master]} {
+        error "tree cell $cell_name ($master) misses the slew limit on the extracted routes and has no larger size"
+      }
       set larger [dict get $::env(TREE_CELL_LARGER) $master]
       unset_dont_touch $cell
       replace_cell $cell $larger

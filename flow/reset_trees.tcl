@@ -8,8 +8,12 @@ lassign $::env(RESET_TREE_UPPER) upper_cell upper_size
 # Build a balanced tree on one net
 # Every load gets the same number of buffers, and the net's own driver is
 # left with the root alone.
+# The root's net spans the tree's whole area, so the root drives no more than
+# RESET_TREE_ROOT_LOADS buffers, each at the centre of its part of the area:
+# the level below it is sized to give that many groups.
 proc build_reset_tree {net name} {
   global leaf_level upper_cell upper_size
+  set root_loads $::env(RESET_TREE_ROOT_LOADS)
   set loads [net_loads $net]
   puts "$name: [llength $loads] loads on [$net getName]"
   set levels [list [lreplace $leaf_level 3 3 ${name}_leaf]]
@@ -20,8 +24,13 @@ proc build_reset_tree {net name} {
     set count [expr {($count + $upper_size - 1) / $upper_size}]
     incr level
   }
-  lappend levels [list $upper_cell 1000000 1e9 ${name}_root]
-  return [build_levels $loads $levels]
+  set loads [build_levels $loads $levels]
+  set count [llength $loads]
+  if {$count > $root_loads} {
+    set size [expr {($count + $root_loads - 1) / $root_loads}]
+    set loads [build_levels $loads [list [list $upper_cell $size 1e9 ${name}_level$level]]]
+  }
+  return [build_levels $loads [list [list $upper_cell 1000000 1e9 ${name}_root]]]
 }
 
 # Find the reset nets behind the synchronizers

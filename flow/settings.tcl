@@ -91,6 +91,10 @@ set ::env(TREE_CELL_LARGER) {
   sky130_fd_sc_hd__buf_12 sky130_fd_sc_hd__buf_16
 }
 set ::env(RESET_TREE_UPPER) {sky130_fd_sc_hd__buf_16 6}
+# The root of a reset or scan tree drives at most two buffers. With six, the
+# scan enable root's net ran 4.5 mm over the die and missed the slew limit at
+# ss on the extracted routes, with no larger cell to take.
+set ::env(RESET_TREE_ROOT_LOADS) 2
 set ::env(RESET_TREE_TRUNK_STAGE) 900
 # A reset synchronizer drives its tree's root through a chain of buf_16,
 # one beside the synchronizer and then one each 600 um at most.
