@@ -2,12 +2,12 @@
 Integration notes
 =================
 
-You place ``grooming_switch`` as one hard block. Release 1.5 is laid out
-anew from its RTL, which holds the function of release 1.4, so the block
-keeps the outline, the macros and the edge of every pin, but the pins stand
-at other places along their edges than in releases 1.3 and 1.4 (219 of 281
-moved; ``core_clk`` stays where it was), and you must take the abstract and
-every other view of release 1.5 together. After ``make layout``, ``make
+You place ``grooming_switch`` as one hard block. Release 1.6 is laid out
+anew from its RTL, which mends two faults of the function of release 1.5
+(Release History, section Release 1.6), so the block keeps the outline, the
+macros and the edge and layer of every pin, but 212 of the 281 pins stand
+at other places along their edges than in release 1.5, and you must take
+the abstract and every other view of release 1.6 together. After ``make layout``, ``make
 views`` builds everything that chip integration takes from the routed
 database into ``build/views`` and checks it.
 
@@ -140,18 +140,18 @@ chip grid can join the straps only at their ends, on met5: at the west edge
 for all of them and at the east edge for those below the notch. The abstract
 leaves met5 open between each strap end and the outline for these joins.
 
-Fed at the strap ends only, as the chip must feed it, the block drops 0.526%
-of the supply on VPWR and 0.456% on VGND at 120.04 mW, at the typical corner
+Fed at the strap ends only, as the chip must feed it, the block drops 0.530%
+of the supply on VPWR and 0.460% on VGND at 120.73 mW, at the typical corner
 with every macro at its Liberty power plus the listed 5 mW. Every grid
 segment and via then stays within the technology LEF's average-current limit
 at 90 C; the worst, a VGND via4 at the west strap ends (27.07, 1664.64 um),
-carries 5.13 mA, 69% of its limit (``make ir_strap_ends`` on the layout of
-release 1.5, whose final DEF is that of its sign-off run; run record Grid
+carries 5.16 mA, 69% of its limit (``make ir_strap_ends`` on the layout of
+release 1.6, whose final DEF is that of its sign-off run; run record Grid
 fed at the strap ends for the method). Sign-off, which feeds every strap
 over its whole length, measured 0.051%. The block and the chip grid share
 the limit of 3% of the supply, because their drops add, so with strap-end
 feeding the block uses 18% of that
-limit and the chip grid may use the rest, up to 2.46% of the supply at the
+limit and the chip grid may use the rest, up to 2.47% of the supply at the
 strap ends. Join every strap end, west and east, with a ring or straps on
 met5 at least as wide as the straps; a strap left unjoined at its west end
 takes its current through its neighbours and was not analyzed.
@@ -223,9 +223,9 @@ port is 0 ns, which the hold checks rest on. The constraints drive each input
 with a ``sky130_fd_sc_hd__buf_4`` and load each output with 20 fF.
 
 The insertion delay and port skew below were measured by ``make views`` on the
-routed database of release 1.5, with the SPEF files of the views. The
+routed database of release 1.6, with the SPEF files of the views. The
 sign-off run gave the same figures for core_clk at ss in its clocks check
-(3.214 ns and 0.259 ns for core_clk at
+(3.242 ns and 0.197 ns for core_clk at
 ss_100C_1v60). The port skew is the largest distance of a register on a port
 path from the mean. It must stay within 0.5 ns on core_clk and 0.6 ns on
 apb_clk, the sign-off rule for a block with macros (3% of the period, at
@@ -240,34 +240,34 @@ least 0.5 ns).
      - Port skew
    * - core_clk
      - ss_100C_1v60
-     - 3.213 ns
-     - 0.258 ns
+     - 3.241 ns
+     - 0.196 ns
    * - core_clk
      - tt_025C_1v80
-     - 1.829 ns
-     - 0.123 ns
+     - 1.848 ns
+     - 0.112 ns
    * - core_clk
      - ff_n40C_1v95
-     - 1.240 ns
-     - 0.083 ns
+     - 1.252 ns
+     - 0.079 ns
    * - apb_clk
      - ss_100C_1v60
-     - 1.140 ns
-     - 0.194 ns
+     - 1.215 ns
+     - 0.193 ns
    * - apb_clk
      - tt_025C_1v80
-     - 0.667 ns
-     - 0.118 ns
+     - 0.715 ns
+     - 0.121 ns
    * - apb_clk
      - ff_n40C_1v95
-     - 0.464 ns
-     - 0.083 ns
+     - 0.499 ns
+     - 0.085 ns
 
 The table gives the functional mode. Shift mode, whose port paths include the
 scan ports and every flop with a reset, has the same insertion delays and a
-core_clk port skew of up to 0.307 ns at ss against its limit of 1.2 ns
+core_clk port skew of up to 0.363 ns at ss against its limit of 1.2 ns
 (``clock_arrival_shift.rpt``). The register that each SDC names lies within
-7 ps of the mean of either clock at every corner.
+3 ps of the mean of either clock at every corner.
 
 Resets
 ======
@@ -305,19 +305,19 @@ Metal-only changes
 The block holds 34 groups of spare cells (inverters, NAND, NOR, AND-OR and
 OR-AND gates, 2:1 multiplexers, buffers and flip-flops with reset) spread
 over its logic, as the Grooming Switch Specification describes in section
-Spare cells. A logic change found after the base layers of release 1.5 are
+Spare cells. A logic change found after the base layers of release 1.6 are
 made can be built from them with a change to the metal and via layers alone.
 The guide Metal-only changes in ``eco/`` gives the files that a change
 brings, the make targets in their order and the change's sign-off.
 
-A change is made on the database of release 1.5 with the flow that made
+A change is made on the database of release 1.6 with the flow that made
 release 1.4. ``make layout`` rebuilds that database from ``rtl/`` and the
 layout scripts of the release, so they stay as released while the change is
 made. The change's RTL and testbench are a patch in ``eco/`` that make
 applies to a copy under ``build/eco/source``, and its settings name the
 changed registers, the spare masters and the held layers. The change starts
 only from a final DEF whose SHA-256 is the one that the settings give, which
-is that of release 1.5's final DEF. The steps are:
+is that of release 1.6's final DEF (``a1627fbd8fe7...``). The steps are:
 
 #. Synthesize the patched RTL with the synthesis script of the release.
 #. Compare the new netlist with the released one register by register, on
@@ -375,8 +375,8 @@ Release 1.4 was a metal-only change of release 1.3. It added STATUS bit 18
 router took one long new net of that change up to met4, so met4 and via3
 differed from release 1.3 while via4 and met5 did not. Holding met4 as well
 was tried there and broke the slew limit (run record Metal-only change of
-release 1.4, which gives the layers that differ). Release 1.5 carries that
-change in its RTL and is laid out anew.
+release 1.4, which gives the layers that differ). Releases 1.5 and 1.6
+carry that change in their RTL and are laid out anew.
 
 Frame reference
 ===============
@@ -384,8 +384,11 @@ Frame reference
 The block locks to the row and multiframe markers of ingress port 0 alone.
 The framer of port 0 must deliver markers whenever the block is to carry
 traffic, also while its line is down, because after a core reset the block
-stays silent until port 0 shows a multiframe marker. The markers of the
-other ports are only compared with it.
+stays silent until port 0 shows a multiframe marker. Once locked, a port 0
+marker that is missing, the row marker at q = 0 included, is bridged by the
+flywheel, and only a port 0 marker at a wrong position realigns all ports
+(Grooming Switch Interface Specification, section Lock, realignment and
+flywheel). The markers of the other ports are only compared with it.
 
 What was not checked
 ====================

@@ -2,9 +2,9 @@
 Release history
 ===============
 
-The grooming switch has been released six times on the same outline and
-macros. Releases 1.0 to 1.3 and 1.5 were each laid out anew from the RTL,
-and release 1.4 is a metal-only change of release 1.3. A release is named by its
+The grooming switch has been released seven times on the same outline and
+macros. Releases 1.0 to 1.3, 1.5 and 1.6 were each laid out anew from the
+RTL, and release 1.4 is a metal-only change of release 1.3. A release is named by its
 commit. The tags ``v1.0`` to ``v1.3`` stand beside the release commits
 in the repository where the releases were made, and a clone carries none.
 
@@ -81,6 +81,15 @@ empty. ``make views`` in the same clone built the hand-off views.
      - 46,734
      - 3.214
      - 0.707
+   * - 1.6
+     - this revision
+     - +1.612
+     - +0.054
+     - 120.73
+     - 525,314
+     - 47,036
+     - 3.242
+     - 0.668
 
 Each row comes from the sign-off run of its release, named in the section of
 that release below. The insertion delay and skew of releases 1.1 and 1.2 come
@@ -369,3 +378,24 @@ and 518,000 um2, while setup rose to +1.481 ns and the power outside the
 macros fell to 40.06 mW. The pins keep their edges but not their places
 along them. The run record Release 1.5 gives its design and its sign-off,
 and it is commit c4e71e7.
+
+Release 1.6
+===========
+
+Release 1.6 mends two faults of the function of release 1.5 and is laid out
+anew from the mended RTL on the outline, macros and spare cells of release
+1.5. A port 0 multiframe marker at q = 0 without its row marker realigned
+all ports and lost a multiframe of egress; it now runs on the flywheel. A
+core reset cleared the answer registers of the configuration bridge while
+the APB side could still load them, so a refused access could end OKAY and
+an ID read return 0; they now have no reset. Each fault has a test that
+fails on the RTL of release 1.5. ID stays 0x47530208. The root of each reset
+and scan tree now drives at most two buffers, because the scan enable root
+of the first layout missed the slew limit. Setup rose to +1.612 ns and the
+skew fell to 0.668 ns, while the mean insertion delay (3.242 ns) and the
+cell area (525,314 um2) stay short of their targets. 212 of the 281 pins
+moved along their edges. ``make signoff SIGNOFF_FLAGS=--record`` from a
+clean clone of commit b6bc4d2 gave SIGNOFF PASS in 33 minutes with 29 checks
+passed, and the table's row comes from that run. The run record Release 1.6
+gives the faults, their tests, the layout and its sign-off.
+

@@ -595,3 +595,40 @@ ran on, and the record that explains it.
      - 38,380 synthesized, 46,734 final
      - 524,721 cells
      - Release 1.5
+   * - fix-layout-1
+     - aa6c93a
+     - layout of the mended RTL in the work tree: stopped in the repairs on
+       the extracted routes, the scan enable root (buf_16) at 1.65 ns of
+       slew at ss with no larger size
+     - +1.507 (flow, extracted)
+     - 0
+     - +0.075
+     - 0 (derated)
+     - --
+     - --
+     - --
+     - Release 1.6
+   * - fix-layout-2
+     - b6bc4d2
+     - layout to GDS in the work tree, the root of each reset and scan tree
+       driving at most two buffers
+     - +1.612
+     - 0
+     - +0.054
+     - 0 (derated)
+     - 0
+     - 38,489 synthesized, 47,036 final
+     - 525,314 cells
+     - Release 1.6
+   * - signoff-14
+     - b6bc4d2
+     - make signoff with record from a clean clone, HOME set to an empty
+       folder: SIGNOFF PASS, 29 passed with lock, 33 minutes
+     - +1.612
+     - 0
+     - +0.054
+     - 0 (derated)
+     - 0
+     - 38,489 synthesized, 47,036 final
+     - 525,314 cells
+     - Release 1.6
