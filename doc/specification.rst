@@ -401,8 +401,9 @@ holds, so a stale VT-groomed entry behind a concatenation makes no request and
 takes no VT index. The check takes about 100 cycles. VT pages are not checked
 because an invalid VT entry can only send zero bytes.
 
-When the check passes and egress is running, both maps switch at the next
-egress frame boundary. The switch is timed through the pipeline so that the
+When the check passes and egress is running, both maps switch at the first
+egress frame boundary whose first byte leaves at least 33 cycles after the
+check ends. The switch is timed through the pipeline so that the
 first byte of that egress frame (row 1, column 1) is the first byte switched
 with the new pages. When the time base is not locked, the switch is taken as
 soon as the check passes. A page that fails is not taken. The status fields
