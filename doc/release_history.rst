@@ -82,7 +82,7 @@ empty. ``make views`` in the same clone built the hand-off views.
      - 3.214
      - 0.707
    * - 1.6
-     - this revision
+     - 310cf98
      - +1.612
      - +0.054
      - 120.73
@@ -396,6 +396,9 @@ skew fell to 0.668 ns, while the mean insertion delay (3.242 ns) and the
 cell area (525,314 um2) stay short of their targets. 212 of the 281 pins
 moved along their edges. ``make signoff SIGNOFF_FLAGS=--record`` from a
 clean clone of commit b6bc4d2 gave SIGNOFF PASS in 33 minutes with 29 checks
-passed, and the table's row comes from that run. The run record Release 1.6
-gives the faults, their tests, the layout and its sign-off.
+passed, and the table's row comes from that run. The release run on
+310cf98, which adds only documents and ``runs/signoff.csv`` to b6bc4d2, gave
+SIGNOFF PASS in 28 minutes with 30 checks passed. Release 1.6 is commit
+310cf98. The run record Release 1.6 gives the faults, their tests, the
+layout and its sign-off.
 

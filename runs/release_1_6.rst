@@ -247,6 +247,31 @@ SHA-256 ``a1627fbd8fe7...``, the same as that of the work tree's build.
 The size check counted 38,250 cells (buffers and ties aside) against the
 bar of 55,500; synthesis gave 38,489 cells.
 
+Release run, commit 310cf98
+===========================
+
+The same clone, brought to 310cf98, whose commits after b6bc4d2 change
+documents and ``runs/signoff.csv``, ran ``signoff run
+signoff/grooming_switch.toml --release`` with ``signoff/pending`` empty:
+SIGNOFF PASS, 30 checks passed with lock and record (24 of 24 figures as
+recorded), in 28 minutes, on the same final DEF. Every figure equals that of
+the sign-off run but the mutants figure and the bench's CPU time. At a
+release the mutants check counts the design's own bench alone, and its draw
+kept mutant 28 (``swap_request`` stuck at 1 in the logic of
+``check_slot``), which the sign-off run had set aside by its rule: 26 of 30
+(86.7%, at least 85), survivors 3, 5, 12 and 28. ``make proofs`` on the RTL
+of this release proved mutants 3, 12 and 28 change no output of their
+modules, and ``make proofs_broken`` saw each proof fail on its broken copy.
+``make views`` in the same clone printed ``VIEWS CHECK PASS``, with core_clk
+at 3.241 ns mean and 0.196 ns of port skew at ss
+(``build/views/clock_arrival_func.rpt``).
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 664 s
+   PASS  record       24 of 24 items passed, 0 s
+   SIGNOFF PASS grooming_switch: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
 Before and after
 ================
 

@@ -632,3 +632,16 @@ ran on, and the record that explains it.
      - 38,489 synthesized, 47,036 final
      - 525,314 cells
      - Release 1.6
+   * - release-1.6
+     - 310cf98
+     - signoff --release in the clone of the signoff-14 run, brought to
+       310cf98, SIGNOFF PASS with nothing pending, 30 passed; make views,
+       VIEWS CHECK PASS
+     - +1.612
+     - 0
+     - +0.054
+     - 0 (derated)
+     - 0
+     - 38,489 synthesized, 47,036 final
+     - 525,314 cells
+     - Release 1.6
