@@ -36,9 +36,9 @@ set_false_path -hold -from $apb_launch -to [get_clocks core_clk]
 
 # Core to APB crossing
 # The acknowledge and the core-ready flag enter two-stage synchronizers, and the answer registers
-# are read only once the synchronized acknowledge is seen. The answer registers have no reset, so
-# they change only on a core_clk edge, in the cycle in which the acknowledge rises. They are
-# bounded in the same way.
+# are read only once the synchronized acknowledge is seen. The answer registers have no reset and
+# load only on core_clk edges while the acknowledge is low (at the decode and, for a VT access,
+# again as the acknowledge rises), and are held while it is high. They are bounded in the same way.
 set core_launch [get_cells {u_config_bridge.acknowledge* u_config_bridge.core_ready* u_config_bridge.answer_*}]
 set_max_delay -ignore_clock_latency 12.86 -from $core_launch -to [get_clocks apb_clk]
 # Skip hold on these paths, since the two clocks are unrelated.

@@ -420,11 +420,13 @@ synchronizers. The address, write data and direction that go with it are held
 in registers that have no reset and load only when a request is launched, so
 a reset of the APB side cannot change them under a request that the core is
 serving. In the same way the answer on the core side, read data and error,
-has no reset and loads only in the cycle in which the acknowledge rises, so
-a core reset cannot change it while the APB side may still see that
-acknowledge through its synchronizer and load the answer. The APB side launches a request only when its synchronized
-acknowledge is low and its synchronized core-ready flag is high. Otherwise it
-answers PSLVERR without sending anything.
+has no reset. It loads only on core_clk edges while the acknowledge is low
+(when an access is decoded and, for a VT access, again as the acknowledge
+rises) and is held while the acknowledge is high, so a core reset cannot
+change it while the APB side may still see that acknowledge through its
+synchronizer and load the answer. The APB side launches a request only when
+its synchronized acknowledge is low and its synchronized core-ready flag is
+high. Otherwise it answers PSLVERR without sending anything.
 
 Both resets are asserted asynchronously and released through a two-flop
 reset synchronizer in their own domain.

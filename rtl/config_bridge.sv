@@ -176,11 +176,12 @@ module config_bridge
     end
   end
 
-  // The answer is loaded in the cycle in which the acknowledge rises, and the
-  // APB side reads it only while it sees the acknowledge high. It has no
-  // reset, like the held access on the APB side: a core reset clears the
-  // acknowledge, but the APB side may still see it high through its
-  // synchronizer for up to two apb_clk edges and load the answer then.
+  // The answer is loaded only while the acknowledge is low (at the decode and,
+  // for a VT access, again as the acknowledge rises) and held while it is
+  // high, when the APB side reads it. It has no reset, like the held access
+  // on the APB side: a core reset clears the acknowledge, but the APB side may
+  // still see it high through its synchronizer for up to two apb_clk edges
+  // and load the answer then.
   always_ff @(posedge clock) begin
     if (decode) begin
       answer_rdata <= '0;

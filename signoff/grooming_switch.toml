@@ -76,7 +76,7 @@ reason = "Loaded only when a request is launched and held until the handshake en
 [[crossing]]
 scheme = "qualified"
 from = ["u_config_bridge.answer_rdata", "u_config_bridge.answer_error"]
-reason = "Loaded in the cycle in which the acknowledge rises and held until the next access is decoded, after the request has fallen. They have no reset, so a core reset does not change them. The APB side reads them only while it sees the synchronized acknowledge high."
+reason = "Loaded only on core_clk edges while the acknowledge is low (when an access is decoded and, for a VT access, again as the acknowledge rises) and held while it is high. They have no reset, so a core reset does not change them. The APB side reads them only while it sees the synchronized acknowledge high."
 
 # Scan
 [[inserted]]
